@@ -1,0 +1,558 @@
+Dalby-DFS interface
+===================
+
+Dalby-DFS is seen from outside through four interfaces: the display pipe's
+scanout position and fill levels (``dp_``), the memory controller's command
+port (``mc_cmd_``) and bank-event stream (``mc_evt_``), and the register
+ring (``rr_in_``, ``rr_out_``). This document gives every port and register
+and the behaviour that a testbench can check at them. Sizes, clocks and
+budgets are derived in the Dalby-DFS specification.
+
+Ports
+-----
+
+Every input is registered in its clock domain by the first flop behind the
+pin, and every output comes straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - pixel clock, 594 MHz
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - async
+     - pixel reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - register ring reset, active low, shared by every node of the ring
+   * - ``dp_line``
+     - in
+     - 12
+     - pix
+     - scanout line, 0 to total lines minus one
+   * - ``dp_hpos``
+     - in
+     - 13
+     - pix
+     - horizontal position in pixels within the line
+   * - ``dp_hblank``
+     - in
+     - 1
+     - pix
+     - horizontal blanking
+   * - ``dp_vblank``
+     - in
+     - 1
+     - pix
+     - vertical blanking
+   * - ``dp_fill``
+     - in
+     - 32
+     - pix
+     - line-buffer fill level of plane p in bits [8p+7:8p], in sixteenths of a line
+   * - ``mc_cmd_valid``
+     - out
+     - 1
+     - core
+     - a command is offered
+   * - ``mc_cmd_data``
+     - out
+     - 64
+     - core
+     - the command (format below)
+   * - ``mc_cmd_ready``
+     - in
+     - 1
+     - core
+     - the controller takes the command
+   * - ``mc_evt_valid``
+     - in
+     - 1
+     - core
+     - a bank event is presented
+   * - ``mc_evt_kind``
+     - in
+     - 2
+     - core
+     - 0 close, 1 open, 2 refresh, 3 refresh all banks of the rank
+   * - ``mc_evt_rank``
+     - in
+     - 1
+     - core
+     - rank
+   * - ``mc_evt_bank``
+     - in
+     - 4
+     - core
+     - bank group in [3:2], bank in [1:0]
+   * - ``mc_evt_row``
+     - in
+     - 17
+     - core
+     - open row, for kind 1
+   * - ``rr_in_valid``
+     - in
+     - 1
+     - ring
+     - the incoming slot is full
+   * - ``rr_in_kind``
+     - in
+     - 2
+     - ring
+     - 0 read request, 1 write request, 2 response, 3 error response
+   * - ``rr_in_addr``
+     - in
+     - 16
+     - ring
+     - node in [15:12], register byte address in [11:0]
+   * - ``rr_in_data``
+     - in
+     - 32
+     - ring
+     - write data, or read data of a response
+   * - ``rr_out_valid``, ``rr_out_kind``, ``rr_out_addr``, ``rr_out_data``
+     - out
+     - 1, 2, 16, 32
+     - ring
+     - the outgoing slot, as for ``rr_in_``
+   * - ``strap_node_id``
+     - in
+     - 4
+     - static
+     - this node's number on the ring, tied at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - core
+     - scan shift enable; 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode; 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - core, pix, ring
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - core, pix, ring
+     - scan chain outputs, tied low in the RTL until the chains are stitched
+
+Chains 0 to 13 are clocked by ``core_clk``, chain 14 by ``pix_clk`` and
+chain 15 by ``ring_clk``.
+
+Memory addressing
+-----------------
+
+The channel has two ranks of four bank groups of four banks. A byte address
+has 33 bits and is split as follows.
+
+======== ===============
+bits     field
+======== ===============
+[5:0]    byte in a burst
+[10:6]   column
+[12:11]  bank group
+[14:13]  bank
+[15]     rank
+[32:16]  row
+======== ===============
+
+A bank is numbered 0 to 31 as {rank, bank group, bank}. The request ring
+that holds a descriptor is numbered {rank, bank group} (0 to 7).
+
+Command port
+------------
+
+A command is transferred at a rising edge of ``core_clk`` at which both
+``mc_cmd_valid`` and ``mc_cmd_ready`` are high. While ``mc_cmd_valid`` is
+high and the command has not been transferred, ``mc_cmd_data`` holds still
+and ``mc_cmd_valid`` stays high: a command is never withdrawn. At most one
+command is transferred per cycle. ``mc_cmd_ready`` may be low for any number
+of cycles.
+
+======== ========================================================
+bits     field
+======== ========================================================
+[63:62]  command: 1 ACT, 2 RD, 3 PRE (0 is never sent)
+[61]     rank
+[60:59]  bank group
+[58:57]  bank
+[56:40]  row: the row opened (ACT) or read (RD); for PRE the row of
+         the entry that needed the precharge
+[39:35]  column of the burst (RD); the entry's next column otherwise
+[34:33]  plane
+[32:21]  line
+[20:2]   deadline of the line, in core cycles modulo 2^19
+[1]      the line was urgent when the command was picked
+[0]      plane epoch
+======== ========================================================
+
+Each RD reads one 64-byte burst. A PRE may be sent to a bank that is already
+closed, which the controller takes as a no-operation.
+
+Bank timing
+~~~~~~~~~~~
+
+The block times every bank from the transfer of its own commands and from the
+arrival of events, using the limits in the TIMING0 and TIMING1 registers (in
+core cycles). For one bank, with times taken at transfer:
+
+* ACT is sent only to a bank that the block believes closed, at least tRP
+  after the last PRE or close event, at least tRC after the last ACT or open
+  event, and at least tRFC after a refresh event.
+* RD is sent only to a bank that the block believes open on that row, at least
+  tRCD after the ACT or open event.
+* PRE is sent at least tRAS after the last ACT or open event.
+
+A command is picked at most once per cycle, and its bank is held not ready
+from the pick until its transfer, so that a command held in the port by
+``mc_cmd_ready`` low cannot be overtaken by a later one to the same bank.
+Counters start at the transfer, because the controller executes the block's
+commands in transfer order.
+
+Bank events
+~~~~~~~~~~~
+
+The controller reports on ``mc_evt_*``, in execution order and at most one per
+cycle, every bank state change on the channel that is not one of the block's
+own commands executed as issued: another requester's ACT and PRE, a PREA
+(as one close event for each bank that it closed), per-bank and all-bank
+refresh, and the final state of every fix-up (below), the block's own ACT
+included. The event carries the bank's resulting state.
+
+====== ================= ====================================================
+kind   name              effect on the block's state of the bank
+====== ================= ====================================================
+0      close             closed; tRP restarts
+1      open              open on ``mc_evt_row``; tRCD, tRAS and tRC restart
+2      refresh           closed; busy for tRFCpb
+3      refresh all       every bank of ``mc_evt_rank`` closed; busy for tRFCab
+====== ================= ====================================================
+
+An event presented at edge n is registered at edge n and applied to the bank
+state at edge n+1. A command that reaches the port register at edge n+4 or
+later was picked with the event applied. When an event and the transfer of
+one of the block's own commands for the same bank take effect in one cycle,
+the event is applied first and the command's effect over it, because the
+controller executes that command after the change that the event reports.
+An event for a bank whose command is picked but not yet transferred changes
+the bank's state and counters and leaves the pending bit set.
+
+Events are ignored while the core domain is in reset.
+
+Controller contract
+~~~~~~~~~~~~~~~~~~~
+
+The controller executes the block's transferred commands in transfer order
+and is the authority on bank state. A command of the block's that is out of
+date when it executes, because another requester changed the bank, is
+completed by the controller with the PRE and ACT it needs and with any wait
+that another requester's command makes necessary, and the final bank state is
+reported as an event. Such a fix-up is legal only for a command transferred
+before the fourth cycle after the event for the change was presented. A
+command transferred later that is illegal by the rules above is an error of
+the block.
+
+Register ring
+-------------
+
+The ring carries one slot per ``ring_clk`` cycle from node to node. Each node
+registers the incoming slot and drives the outgoing one in the next cycle, so
+a slot passes a node in exactly one cycle. A request is for this node when
+``rr_in_addr[15:12]`` equals ``strap_node_id``.
+
+* A request for this node, arriving while the node holds no request, is taken
+  off the ring: the outgoing slot is empty in its place.
+* The response carries the request's address, kind 2 (done) or 3 (error), and
+  the read data (for a write, the data written). It is put into the first
+  empty slot that arrives once the response is ready.
+* A request for this node arriving while the node still holds a request or a
+  response is passed on unchanged. The requester sees its request come back
+  and sends it again.
+* Every other slot, full or empty, is passed on unchanged.
+
+A request is answered with an error response when its register address is
+not in the map below, or when the core domain is in reset or was in reset at
+any time after the request was taken. A write to a read-only register is
+answered with an error and changes nothing. While ``ring_rst_n`` is low the
+outgoing slot is empty; a request held at a ring reset is lost without a
+response. ``ring_rst_n`` must be shared by every node on the ring.
+
+Registers
+---------
+
+Registers are 32 bits wide, in the ``core_clk`` domain, at byte addresses
+within the node. Bits not listed read as zero and ignore writes. The reset
+values serve a 4K60 scanout on LPDDR5 at 900 MHz; the planes start disabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 18 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x0DF5_0001
+     - block identifier and version
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0
+     - [3:0] plane enable
+   * - 0x008
+     - MISSED
+     - RO
+     - 0x0
+     - [15:0] lines whose last RD was transferred after the line's deadline,
+       saturating
+   * - 0x00C
+     - COMMANDS
+     - RO
+     - 0x0
+     - commands transferred, modulo 2^32
+   * - 0x010
+     - READS
+     - RO
+     - 0x0
+     - RD commands transferred, modulo 2^32
+   * - 0x020
+     - TIMING0
+     - RW
+     - 0x3711_2611
+     - [6:0] tRCD, [14:8] tRAS, [22:16] tRP, [30:24] tRC
+   * - 0x024
+     - TIMING1
+     - RW
+     - 0x0000_FC7E
+     - [7:0] tRFCpb, [15:8] tRFCab
+   * - 0x028
+     - SCHED
+     - RW
+     - 0x0055_0100
+     - [15:0] urgency margin in core cycles, [19:16] planned read interval
+       in core cycles, [27:20] window quota per ring (entries)
+   * - 0x02C
+     - RECENT
+     - RW
+     - 0x0000_0800
+     - [15:0] RECENT_CYCLES: an activate younger than this makes a best-effort
+       ACT of the same row redundant
+   * - 0x030
+     - CREDIT
+     - RW
+     - 0x0010_0008
+     - [3:0] total fetch-ahead credit in lines, [23:16] rebalance threshold
+       in sixteenths of a line
+   * - 0x034
+     - PIXEL
+     - RW
+     - 0x1A0A_0184
+     - [15:0] core cycles per pixel clock, unsigned 8.8; [31:16] line period
+       in core cycles
+   * - 0x038
+     - FRAME
+     - RW
+     - 0x08CA_0870
+     - [11:0] active lines, [27:16] total lines
+   * - 0x03C
+     - GUARD
+     - RW
+     - 0x0000_0040
+     - [15:0] core cycles taken off every computed deadline
+   * - 0x100 + 0x10 p
+     - BASE p
+     - RW
+     - 0x0
+     - [26:0] plane base address, byte address bits [32:6]
+   * - 0x104 + 0x10 p
+     - STRIDE p
+     - RW
+     - 0x0
+     - [17:0] line stride in 64-byte units
+   * - 0x108 + 0x10 p
+     - WIDTH p
+     - RW
+     - 0x0
+     - [9:0] bursts per line (1 to 1023; 0 fetches nothing)
+
+The reset values give tRCD 17, tRAS 38, tRP 17 and tRC 55 cycles, tRFCpb 126
+and tRFCab 252 cycles, a line period of 6,666 cycles, 1.516 core cycles per
+pixel clock, 2,160 active of 2,250 total lines, eight lines of credit, a
+rebalance threshold of one line, a read interval of five cycles, an urgency
+margin of 256 cycles and a window quota of five entries per ring.
+
+A register written while the block uses it takes effect as follows: a plane's
+BASE, STRIDE and WIDTH at the next line that its generator starts; TIMING0 and
+TIMING1 for counters started after the write; SCHED, RECENT and GUARD from the
+next cycle; PIXEL and FRAME at the next snapshot; CREDIT at the next change of
+the enabled planes. A plane that is enabled starts at the next snapshot as
+after a restart (below). A plane that is disabled generates no further
+descriptors; those already generated are still issued.
+
+Fetch behaviour
+---------------
+
+Descriptors
+~~~~~~~~~~~
+
+For plane p and line L the block reads WIDTH bursts, the k-th (k from 0) at
+byte address (BASE + L x STRIDE + k) x 64, modulo 2^33. The bursts are grouped
+into descriptors at 2 KB row boundaries, each with a first column and a burst
+count of 1 to 32, and every burst is read by exactly one RD. Lines from the
+active line count up to the total line count are not fetched.
+
+Deadlines
+~~~~~~~~~
+
+The deadline of line L is the core cycle at which the display pipe presents
+``dp_line`` = L with ``dp_hpos`` = 0. The block estimates it from the
+snapshots as the snapshot's time, less ``dp_hpos`` times the PIXEL ratio,
+plus the line period for each line ahead, less GUARD. A line's deadline is
+missed when its last RD is transferred after its deadline; MISSED counts
+such lines by the block's own estimate, and a testbench judges by the true
+deadline.
+
+Snapshots and restarts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel side registers ``dp_*`` every pixel clock and passes a snapshot of
+all of them to the core side by a four-phase handshake, one snapshot at a
+time. The core side extrapolates the scanout line between snapshots.
+
+A snapshot is a restart for every enabled plane when it is the first after a
+pixel reset, a core reset or the plane's enabling, or when its line differs by
+more than one from the line that the block extrapolates. At a restart the
+plane's epoch bit toggles, its descriptors of the old epoch are dropped
+without a command, and its generator starts again at the snapshot's line plus
+one. Bursts of lines up to the snapshot's line are then not fetched.
+
+Fetch-ahead credit
+~~~~~~~~~~~~~~~~~~
+
+Each enabled plane holds credit in whole lines, at least one, and the credits
+of the enabled planes add up to the CREDIT total. A plane generates line L
+only while L is no more than its credit ahead of the current scanout line.
+When the set of enabled planes changes, the total is split again equally among
+them, the remainder going to the lowest-numbered planes; a disabled plane
+holds none.
+
+Once per horizontal blanking interval (at the rising edge of ``dp_hblank`` as
+seen in a snapshot), the block moves one line of credit from the enabled plane
+with the fullest line buffer to the enabled plane with the emptiest, when
+their fill levels differ by more than the rebalance threshold and the donor
+holds more than one line. Ties go to the lower-numbered plane.
+
+A read of plane p and line L is in credit while L is no more than plane p's
+credit ahead of the current scanout line.
+
+Order of service
+~~~~~~~~~~~~~~~~
+
+The block issues at most one command per cycle. Reads of urgent lines go
+first, then reads within credit, then best-effort activates. A line is urgent
+when its deadline minus the current cycle is no more than the planned read
+interval times the reads still to issue for that line and every line with an
+earlier deadline, plus the urgency margin. The order among commands that
+are ready in the same cycle is otherwise free; it is described in the
+specification.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-stage synchroniser. A reset of one domain leaves the other two running.
+
+============ ==========================================================
+reset        what it does
+============ ==========================================================
+core         clears the window, rings, tracker, generators, registers and
+             the command port; ``mc_cmd_valid`` is low and events are
+             ignored while it is asserted. The ring node answers every
+             request for this node with an error response while the core
+             is in reset and for a stretch of at least 16 ``ring_clk``
+             cycles after. After the release every bank is taken as open
+             on an unknown row: the block sends no command to a bank for
+             tRC cycles, then precharges it before its first ACT.
+pixel        clears the pixel side. The first snapshot after it is a
+             restart for every enabled plane. After the reset the pixel
+             side waits for the acknowledge to fall before it raises a
+             new request.
+ring         clears the ring node. The outgoing slot is empty during the
+             reset; the next slot after the release is passed or served
+             as usual.
+============ ==========================================================
+
+In the first cycle after a reset ends, each port works as in normal
+operation: the command port may offer a command (none is ready yet after a
+core reset), an event is applied, and a ring slot is passed or served.
+
+Scan and test
+-------------
+
+``scan_en`` and ``test_mode`` are low in functional use. With ``test_mode``
+high the resets come straight from the reset ports, bypassing the
+synchronisers. With ``scan_en`` high every clock gate is open and the SRAM
+chip enables are held low.
+
+Where requests meet
+-------------------
+
+============================================= ===============================
+case                                          outcome
+============================================= ===============================
+bank event and own pick on one bank, one      the pick stands; the event is
+cycle                                         applied and the bank stays
+                                              pending until the transfer
+event and own transfer on one bank, one       event first, then the
+cycle                                         command's effect
+SRAM write and read of one ring, one cycle    the write goes first; the read
+                                              retries in the next cycle
+recent-row lookup and update of one set, one  the update is written; the
+cycle                                         lookup sees the old contents
+insertion into and pick from the window,      both happen; an entry inserted
+one cycle                                     in a cycle can be picked from
+                                              the next
+ring slot for this node, node busy            passed on unchanged
+ring slot for another node                    passed on unchanged
+register write while the unit uses it         as listed under Registers
+command held by ``mc_cmd_ready`` low, event   the held command stays and is
+for its bank                                  transferred unchanged; the
+                                              controller fixes it up
+============================================= ===============================
