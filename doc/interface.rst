@@ -11,8 +11,11 @@ budgets are derived in the Dalby-DFS specification.
 Ports
 -----
 
-Every input is registered in its clock domain by the first flop behind the
-pin, and every output comes straight from a flop.
+Every input of the ``dp_``, ``mc_`` and ``rr_`` interfaces is registered in
+its clock domain by the first flop behind the pin, on an ungated clock branch,
+and every output comes straight from such a flop. The resets, ``scan_en``,
+``test_mode`` and ``strap_node_id`` are not registered at the pin: the resets
+enter their synchronisers, and the others are static in each mode.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +264,12 @@ kind   name              effect on the block's state of the bank
 3      refresh all       every bank of ``mc_evt_rank`` closed; busy for tRFCab
 ====== ================= ====================================================
 
-An event presented at edge n is registered at edge n and applied to the bank
-state at edge n+1. A command that reaches the port register at edge n+4 or
-later was picked with the event applied. When an event and the transfer of
+An event presented at edge n is registered at edge n, applied to the bank
+state at edge n+1, and seen by the pick registered at edge n+3. A command
+picked earlier may be out of date. Because a bank has at most one command
+between pick and transfer and the port holds two commands, such a command is,
+seen at the port, one transferred up to edge n+5, the one offered at edge
+n+5, or the one transferred right after that. When an event and the transfer of
 one of the block's own commands for the same bank take effect in one cycle,
 the event is applied first and the command's effect over it, because the
 controller executes that command after the change that the event reports.
@@ -280,10 +286,10 @@ and is the authority on bank state. A command of the block's that is out of
 date when it executes, because another requester changed the bank, is
 completed by the controller with the PRE and ACT it needs and with any wait
 that another requester's command makes necessary, and the final bank state is
-reported as an event. Such a fix-up is legal only for a command transferred
-before the fourth cycle after the event for the change was presented. A
-command transferred later that is illegal by the rules above is an error of
-the block.
+reported as an event. Such a fix-up is legal only for a command that may be out
+of date by the rule under Bank events, that is, picked before the event for
+the change reached the pick. Any other command that is illegal by the rules
+above is an error of the block.
 
 Register ring
 -------------
@@ -304,8 +310,12 @@ a slot passes a node in exactly one cycle. A request is for this node when
 * Every other slot, full or empty, is passed on unchanged.
 
 A request is answered with an error response when its register address is
-not in the map below, or when the core domain is in reset or was in reset at
-any time after the request was taken. A write to a read-only register is
+not in the map below, or when the core domain was in reset at any time while
+the node held the request, as the node sees it through its synchroniser. The
+node sees a core reset up to three ``ring_clk`` cycles after
+``core_rst_n`` falls, and until at least 16 ``ring_clk`` cycles after it
+rises; a request answered within the first three cycles may still get a done
+response, for an access that the registers completed before the reset. A write to a read-only register is
 answered with an error and changes nothing. While ``ring_rst_n`` is low the
 outgoing slot is empty; a request held at a ring reset is lost without a
 response. ``ring_rst_n`` must be shared by every node on the ring.
@@ -519,8 +529,12 @@ ring         clears the ring node. The outgoing slot is empty during the
              as usual.
 ============ ==========================================================
 
-In the first cycle after a reset ends, each port works as in normal
-operation: the command port may offer a command (none is ready yet after a
+A reset takes effect at the first rising edge of its clock after the reset
+pin falls: from that edge the domain's flops hold their reset values. Note
+that a command offered at that edge may still be transferred. The first cycle
+after a reset ends is the cycle after the third rising edge of the domain's
+clock after the reset pin rises, when the synchroniser has released the
+domain. In that cycle each port works as in normal operation: the command port may offer a command (none is ready yet after a
 core reset), an event is applied, and a ring slot is passed or served.
 
 Scan and test

@@ -1,0 +1,152 @@
+Dalby-DFS integration notes
+===========================
+
+Dalby-DFS is hardened as one flat block, and the SoC places it twice, once
+for each display pipe. Both copies use the same views. These notes give what
+the top level has to provide and what it gets. Ports and registers are
+defined in the Dalby-DFS interface, and sizes and budgets are derived in the
+Dalby-DFS specification.
+
+Outline and pins
+----------------
+
+The outline is estimated at 190.8 x 119.3 um (1.6:1) and is fixed at RTL
+freeze. The LEF abstract will block M1 to M7 over the whole outline, so the
+top level routes no signal across the block. The product stack has no M8 or
+M9, and the GDS will hold no shape on M8, M9, V7, V8, V9 or Pad.
+
+======== ==================================================================
+edge     pins
+======== ==================================================================
+west     ``dp_*``, ``pix_clk``, ``pix_rst_n``
+east     ``mc_cmd_*``, ``mc_evt_*``
+north    ``rr_in_*``, ``rr_out_*``, ``ring_clk``, ``ring_rst_n``,
+         ``strap_node_id``
+south    ``core_clk`` and ``core_rst_n`` in the middle, ``scan_en``,
+         ``test_mode``, ``scan_in``, ``scan_out``
+======== ==================================================================
+
+Clocks and resets
+-----------------
+
+============== ========== ============ ========================================
+pin            frequency  edge         relation
+============== ========== ============ ========================================
+``core_clk``   900 MHz    rising       memory controller side
+``pix_clk``    594 MHz    rising       display pipe side
+``ring_clk``   100 MHz    rising       register ring
+============== ========== ============ ========================================
+
+The three clocks are asynchronous to each other, and the block needs no phase
+relation between them. No clock is divided or forwarded, so each one is
+delivered to its pin as it is.
+
+``core_rst_n``, ``pix_rst_n`` and ``ring_rst_n`` are active low and may be
+asserted at any time. Each is synchronised inside the block, and the flops
+behind it use a synchronous reset. A domain's flops therefore clear at the
+first edge of its clock after the pin falls, and the clock must run during
+the reset. The domain works normally from the third edge after the pin rises.
+Each reset acts on its own domain only.
+
+``ring_rst_n`` must be shared by every node on the register ring. If this
+block's ring reset were asserted alone, the node would empty its outgoing slot
+and drop slots addressed to other nodes, and a host waiting for a response
+would hang.
+
+Register ring
+-------------
+
+``rr_out_*`` of one node drives ``rr_in_*`` of the next. A slot passes this
+node in one ``ring_clk`` cycle, so the block adds one cycle to the ring's
+round trip.
+
+``strap_node_id[3:0]`` is tied to a constant at the top level and selects the
+block's address range. The node serves requests whose ``rr_in_addr[15:12]``
+equals it, at register byte addresses 0x000 to 0xFFF. The two copies must get
+different numbers, and no other node on the ring may use either.
+
+Port timing
+-----------
+
+Every input goes to a flop at the block edge, and every output comes from one.
+The only exception is ``mc_cmd_ready``, which steers the command port's own
+registers through a select and reaches no other logic. The block assumes
+that each input is driven by a BUFx2_ASAP7_75t_L and each output sees 5 fF,
+and its port registers lie within 30 ps of their clock's mean arrival. The
+budgets below are the time left to the top level, counted from that mean
+arrival. The Liberty model will give the block's own setup and
+clock-to-output figures.
+
+=========================== ============ ========================================
+port                        clock        top level's share of the cycle
+=========================== ============ ========================================
+``mc_evt_*`` in             ``core_clk`` 555 ps from the edge to our pin
+``mc_cmd_ready`` in         ``core_clk`` 445 ps from the edge to our pin
+``mc_cmd_valid``, data out  ``core_clk`` 445 ps from our pin to the next edge
+``dp_*`` in                 ``pix_clk``  760 ps from the edge to our pin
+``rr_in_*`` in              ``ring_clk`` 5 ns from the edge to our pin
+``rr_out_*`` out            ``ring_clk`` 5 ns from our pin to the next edge
+=========================== ============ ========================================
+
+``strap_node_id`` is static. The reset pins are asynchronous.
+
+Power
+-----
+
+The supply nets are VDD and VSS. Their pins are the block's vertical M7
+straps, 0.288 um wide, in VDD and VSS pairs every 5.376 um across the width
+and over the full height. Supplies enter there from the top-level grid.
+
+The static IR limit is 3% of 0.7 V at the typical corner, 21 mV on each rail,
+from the top-level supply to the cells. Drops of the two levels add, so the
+limit is split. The block keeps its own drop, from its M7 pins to the cells,
+within 1% (7 mV). The top level has 2% (14 mV) for its grid up to those pins
+and along them. Along a strap the drop depends on where the top level feeds
+it. Fed every 39 um or closer, our straps drop about 6 mV under the SRAM rows.
+Fed only at the north and south edges they would drop about 31 mV, more than
+the whole limit.
+
+By estimate the block draws 36 mW at the typical corner (52 mA), of which
+21.2 mW is the ten SRAM macros at one read per cycle. The power check on the
+workload run will replace the estimate.
+
+Scan and test
+-------------
+
+============= ===== ===================================================
+pin           width use
+============= ===== ===================================================
+``scan_en``   1     0 in functional use, 1 to shift
+``test_mode`` 1     0 in functional use, 1 in test: each reset pin then
+                    drives its domain's flops directly
+``scan_in``   16    chain inputs
+``scan_out``  16    chain outputs
+============= ===== ===================================================
+
+Chains 0 to 13 are clocked by ``core_clk``, chain 14 by ``pix_clk`` and chain
+15 by ``ring_clk``. Shift runs with ``scan_en`` and ``test_mode`` high and
+every clock at up to 100 MHz. The clock gates are then open and the SRAMs
+idle. No chain crosses a clock domain, so the block has no lockup latches. A
+top level that joins chains of different clocks must add its own. Each chain
+inverts once per flop, so its polarity at ``scan_out`` depends on its length.
+The lengths and polarities of the stitched chains will come with the hand-off.
+
+Hand-off views
+--------------
+
+The Makefile will build these views from a clean checkout once the first full
+pass reaches GDS. None of them exists yet.
+
+=========================== ===================================================
+view                        content
+=========================== ===================================================
+GDS                         the routed block, merged with the cell and SRAM
+                            layouts
+LEF abstract                outline, pins and obstructions on M1 to M7
+Liberty                     timing model of the block at SS, FF and TT
+netlist                     the final netlist with scan chains
+SPEF                        extracted parasitics of the final layout
+SDC                         the functional and shift mode constraints
+layer-removal script        the script that removes M8, M9, their vias and the
+                            Pad layer from the installed kit at build time
+=========================== ===================================================

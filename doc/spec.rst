@@ -1,0 +1,589 @@
+Dalby-DFS specification
+=======================
+
+Dalby-DFS is the display fetch scheduler of one display pipe. It follows the
+scanout position of four planes, turns every line that a plane is about to
+show into 64-byte read bursts, and sends the memory controller one ACT, RD or
+PRE per core cycle so that each line is read before scanout reaches it. Behind
+the controller is a two-rank LPDDR5 channel with 32 banks. The block is flat,
+about 50,000 standard cells and ten SRAM macros on ASAP7 with M8 and M9
+removed, and runs at 900 MHz.
+
+What a testbench can see at the ports and registers is defined in the
+Dalby-DFS interface. Here we explain how the block meets it and derive the
+sizes, budgets and margins that the implementation works to.
+
+Data flow
+---------
+
+The pixel capture registers the scanout line, horizontal position, blanking
+flags and the four line-buffer fill levels on ``pix_clk``, and passes a
+snapshot of them to the core clock. The deadline generator turns the latest
+snapshot into the deadline of every line still to fetch, in core cycles. For
+each enabled plane the fetch address generator walks the line from
+BASE + line x STRIDE for WIDTH bursts, cuts it at 2 KB row boundaries, and
+writes one descriptor per row into the ring of that row's rank and bank group.
+The sequencer moves ring heads into a candidate window and picks one command
+per cycle from it, using the bank tracker's view of every bank. The command
+port hands the command to the controller, and the controller's bank events
+keep the tracker in step with what other requesters do. During blanking the
+rebalancer moves fetch-ahead credit towards the plane whose line buffer is
+emptiest.
+
+The address map is the "channel:row:rank:bank:column" order of Table I in
+"Clean-Prefetcher: Look-Ahead Prefetching without Cache Pollution", with the
+bit fields given in the Dalby-DFS interface. Consecutive 2 KB pages of a line
+step through the four bank groups of one rank, which is what the eight rings
+are built around.
+
+As an example, take plane 0 with BASE 0, STRIDE 240 and WIDTH 240, a
+3,840-pixel line at four bytes a pixel. Line 1 starts at byte 15,360
+(0x3C00), which is column 16 of bank 1 in bank group 3 of rank 0. Its 240
+bursts become eight descriptors: 16 bursts in ring 3, then 32 bursts each in
+rings 0, 1, 2, 3, 0, 1 and 2 (banks 2 and then 3), all carrying the line's
+deadline. Four such planes give 32 descriptors and 960 reads per line index,
+all due at about the same cycle.
+
+Units and pipeline
+------------------
+
+Every unit runs on ``core_clk`` unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - unit
+     - module
+     - what it holds
+   * - pixel capture
+     - ``dfs_pix_capture``
+     - ``dp_*`` port registers and the held snapshot (``pix_clk``), the core
+       copy of the snapshot
+   * - deadline generator
+     - ``dfs_deadline_gen``
+     - the cycle counter ``now``, the extrapolated scanout line, each plane's
+       next deadline and epoch
+   * - fetch address generator
+     - ``dfs_fetch_addr_gen``
+     - each plane's current line and burst, and the shared ring write bus
+   * - blanking rebalancer
+     - ``dfs_blank_rebalancer``
+     - each plane's fetch-ahead credit
+   * - request ring
+     - ``dfs_request_ring``
+     - eight 256 x 64 SRAM FIFOs, their pointers and two-entry head buffers,
+       and the insertion register
+   * - sequencer
+     - ``dfs_sequencer``
+     - the ``WINDOW_DEPTH`` window entries, the age matrix, the line table of
+       reads left per line
+   * - bank tracker
+     - ``dfs_bank_tracker``
+     - per bank the open row, timing counters, refresh-busy counter, pending
+       bit and registered ready bits
+   * - recent-row table
+     - ``dfs_recent_rows``
+     - two ways of 64 sets on two 64 x 28 SRAMs
+   * - command port
+     - ``dfs_cmd_port``
+     - the port register and one skid entry
+   * - event port
+     - ``dfs_evt_port``
+     - the ``mc_evt_*`` port registers
+   * - ring node
+     - ``dfs_ring_node`` (``ring_clk``)
+     - the ring slot registers, the request being served and its response
+   * - registers
+     - ``dfs_regs``
+     - the register file and counters
+
+A descriptor at a ring head reaches the controller in five cycles when nothing
+competes with it. An ACT needs tRCD (17 cycles at reset) before the first RD of
+its row, so the five cycles count to the first command of a descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - The ring whose head has the earliest deadline among the rings that
+       the sequencer allows is popped from its head buffer into the insertion
+       register. The SRAM read refills the head buffer.
+   * - 1
+     - The insertion bus carries the descriptor into a free window entry. Its
+       row-hit bit is computed against the tracker, with a bypass for an ACT
+       to the same bank in this cycle.
+   * - 2
+     - The pick loop selects the entry.
+   * - 3
+     - The command is formatted into the port register.
+   * - 4
+     - ``mc_cmd_valid`` is high at the pin.
+
+The pick loop closes in one cycle, from a bank's state to the next pick. The
+tracker computes the 96 ACT, RD and PRE ready bits of the 32 banks a cycle
+ahead and registers them. In the pick cycle they are masked by the registered
+one-hot of the bank and command picked the cycle before and broadcast to every
+entry, where the entry's own one-hot bank and command select its bit. The
+select over the entries follows, and the grant goes back to the tracker. The
+loop starts and ends at plain flops (the tracker counters are not clock
+gated). Open rows and the entries' hit bits follow one cycle later, which is
+safe because tRCD spans many cycles.
+
+A picked command keeps its bank not ready until it is transferred, and the
+bank's counters start at the transfer. The controller executes our commands in
+transfer order, and a command can sit in the skid buffer for many cycles while
+``mc_cmd_ready`` is low, so timing counted from the pick would be short.
+
+The order of service follows section 4.1 of the Clean-Prefetcher letter:
+urgent reads first, then reads within their plane's credit (prefetch ahead),
+then best-effort activates, the analogue of the letter's row-refresh requests.
+Urgency belongs to a line. A line is urgent when its deadline is no further
+away than the planned read interval times the reads left in it and in every
+line with an earlier deadline, plus the urgency margin. Within a class, row
+hits go first, then the earliest deadline, then the oldest entry. Entries of
+one rank, bank and row form a group with at most one ACT pending, much as
+"Translation-Triggered Prefetching" groups requests to one DRAM row. The
+recent-row table plays the part of the letter's cache of recently refreshed
+rows and suppresses a best-effort ACT to a row activated within
+``RECENT_CYCLES``. It is only a hint, so a lost or late lookup costs at most
+one redundant activate.
+
+.. include:: spec_frontend.rst
+
+.. include:: spec_backend.rst
+
+.. include:: spec_registers.rst
+
+Memory-controller contract
+--------------------------
+
+The controller executes our transferred commands in transfer order and is the
+authority on bank state. Other requesters share the channel, so a command of
+ours can be out of date by the time it executes. The controller then completes
+it with the PRE and ACT it needs. It reports on ``mc_evt_*`` every bank state
+change that is not one of our commands executed as issued, including the final
+state of every fix-up, and each event carries the bank's resulting state. The
+tracker overwrites that bank's state with the event's and restarts its
+counters, so the last event for a bank always brings the tracker back in step.
+Our own commands are never withdrawn.
+
+The rules that a testbench checks (bank timing counted from transfer, event
+latency, an event and our own transfer on one bank in one cycle, the window in
+which a fix-up is legal) are given in the Dalby-DFS interface, sections "Bank
+timing", "Bank events" and "Controller contract". The message protocol and
+the pick loop are model-checked ahead of the sequencer RTL.
+
+.. include:: spec_models.rst
+
+Throughput
+----------
+
+A 4K60 plane has 3,840 pixels of four bytes a line, 15,360 bytes or 240
+bursts. With 4,400 x 2,250 total pixels at 594 MHz a line lasts 4,400 pixel
+clocks, 7.407 us or 6,667 core cycles. Four planes need 960 reads per line
+time, one read every 6,667 / 960 = 6.9 cycles. We aim for one read every five
+cycles sustained, 1,333 reads per line time, which leaves 39% in hand. The
+controller itself takes at most one RD every four cycles (its data bus moves 64
+bytes per four core cycles), 1,667 reads per line time.
+
+Commands are not the limit. A 15,360-byte line spans eight or nine 2 KB rows,
+so a line time of four planes needs at most 4 x (240 + 9 + 9) = 1,032 ACT, RD
+and PRE commands, against 6,667 command slots.
+
+Starting from empty line buffers is the hard case. The first line of four
+planes takes 960 reads, 4,800 of the at most 6,667 cycles before its deadline,
+so reads must go out in deadline order across all planes from the start. That
+is why urgency counts the reads of every line with an earlier deadline. With
+the reset values (interval 5, margin 256) one line of 240 reads alone turns
+urgent 5 x 240 + 256 = 1,456 cycles before its deadline, and the lines of four
+planes that share a deadline turn urgent together 5 x 960 + 256 = 5,056 cycles
+before it.
+
+Deadlines are compared modulo 2^19. A signed difference reaches 2^18 = 262,144
+cycles, 39 line times, and a plane is never more than 15 lines ahead, so a
+live descriptor always compares correctly. A restart drops every descriptor
+that could age past that range.
+
+Window depth
+------------
+
+``WINDOW_DEPTH`` is planned at 32 entries. The accepted range is 24 to 48 in
+steps of 8, and the value is chosen after trial synthesis against area and the
+pick loop's placed slack. Our fill estimate for the east part of the
+floorplan (40% at 32 entries, 54% at 48) puts one entry at about 85 um2 of
+cells, 680 um2 for each step of eight. The pick loop estimate below loses about
+115 ps going from 32 to 48 entries.
+
+================================ ==========================
+chosen ``WINDOW_DEPTH``          set at trial synthesis
+cells at that depth              set at trial synthesis
+flops at that depth              set at trial synthesis
+================================ ==========================
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The outline follows from our cell estimate and a starting utilisation
+of 56% (macros included), at a width to height ratio of 1.6.
+
+===================================== ================================
+item                                  area
+===================================== ================================
+8,500 scan flops at 0.36 um2          3,060.0 um2
+41,500 other cells at 0.085 um2       3,527.5 um2
+8 x fakeram_256x64 (16.72 x 42.0 um)  8 x 702.24 = 5,617.9 um2
+2 x fakeram7_64x28 (14.63 x 6.0 um)   2 x 87.78 = 175.6 um2
+total                                 12,381.0 um2
+core at 56%                           12,381 / 0.56 = 22,109 um2
+===================================== ================================
+
+A core of height h and width 1.6 h gives h = 117.6 um and a width of 188.1
+um. The floorplan script keeps a margin of four rows (1.08 um) on each side and
+rounds to whole rows and sites, which gives a core of 188.7 x 117.2 um (434
+rows) in a die of 190.8 x 119.3 um. These figures are recomputed from the
+first synthesis after scan insertion and frozen at RTL freeze.
+
+Once the macros and their 2 um halos are taken out, about 14,700 um2 is left
+for 6,590 um2 of cells, a placement density of about 45%.
+
+Placement
+~~~~~~~~~
+
+Data flows from west to east. The eight ring SRAMs form a column against the
+west core edge, four in an upper row flush with the north edge and four in a
+lower row flush with the south edge. Each row is two face-to-face pairs with
+the pins facing an 18 um channel, 2 x (16.72 + 18 + 16.72) = 102.9 um wide.
+The 2 um halo on each side leaves 14 um of rows in a channel, which still get
+taps. Each channel holds its SRAMs' head buffers, write drivers and the hold
+buffers on the SRAM inputs, so every SRAM read stays in its channel.
+
+The band between the SRAM rows is 117.2 - 2 x 42.12 = 32.9 um high (the SRAM
+height rounded up to whole rows). It holds the pixel capture, deadline
+generator, rebalancer, fetch address generator and register file. The ``dp_``
+pins sit in the band's opening on the west edge, and the 64-bit ring write bus
+runs along the band. The 64-bit insertion bus leaves the column to the east.
+
+The east part, 188.7 - 102.9 = 85.8 um wide, holds the window, picker, bank
+tracker and the two 64 x 28 SRAMs, with the command and event port registers
+at the east edge. Of its 9,700 um2 outside the small macros, our estimate
+fills about 40% at depth 32. The west part has about 5,700 um2 of
+rows (band and channels) for the remaining 2,700 um2 of cells, about 47%.
+
+The ring node sits at the north edge just east of the SRAM column, below the
+``rr_`` and ``strap_`` pins. Scan pins, ``test_mode``, ``core_clk`` and
+``core_rst_n`` are on the south edge, the clock and reset in its middle.
+Macros sit on the placement grid with fixed orientation, and any row beside a
+macro is either absent or at least 14 um wide.
+
+Clocks and crossings
+--------------------
+
+============ ========= ========== ===================== =================
+clock        frequency period     enters                registers
+============ ========= ========== ===================== =================
+``core_clk`` 900 MHz   1.111 ns   middle of south edge  almost all
+``pix_clk``  594 MHz   1.683 ns   west edge             pixel capture
+``ring_clk`` 100 MHz   10 ns      north edge            ring node
+============ ========= ========== ===================== =================
+
+The three clocks are mutually asynchronous. Every register uses the rising
+edge, no clock is divided inside the block and none leaves it. Every port
+register sits on an ungated branch, and the clock tree places the port
+registers of each clock within 30 ps of that clock's mean arrival. The core
+tree from the middle of the south edge to the far corners is estimated at
+about 200 ps of insertion delay at SS.
+
+================================ ============== =====================================
+crossing                         signals        scheme
+================================ ============== =====================================
+snapshot, ``pix_clk`` to core    request        ``dfs_sync_bit``, two stages
+snapshot, core to ``pix_clk``    acknowledge    ``dfs_sync_bit``, two stages
+snapshot data                    60 bits        held still while the request is high
+register request, ring to core   request, word  four-phase, word held still
+register response, core to ring  ack, word      four-phase, word held still
+core reset to the ring node      in-reset flag  ``dfs_sync_bit``, then stretched
+``strap_node_id``                4 bits         static
+each reset                       its domain     ``dfs_reset_sync``
+================================ ============== =====================================
+
+A snapshot round trip crosses a synchroniser four times and takes 17 to 22 ns,
+so the core gets a new snapshot every 10 to 13 pixel clocks. When the deadline
+generator sees a snapshot, its position is one pixel clock plus up to four core
+cycles old, about six core cycles. The generator stamps it with the cycle at
+which it arrives, so its deadlines can be late by those six cycles. The other
+errors make them early, because the PIXEL ratio of 388/256 (1.5156) is above
+900/594 (1.5152) and the line period of 6,666 cycles is below the true
+6,666.7. The reset GUARD of 64 cycles therefore covers the crossing with more
+than 50 cycles to spare.
+
+A register access crosses twice. The request reaches ``dfs_regs`` two to three
+core cycles after the ring node raises it, and the acknowledge comes back in
+two to three ring cycles, so a response is ready about four ring cycles after
+the request leaves the ring.
+
+The core's in-reset flag must reach the ring node even after a core reset
+shorter than one ring cycle. It is therefore held in the core domain for at
+least 32 core cycles after the core reset ends, which a two-stage ring
+synchroniser cannot miss, and the ring node stretches it to at least 16 ring
+cycles.
+
+Timing budgets
+--------------
+
+Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, and power and IR
+drop at TT. Every figure below is for SS unless it says otherwise.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the share of the cycle that the outside takes, counted from the
+mean clock arrival at the port registers. The block's share is what remains
+after the setup uncertainty of 33 ps. From that we take the spread of the port
+registers about the mean (30 ps), 5% OCV on the clock latency, and the setup
+time or clock-to-q of the port flop (SDFH at SS, about 25 ps and 75 ps). What is
+left carries the input buffer or output buffer and the wire to the pin. All
+figures are in ps, and the use is an estimate until placed timing.
+
+=========================== ====== ======= ====== ====== ===== ======= =====
+port                        period outside inside clock  flop  left    use
+=========================== ====== ======= ====== ====== ===== ======= =====
+``mc_evt_*`` in             1,111  555     523    40     25    458     40
+``mc_cmd_ready`` in         1,111  445     633    40     25    568     130
+``mc_cmd_valid``, data out  1,111  445     633    40     75    518     35
+``dp_*`` in                 1,683  760     890    35     25    830     40
+``rr_in_*`` in              10,000 5,000   4,967  35     25    4,907   40
+``rr_out_*`` out            10,000 5,000   4,967  35     75    4,857   35
+=========================== ====== ======= ====== ====== ===== ======= =====
+
+``mc_cmd_ready`` is the one input that does more than load a flop. It steers
+the skid buffer, so it fans out to the select of about 130 flops in the port
+register and the skid entry. Those registers hold by a select rather than a
+clock gate, which keeps them on the ungated branch. Every other data input
+goes straight to one flop per bit.
+
+Hold is the tighter side at the ports. The minimum outside delay is zero, so
+at FF an input path must take about 50 ps (a register up to 30 ps after the
+mean, its share of OCV, 8 ps of hold uncertainty and the flop's hold time)
+where a port buffer and a short wire give about 20 ps. We expect two or three
+hold buffers on each of the 136 input bits. An output has about 55 ps of
+clock-to-q and buffer at FF against about 45 ps needed.
+
+Scan ports are timed at half the period of their chain's clock in both modes
+(5 ns in shift). ``scan_en`` and ``test_mode`` are constant in each mode.
+
+Pick loop
+~~~~~~~~~
+
+The loop must fit in 1,111 ps at SS with scan flops, OCV and uncertainty. The
+stage figures are estimates for LVT cells at SS and are to be confirmed by
+placed timing. They assume that each entry's class, row-hit bit and order
+against the other entries (deadline, then age) are registered a cycle ahead,
+so no deadline is compared inside the loop.
+
+============================================================= ======== ========
+stage (ps)                                                    depth 32 depth 48
+============================================================= ======== ========
+clock-to-q of the ready and last-pick flops                   75       75
+mask by the last pick                                         25       25
+broadcast of the 96 ready bits to every entry                 120      150
+entry's own bit from its one-hot bank and command             110      110
+class levels and which levels hold a request                  85       100
+select over the entries                                       200      240
+grant back to the tracker, one OR per bank and command        140      165
+setup of the last-pick flops                                  25       25
+data path                                                     780      890
+5% late derate on the data path                               39       45
+clock skew and OCV between launch and capture                 30       30
+setup uncertainty                                             33       33
+total                                                         882      998
+slack                                                         229      113
+============================================================= ======== ========
+
+A chosen depth is accepted when the loop's placed slack at SS is at least 5%
+of the period (56 ps), which leaves room for routing.
+
+SRAM paths
+~~~~~~~~~~
+
+The fakeram models give a clock-to-q of 218 ps and a setup and hold time of
+50 ps on every input, from a single typical table. They have no slow or fast
+view, so the constraints derate them by 10% each way, and every figure that
+rests on them is an estimate.
+
+======================================================== ======== =====
+path                                                     estimate slack
+======================================================== ======== =====
+SRAM read into the head buffer (240 + 15 + 25)           280      800
+write bus, address and enables into the SRAM             240      840
+(75 clock-to-q, 110 along the band, 55 setup)
+ring select into the insertion register                  450      630
+(eight heads, earliest deadline modulo 2^19)
+insertion bus into the window and row-hit bit            430      650
+(bus, open-row select, 17-bit compare, ACT bypass)
+======================================================== ======== =====
+
+Hold is the concern at the SRAM inputs. Each needs 55 ps of hold, 8 ps of
+uncertainty and about 10 ps for the clock skew to the macro pin, about 73 ps,
+where a flop's clock-to-q at FF gives about 36 ps. That is three BUFx2 delays
+at FF, and up to five where the macro's clock pin lands late. The write data
+is one bus for all eight SRAMs, so its delay is added once before the fan-out,
+and the eight sets of address, write enable and chip enable are fixed one by
+one, about 580 hold buffers in all.
+
+.. include:: spec_constraints.rst
+
+Power grid and IR drop
+----------------------
+
+Straps
+~~~~~~
+
+The grid is M1 follow-pin rails, vertical M7 straps with via stacks down to
+the rails at every crossing, and horizontal M6 straps joined to M7. M6 and M7
+both have 64 nm tracks with 32 nm wires. A wire wider than 33 nm needs 72 nm
+of spacing, so a 0.288 um strap centred on a track takes that track and three
+on each side, seven in all.
+
+===== ============ ======= ======== ============ ===== ===== =====
+layer direction    tracks  width    pair pitch   pairs share limit
+===== ============ ======= ======== ============ ===== ===== =====
+M6    horizontal   1,831   0.288 um 10.752 um    11    8.3%  15%
+M7    vertical     2,948   0.288 um 5.376 um     35    16.7% 30%
+===== ============ ======= ======== ============ ===== ===== =====
+
+A pair is one VDD and one VSS strap, 14 tracks, so the share is 14 / 168 on M6
+and 14 / 84 on M7. We stay well under both limits because M6 and M7 also carry
+the insertion bus and the SRAM column's wiring, where congestion is expected
+first. Every 256 x 64 macro has at least three VDD and three VSS straps
+crossing its M4 supply pins. The project's own script measures the shares on
+the routed database.
+
+Power
+~~~~~
+
+Static IR is judged at the typical corner, 0.7 V, with each 256 x 64 macro at
+2.5 mW and each 64 x 28 macro at 0.6 mW (one read per cycle).
+
+=================================================== =======
+source                                              power
+=================================================== =======
+eight 256 x 64 macros                               20.0 mW
+two 64 x 28 macros                                  1.2 mW
+logic (clock tree and flops, other cells, leakage)  15.0 mW
+total                                               36.2 mW
+=================================================== =======
+
+The logic figure is our estimate. With every clock gate open the clock tree
+and 8,500 flops would take about 13 mW (about 1.5 fF of clock load and 1 fJ of
+internal energy per flop and cycle at 900 MHz). The gated groups idle much of
+the time, which brings this to about 9 mW. The other cells take about 3 mW at
+10% activity, and leakage up to 3 mW. The power check replaces these with the
+workload run's figures. At 0.7 V the total is about 52 mA on each rail.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of 0.7 V, 21 mV on each rail, from the top-level supply to
+the cells. The top-level grid's drop and ours add, so we split it. The block
+keeps its own drop, from its M7 strap pins to the cells, within 1% (7 mV), and
+leaves 2% (14 mV) to the top level for its grid up to those pins and along
+them.
+
+By hand our own drop is about 1 mV. A rail segment between two VDD straps
+5.4 um apart drops about 0.2 mV at twice the average logic current. A via
+stack from M7 to M1 carries about 4 uA for about 0.3 mV. Each 256 x 64 macro
+draws 3.6 mA through about 160 via stacks onto its M4 pins, about 0.7 mV.
+
+The block's analysis feeds each rail over its M7 straps, so the drop along the
+straps is the top level's. Under the SRAM rows one VDD strap carries about
+22 uA per um of its length. Fed every 39 um (at the north and south edges and
+at two points between) it drops about 6 mV between feeds. Fed at the edges
+alone it would drop about 31 mV, more than the whole limit, so the top-level
+grid must reach the straps over the block.
+
+Resets
+------
+
+Each domain has its own reset pin, asserted asynchronously and released by a
+``dfs_reset_sync`` in two stages. All other flops take the synchroniser's
+output as a synchronous reset, so a domain's flops clear at the first edge of
+its clock after the pin falls. If the pin rises just after edge k, the
+synchroniser releases at edge k + 2, and from edge k + 3 on the domain works
+normally. We call edge k + 3 the first cycle after the reset. With
+``test_mode`` high the pin drives the flops' reset directly.
+
+A reset of one domain leaves the other two running. The outcome at the ports
+is given in the Dalby-DFS interface, section "Resets". Inside the block each
+reset works as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - reset
+     - while asserted
+     - first cycle after
+   * - core
+     - The window, rings, tracker, generators, registers and command port
+       clear. ``mc_cmd_valid`` falls at the first edge, and an event presented
+       from that edge on is dropped. A command that was offered when the pin
+       fell can still be transferred at that first edge, and the block forgets
+       it. This is safe because after the reset every bank waits tRC and is
+       precharged before its first ACT. The ring node answers every request
+       for this node with an error response, a request already held included.
+     - An event presented at edge k + 3 is applied. The command port is idle,
+       since no descriptor exists yet. The ring node still answers with
+       errors until the stretched in-reset flag falls, at least 16 ring
+       cycles later, and then serves requests normally.
+   * - pixel
+     - The pixel side of the snapshot handshake clears. The held snapshot
+       keeps its value, because the core side may be sampling it while its
+       synchronised request is still high.
+     - The pixel side waits for the acknowledge to fall before it raises a
+       request. The first snapshot is marked first and restarts every
+       enabled plane.
+   * - ring
+     - The node clears and the outgoing slot is empty. A held request is lost
+       without a response. The held request word keeps its value for the
+       same reason as the snapshot, and a register access that the core side
+       had already seen completes.
+     - The slot registered at edge k + 3 is passed on or served. The node
+       raises no request to the core until the old acknowledge has fallen.
+
+Scan and test
+-------------
+
+Every functional flop becomes an SDFH scan flop. The six flops of the three
+reset synchronisers, which need an asynchronous reset, are the only flops left
+out. Flops are swapped by a script after the floorplan and stitched by location
+after the first global placement into 16 chains. Chains 0 to 13 are on
+``core_clk``, chain 14 on ``pix_clk`` and chain 15 on ``ring_clk``. No chain
+crosses a domain, so there are no lockup latches. SDFH has only a QN output, so
+each chain inverts once per flop and its polarity at ``scan_out`` follows its
+length.
+
+By estimate the pixel domain has about 130 flops and the ring domain about 200,
+which leaves about 8,100 for the 14 core chains, about 580 each. A full load
+then takes 580 shift cycles, 5.8 us at 100 MHz.
+
+==================== ============= ============= ==================================
+mode                 ``scan_en``   ``test_mode`` behaviour
+==================== ============= ============= ==================================
+functional           0             0             as specified
+shift                1             1             all clocks at 10 ns, clock gates
+                                                 open, SRAM chip enables low,
+                                                 resets straight from the pins
+==================== ============= ============= ==================================
+
+The SRAMs are idle in shift and are not covered by scan. Until the chains are
+stitched, ``scan_out`` is tied low in the RTL and the scan ports are listed as
+inserted. Our own checks cover the rest: a shift simulation through every
+chain on the final netlist, and a short four-state simulation in which no
+control output (``mc_cmd_valid``, ``rr_out_valid``) is unknown after reset.
