@@ -316,8 +316,8 @@ node sees a core reset up to three ``ring_clk`` cycles after
 ``core_rst_n`` falls, and until at least 16 ``ring_clk`` cycles after it
 rises; a request answered within the first three cycles may still get a done
 response, for an access that the registers completed before the reset. A write to a read-only register is
-answered with an error and changes nothing. While ``ring_rst_n`` is low the
-outgoing slot is empty; a request held at a ring reset is lost without a
+answered with an error and changes nothing. From the first ``ring_clk`` edge after ``ring_rst_n``
+falls until the ring domain is released, the outgoing slot is empty; a request held at a ring reset is lost without a
 response. ``ring_rst_n`` must be shared by every node on the ring.
 
 Registers
@@ -433,8 +433,9 @@ BASE, STRIDE and WIDTH at the next line that its generator starts; TIMING0 and
 TIMING1 for counters started after the write; SCHED, RECENT and GUARD from the
 next cycle; PIXEL and FRAME at the next snapshot; CREDIT at the next change of
 the enabled planes. A plane that is enabled starts at the next snapshot as
-after a restart (below). A plane that is disabled generates no further
-descriptors; those already generated are still issued.
+after a restart (below). A plane that is disabled finishes the line in
+progress and then generates no further descriptors; those already generated
+are still issued.
 
 Fetch behaviour
 ---------------
