@@ -1,0 +1,1949 @@
+// Self-checking top-level testbench of the display fetch scheduler
+module dalby_dfs_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // 4K60 scanout
+  localparam int H_ACTIVE = 3840;
+  localparam int H_TOTAL = 4400;
+  localparam int V_ACTIVE = 2160;
+  localparam int V_TOTAL = 2250;
+  localparam int PIXELS_PER_BURST = 16;
+  localparam int BURSTS_PER_SIXTEENTH = 15;
+  localparam real PIX_HIGH_NS = 0.841;
+  localparam real PIX_LOW_NS = 0.842;
+  localparam real PIX_NS = PIX_HIGH_NS + PIX_LOW_NS;
+  localparam real LINE_NS = H_TOTAL * PIX_NS;
+  localparam real RING_NS = 10.0;
+
+  // Ring nodes
+  localparam logic [3:0] NODE_ID = 4'h9;
+  localparam logic [3:0] OTHER_NODE = 4'h3;
+
+  // Commands and bank events
+  localparam logic [1:0] CMD_ACT = 2'd1;
+  localparam logic [1:0] CMD_RD = 2'd2;
+  localparam logic [1:0] CMD_PRE = 2'd3;
+  localparam logic [1:0] EVENT_CLOSE = 2'd0;
+  localparam logic [1:0] EVENT_OPEN = 2'd1;
+  localparam logic [1:0] EVENT_REFRESH = 2'd2;
+  localparam logic [1:0] EVENT_REFRESH_ALL = 2'd3;
+
+  // Ring slot kinds
+  localparam logic [1:0] SLOT_READ = 2'd0;
+  localparam logic [1:0] SLOT_WRITE = 2'd1;
+  localparam logic [1:0] SLOT_DONE = 2'd2;
+  localparam logic [1:0] SLOT_ERROR = 2'd3;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_MISSED = 12'h008;
+  localparam logic [11:0] REG_COMMANDS = 12'h00C;
+  localparam logic [11:0] REG_READS = 12'h010;
+  localparam logic [11:0] REG_TIMING0 = 12'h020;
+  localparam logic [11:0] REG_TIMING1 = 12'h024;
+  localparam logic [11:0] REG_SCHED = 12'h028;
+  localparam logic [11:0] REG_RECENT = 12'h02C;
+  localparam logic [11:0] REG_CREDIT = 12'h030;
+  localparam logic [11:0] REG_PIXEL = 12'h034;
+  localparam logic [11:0] REG_FRAME = 12'h038;
+  localparam logic [11:0] REG_GUARD = 12'h03C;
+  localparam logic [11:0] REG_BASE = 12'h100;
+  localparam logic [11:0] REG_STRIDE = 12'h104;
+  localparam logic [11:0] REG_WIDTH = 12'h108;
+
+  // Segment states
+  localparam int SEGMENT_ACTIVE = 0;
+  localparam int SEGMENT_DISABLED = 1;
+  localparam int SEGMENT_ENDED = 2;
+
+  // Ring operation states
+  localparam int OP_QUEUED = 0;
+  localparam int OP_SENT = 1;
+  localparam int OP_TAKEN = 2;
+  localparam int OP_DONE = 3;
+  localparam int OP_LOST = 4;
+
+  // Ports
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        pix_clk = 1'b0;
+  logic        pix_rst_n = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic [11:0] dp_line = 12'd1234;
+  logic [12:0] dp_hpos = 13'd77;
+  logic        dp_hblank = 1'b0;
+  logic        dp_vblank = 1'b0;
+  logic [31:0] dp_fill = 32'h0;
+  logic        mc_cmd_valid;
+  logic [63:0] mc_cmd_data;
+  logic        mc_cmd_ready = 1'b0;
+  logic        mc_evt_valid = 1'b0;
+  logic [1:0]  mc_evt_kind = 2'd0;
+  logic        mc_evt_rank = 1'b0;
+  logic [3:0]  mc_evt_bank = 4'd0;
+  logic [16:0] mc_evt_row = 17'd0;
+  logic        rr_in_valid = 1'b0;
+  logic [1:0]  rr_in_kind = 2'd0;
+  logic [15:0] rr_in_addr = 16'd0;
+  logic [31:0] rr_in_data = 32'd0;
+  logic        rr_out_valid;
+  logic [1:0]  rr_out_kind;
+  logic [15:0] rr_out_addr;
+  logic [31:0] rr_out_data;
+  logic [3:0]  strap_node_id = NODE_ID;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = 16'h0;
+  logic [15:0] scan_out;
+
+  dalby_dfs dut (.*);
+
+  // Run settings
+  string test_name = "workload";
+  int    seed = 1;
+  real   core_ns = 1.111;
+  real   core_high_ns;
+  real   core_low_ns;
+  real   run_limit_ns = 120000.0;
+  int    errors = 0;
+
+  // Controller settings
+  bit ready_stretches = 1'b0;
+  bit rd_limit = 1'b0;
+  int foreign_permille = 0;
+  int refresh_permille = 0;
+  int refresh_all_period = 0;
+  int conflict_permille = 0;
+  bit refresh_hold = 1'b0;
+
+  // Core-side counters
+  int cycle = 0;
+  int core_low_edges = 0;
+  int core_released_edges = 0;
+  int commands = 0;
+  int reads = 0;
+  int activates = 0;
+  int precharges = 0;
+  int fixups = 0;
+  int events = 0;
+  int foreign_events = 0;
+  int last_read_cycle = -1000;
+  int last_transfer_cycle = -1000;
+  real core_assert_ns = -1.0e9;
+  real core_release_ns = -1.0e9;
+
+  // Figures
+  bit measure_reads = 1'b0;
+  int credit_cycles = 0;
+  int credit_reads = 0;
+  bit measure_commands = 1'b0;
+  int measure_start_cycle = 0;
+  int measure_end_cycle = -1;
+  int measured_commands = 0;
+  int missed_lines = 0;
+  int checked_lines = 0;
+
+  // A simulator that goes on after an error prints the first 40 of them
+  function automatic void fail(input string what);
+    errors++;
+    if (errors <= 40) begin
+      $error("%s: %s (at %0.1f ns, core cycle %0d)", test_name, what, $realtime, cycle);
+    end
+  endfunction
+
+  // Random numbers, the same in every simulator
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int wrap_line(input int line);
+    return ((line % V_TOTAL) + V_TOTAL) % V_TOTAL;
+  endfunction
+
+  // Register shadow
+  logic [31:0] register_value [0:1023];
+  logic [31:0] register_mask [0:1023];
+  logic [31:0] register_reset [0:1023];
+  bit          register_known [0:1023];
+  bit          register_writable [0:1023];
+
+  function automatic void define_register(input logic [11:0] offset, input logic [31:0] reset_value, input logic [31:0] mask, input bit writable);
+    register_known[offset[11:2]] = 1'b1;
+    register_writable[offset[11:2]] = writable;
+    register_reset[offset[11:2]] = reset_value;
+    register_mask[offset[11:2]] = mask;
+  endfunction
+
+  function automatic void reset_registers();
+    for (int index = 0; index < 1024; index++) begin
+      register_value[index] = register_reset[index];
+    end
+  endfunction
+
+  function automatic logic [31:0] register(input logic [11:0] offset);
+    return register_value[offset[11:2]];
+  endfunction
+
+  initial begin
+    for (int index = 0; index < 1024; index++) begin
+      register_known[index] = 1'b0;
+      register_writable[index] = 1'b0;
+      register_reset[index] = 32'h0;
+      register_mask[index] = 32'h0;
+    end
+    define_register(REG_ID, 32'h0DF5_0001, 32'hFFFF_FFFF, 1'b0);
+    define_register(REG_CTRL, 32'h0, 32'h0000_000F, 1'b1);
+    define_register(REG_MISSED, 32'h0, 32'h0000_FFFF, 1'b0);
+    define_register(REG_COMMANDS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    define_register(REG_READS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    define_register(REG_TIMING0, 32'h3711_2611, 32'h7F7F_7F7F, 1'b1);
+    define_register(REG_TIMING1, 32'h0000_FC7E, 32'h0000_FFFF, 1'b1);
+    define_register(REG_SCHED, 32'h0055_0100, 32'h0FFF_FFFF, 1'b1);
+    define_register(REG_RECENT, 32'h0000_0800, 32'h0000_FFFF, 1'b1);
+    define_register(REG_CREDIT, 32'h0010_0008, 32'h00FF_000F, 1'b1);
+    define_register(REG_PIXEL, 32'h1A0A_0184, 32'hFFFF_FFFF, 1'b1);
+    define_register(REG_FRAME, 32'h08CA_0870, 32'h0FFF_0FFF, 1'b1);
+    define_register(REG_GUARD, 32'h0000_0040, 32'h0000_FFFF, 1'b1);
+    for (int plane = 0; plane < 4; plane++) begin
+      define_register(REG_BASE + 12'(16 * plane), 32'h0, 32'h07FF_FFFF, 1'b1);
+      define_register(REG_STRIDE + 12'(16 * plane), 32'h0, 32'h0003_FFFF, 1'b1);
+      define_register(REG_WIDTH + 12'(16 * plane), 32'h0, 32'h0000_03FF, 1'b1);
+    end
+    reset_registers();
+  end
+
+  // Bank timing limits as programmed
+  function automatic int t_rcd();
+    return int'(register(REG_TIMING0) & 32'h7F);
+  endfunction
+
+  function automatic int t_ras();
+    return int'((register(REG_TIMING0) >> 8) & 32'h7F);
+  endfunction
+
+  function automatic int t_rp();
+    return int'((register(REG_TIMING0) >> 16) & 32'h7F);
+  endfunction
+
+  function automatic int t_rc();
+    return int'((register(REG_TIMING0) >> 24) & 32'h7F);
+  endfunction
+
+  function automatic int t_rfc_pb();
+    return int'(register(REG_TIMING1) & 32'hFF);
+  endfunction
+
+  function automatic int t_rfc_ab();
+    return int'((register(REG_TIMING1) >> 8) & 32'hFF);
+  endfunction
+
+  function automatic int credit_total();
+    return int'(register(REG_CREDIT) & 32'hF);
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_ns));
+    core_high_ns = $floor(core_ns * 500.0) / 1000.0;
+    core_low_ns = core_ns - core_high_ns;
+    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 32'h0) begin
+      random_state = 32'h1;
+    end
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #(PIX_LOW_NS) pix_clk = 1'b1;
+      #(PIX_HIGH_NS) pix_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #2.9;
+    forever begin
+      #(RING_NS / 2.0) ring_clk = 1'b1;
+      #(RING_NS / 2.0) ring_clk = 1'b0;
+    end
+  end
+
+  // Display pipe: scanout position, line buffers and fetch-ahead credit
+
+  int  display_line = 1234;
+  int  display_hpos = 77;
+  bit  display_running = 1'b0;
+  int  pix_released_edges = 0;
+  bit  restart_after_reset = 1'b0;
+  int  restart_line = 0;
+  int  restart_hpos = 0;
+  bit  jump_request = 1'b0;
+  int  jump_line = 0;
+  int  jump_hpos = 0;
+  int  restart_cycle = -1;
+  int  buffer_bursts [4];
+  int  plane_credit [4];
+  logic [3:0] enabled = 4'h0;
+  bit  lead_sum_check = 1'b0;
+
+  function automatic int fill_level(input int plane);
+    int level = buffer_bursts[plane] / BURSTS_PER_SIXTEENTH;
+    return (level > 255) ? 255 : level;
+  endfunction
+
+  function automatic int enabled_count();
+    int count = 0;
+    for (int plane = 0; plane < 4; plane++) begin
+      count += int'(enabled[plane]);
+    end
+    return count;
+  endfunction
+
+  // The most lines that one plane may run ahead: every other enabled plane
+  // keeps at least one line of the total.
+  function automatic int lead_bound();
+    int count = enabled_count();
+    return (count == 0) ? 0 : credit_total() - (count - 1);
+  endfunction
+
+  function automatic void split_credit();
+    int count = enabled_count();
+    int share;
+    int remainder;
+    for (int plane = 0; plane < 4; plane++) begin
+      plane_credit[plane] = 0;
+    end
+    if (count == 0) begin
+      return;
+    end
+    share = credit_total() / count;
+    remainder = credit_total() % count;
+    for (int plane = 0; plane < 4; plane++) begin
+      if (enabled[plane]) begin
+        plane_credit[plane] = share + ((remainder > 0) ? 1 : 0);
+        if (remainder > 0) begin
+          remainder--;
+        end
+        if (plane_credit[plane] < 1) begin
+          plane_credit[plane] = 1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void rebalance_credit();
+    int donor = -1;
+    int receiver = -1;
+    int threshold = int'((register(REG_CREDIT) >> 16) & 32'hFF);
+    for (int plane = 0; plane < 4; plane++) begin
+      if (enabled[plane]) begin
+        if (donor < 0 || fill_level(plane) > fill_level(donor)) begin
+          donor = plane;
+        end
+        if (receiver < 0 || fill_level(plane) < fill_level(receiver)) begin
+          receiver = plane;
+        end
+      end
+    end
+    if (donor >= 0 && donor != receiver && fill_level(donor) - fill_level(receiver) > threshold && plane_credit[donor] > 1) begin
+      plane_credit[donor]--;
+      plane_credit[receiver]++;
+    end
+  endfunction
+
+  // Line that the display shows a number of pixel clocks from now
+  function automatic int line_after(input int pixels);
+    int position = display_line * H_TOTAL + display_hpos + pixels;
+    int frame = V_TOTAL * H_TOTAL;
+    position = ((position % frame) + frame) % frame;
+    return position / H_TOTAL;
+  endfunction
+
+  function automatic int pixels_in(input real nanoseconds);
+    return int'(nanoseconds / PIX_NS);
+  endfunction
+
+  always @(posedge pix_clk) begin
+    if (pix_rst_n) begin
+      if (pix_released_edges < 1000) begin
+        pix_released_edges++;
+      end
+      if (pix_released_edges == 2 && restart_after_reset) begin
+        // Present the new position so that the block samples it at the
+        // first edge after its synchroniser has released the pixel side
+        restart_after_reset = 1'b0;
+        display_line = restart_line;
+        display_hpos = restart_hpos;
+        display_running = 1'b1;
+        restart_cycle = cycle;
+        restart_enabled_planes(restart_line, line_after(64));
+        drive_display();
+      end else if (pix_released_edges > 2 && display_running) begin
+        if (jump_request) begin
+          jump_request = 1'b0;
+          display_line = jump_line;
+          display_hpos = jump_hpos;
+          restart_enabled_planes(jump_line, line_after(64));
+        end else begin
+          display_hpos++;
+          if (display_hpos == H_TOTAL) begin
+            display_hpos = 0;
+            display_line = wrap_line(display_line + 1);
+          end
+        end
+        drive_display();
+      end
+    end
+  end
+
+  // The display pipe stops with the pixel reset and holds its outputs
+  always @(negedge pix_rst_n) begin
+    pix_released_edges = 0;
+  end
+
+  task automatic drive_display();
+    logic [31:0] fill;
+    if (display_line < V_ACTIVE && display_hpos < H_ACTIVE && display_hpos % PIXELS_PER_BURST == 0) begin
+      for (int plane = 0; plane < 4; plane++) begin
+        if (display_hpos / PIXELS_PER_BURST < int'(register(REG_WIDTH + 12'(16 * plane)) & 32'h3FF) && buffer_bursts[plane] > 0) begin
+          buffer_bursts[plane]--;
+        end
+      end
+    end
+    if (display_hpos == 0) begin
+      line_deadline(display_line);
+    end
+    if (display_hpos == H_ACTIVE) begin
+      rebalance_credit();
+    end
+    for (int plane = 0; plane < 4; plane++) begin
+      fill[8 * plane +: 8] = 8'(fill_level(plane));
+    end
+    dp_line <= 12'(display_line);
+    dp_hpos <= 13'(display_hpos);
+    dp_hblank <= (display_hpos >= H_ACTIVE);
+    dp_vblank <= (display_line >= V_ACTIVE);
+    dp_fill <= fill;
+  endtask
+
+  // Scoreboard: restarts, lines and bursts
+
+  // A segment is the run of lines that a plane fetches between two restarts.
+  int          segment_next [4];
+  int          segment_first_valid [4];
+  int          segment_current [4];
+  int          plane_epoch [4];
+  int          segment_id [4][2];
+  int          segment_state [4][2];
+  int          segment_epoch [4][2];
+  int          segment_origin [4][2];
+  int          segment_sure [4][2];
+  int          segment_limit [4][2];
+  int          segment_grace [4][2];
+  int          segment_furthest [4][2];
+  logic [26:0] segment_base [4][2];
+  logic [17:0] segment_stride [4][2];
+  int          segment_width [4][2];
+
+  // Lines of a segment, indexed by line modulo 32
+  bit            line_valid [4][2][32];
+  int            line_number [4][2][32];
+  int            line_segment [4][2][32];
+  int            line_count [4][2][32];
+  int            line_deadline_cycle [4][2][32];
+  logic [1023:0] line_map [4][2][32];
+
+  initial begin
+    for (int plane = 0; plane < 4; plane++) begin
+      segment_next[plane] = 0;
+      segment_first_valid[plane] = 0;
+      segment_current[plane] = -1;
+      plane_epoch[plane] = -1;
+      buffer_bursts[plane] = 0;
+      plane_credit[plane] = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        segment_id[plane][parity] = -1;
+        segment_state[plane][parity] = SEGMENT_ENDED;
+        for (int slot = 0; slot < 32; slot++) begin
+          line_valid[plane][parity][slot] = 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic void start_segment(input int plane, input int snapshot_low, input int snapshot_high);
+    int id = segment_next[plane];
+    int parity = id & 1;
+    logic [31:0] base;
+    logic [31:0] stride;
+    end_segment(plane, SEGMENT_ENDED);
+    segment_next[plane]++;
+    segment_current[plane] = id;
+    segment_id[plane][parity] = id;
+    segment_state[plane][parity] = SEGMENT_ACTIVE;
+    segment_epoch[plane][parity] = (plane_epoch[plane] < 0) ? -1 : 1 - plane_epoch[plane];
+    plane_epoch[plane] = segment_epoch[plane][parity];
+    segment_origin[plane][parity] = snapshot_low;
+    segment_sure[plane][parity] = wrap_line(snapshot_high - snapshot_low) + 1;
+    base = register(REG_BASE + 12'(16 * plane));
+    stride = register(REG_STRIDE + 12'(16 * plane));
+    segment_base[plane][parity] = base[26:0];
+    segment_stride[plane][parity] = stride[17:0];
+    segment_width[plane][parity] = int'(register(REG_WIDTH + 12'(16 * plane)) & 32'h3FF);
+    segment_grace[plane][parity] = 0;
+    segment_limit[plane][parity] = 0;
+    segment_furthest[plane][parity] = 0;
+    for (int slot = 0; slot < 32; slot++) begin
+      line_valid[plane][parity][slot] = 1'b0;
+    end
+  endfunction
+
+  function automatic void end_segment(input int plane, input int state);
+    int id = segment_current[plane];
+    int parity;
+    if (id < 0) begin
+      return;
+    end
+    parity = id & 1;
+    segment_current[plane] = (state == SEGMENT_ENDED) ? -1 : id;
+    if (segment_state[plane][parity] == SEGMENT_ACTIVE) begin
+      segment_state[plane][parity] = state;
+      segment_grace[plane][parity] = cycle + 200;
+      segment_limit[plane][parity] = wrap_line(line_after(pixels_in(300.0)) + plane_credit[plane] + 2 - segment_origin[plane][parity]);
+    end
+    if (state == SEGMENT_ENDED) begin
+      segment_current[plane] = -1;
+    end
+  endfunction
+
+  function automatic void restart_enabled_planes(input int snapshot_low, input int snapshot_high);
+    for (int plane = 0; plane < 4; plane++) begin
+      buffer_bursts[plane] = 0;
+      if (enabled[plane]) begin
+        start_segment(plane, snapshot_low, snapshot_high);
+      end
+    end
+  endfunction
+
+  // A CTRL write as the block takes it off the ring
+  function automatic void plane_enables_written(input logic [3:0] value);
+    logic [3:0] previous = enabled;
+    for (int plane = 0; plane < 4; plane++) begin
+      if (previous[plane] && !value[plane] && segment_current[plane] >= 0) begin
+        end_segment(plane, SEGMENT_DISABLED);
+      end
+    end
+    enabled = value;
+    if (value != previous) begin
+      split_credit();
+    end
+    if (display_running && pix_rst_n) begin
+      for (int plane = 0; plane < 4; plane++) begin
+        if (!previous[plane] && value[plane]) begin
+          start_segment(plane, line_after(-8), line_after(pixels_in(300.0)));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void end_all_segments();
+    for (int plane = 0; plane < 4; plane++) begin
+      end_segment(plane, SEGMENT_ENDED);
+      segment_first_valid[plane] = segment_next[plane];
+      plane_epoch[plane] = -1;
+    end
+  endfunction
+
+  // Line start: the deadline of every line that the display now shows
+  task automatic line_deadline(input int line);
+    int id;
+    int parity;
+    int distance;
+    int slot;
+    bit started;
+    bit complete;
+    // Every enabled plane has read at least its credit ahead of the line
+    // just ended, so together they cover the credit total.
+    if (lead_sum_check && line < V_ACTIVE) begin
+      int sum = 0;
+      int ahead;
+      string leads = "";
+      for (int plane = 0; plane < 4; plane++) begin
+        id = segment_current[plane];
+        if (enabled[plane] && id >= 0) begin
+          parity = id & 1;
+          ahead = segment_furthest[plane][parity] - wrap_line(line - 1 - segment_origin[plane][parity]);
+          sum += ahead;
+          leads = {leads, $sformatf(" %0d", ahead)};
+        end
+      end
+      if (sum < credit_total()) begin
+        fail($sformatf("at the start of line %0d the enabled planes had read%s lines ahead, together less than the credit total of %0d",
+                       line, leads, credit_total()));
+      end
+    end
+    if (line >= V_ACTIVE) begin
+      return;
+    end
+    for (int plane = 0; plane < 4; plane++) begin
+      id = segment_current[plane];
+      if (id < 0) begin
+        continue;
+      end
+      parity = id & 1;
+      if (segment_state[plane][parity] != SEGMENT_ACTIVE || segment_width[plane][parity] == 0) begin
+        continue;
+      end
+      distance = wrap_line(line - segment_origin[plane][parity]);
+      if (distance == 0 || distance > V_TOTAL / 2) begin
+        continue;
+      end
+      slot = line % 32;
+      started = line_valid[plane][parity][slot] && line_segment[plane][parity][slot] == id && line_number[plane][parity][slot] == line;
+      complete = started && line_count[plane][parity][slot] == segment_width[plane][parity];
+      if (distance < segment_sure[plane][parity] && !started) begin
+        continue;
+      end
+      checked_lines++;
+      if (started) begin
+        line_deadline_cycle[plane][parity][slot] = cycle;
+      end
+      if (!complete) begin
+        missed_lines++;
+        fail($sformatf("plane %0d line %0d: deadline passed with %0d of %0d bursts read", plane, line,
+                       started ? line_count[plane][parity][slot] : 0, segment_width[plane][parity]));
+      end
+    end
+  endtask
+
+  // Every RD is matched to its plane, restart and line, and its burst is
+  // marked; a burst read twice or outside the line fails.
+  function automatic void score_read(input logic [63:0] command, input int first_seen);
+    int plane = int'(command[34:33]);
+    int line = int'(command[32:21]);
+    int epoch = int'(command[0]);
+    int id = -1;
+    int parity;
+    int distance;
+    int slot;
+    int ahead;
+    logic [26:0] burst;
+    logic [26:0] offset;
+    int current = segment_current[plane];
+    int previous;
+
+    // Restart that the read belongs to
+    if (current >= 0 && segment_state[plane][current & 1] != SEGMENT_ENDED
+        && (segment_epoch[plane][current & 1] == epoch || segment_epoch[plane][current & 1] < 0)) begin
+      id = current;
+    end else begin
+      previous = (current >= 0) ? current - 1 : segment_next[plane] - 1;
+      if (previous >= segment_first_valid[plane] && segment_id[plane][previous & 1] == previous
+          && (segment_epoch[plane][previous & 1] == epoch || segment_epoch[plane][previous & 1] < 0)
+          && (segment_state[plane][previous & 1] == SEGMENT_DISABLED || first_seen <= segment_grace[plane][previous & 1])) begin
+        id = previous;
+      end
+    end
+    if (id < 0) begin
+      fail($sformatf("RD of plane %0d line %0d epoch %0d matches no enabled plane or recent restart", plane, line, epoch));
+      return;
+    end
+    parity = id & 1;
+    if (segment_epoch[plane][parity] < 0) begin
+      segment_epoch[plane][parity] = epoch;
+      if (id == current) begin
+        plane_epoch[plane] = epoch;
+      end else if (current >= 0 && segment_epoch[plane][current & 1] < 0) begin
+        segment_epoch[plane][current & 1] = 1 - epoch;
+        plane_epoch[plane] = 1 - epoch;
+      end
+    end
+
+    // Line within the restart
+    if (line >= V_ACTIVE) begin
+      fail($sformatf("RD of plane %0d for blanking line %0d", plane, line));
+      return;
+    end
+    distance = wrap_line(line - segment_origin[plane][parity]);
+    if (distance == 0 || distance > V_TOTAL / 2) begin
+      fail($sformatf("RD of plane %0d line %0d, which is not after the restart at line %0d", plane, line, segment_origin[plane][parity]));
+      return;
+    end
+    if (segment_state[plane][parity] == SEGMENT_DISABLED && distance > segment_limit[plane][parity]) begin
+      fail($sformatf("RD of plane %0d line %0d, generated after the plane was disabled", plane, line));
+      return;
+    end
+    if (segment_state[plane][parity] == SEGMENT_ACTIVE) begin
+      ahead = wrap_line(line - display_line);
+      if (ahead <= V_TOTAL / 2) begin
+        if (ahead > lead_bound() + 1 || (ahead == lead_bound() + 1 && display_hpos < H_TOTAL - 64)) begin
+          fail($sformatf("RD of plane %0d line %0d while the display is at line %0d: more than %0d lines ahead", plane, line, display_line, lead_bound()));
+        end
+      end
+    end
+
+    // Burst within the line
+    burst = {command[56:40], command[61], command[58:57], command[60:59], command[39:35]};
+    offset = burst - segment_base[plane][parity] - 27'(line * segment_stride[plane][parity]);
+    if (offset >= 27'(segment_width[plane][parity])) begin
+      fail($sformatf("RD of plane %0d line %0d at burst address 0x%07h, outside the line's %0d bursts", plane, line, burst, segment_width[plane][parity]));
+      return;
+    end
+    slot = line % 32;
+    if (!line_valid[plane][parity][slot] || line_segment[plane][parity][slot] != id || line_number[plane][parity][slot] != line) begin
+      line_valid[plane][parity][slot] = 1'b1;
+      line_segment[plane][parity][slot] = id;
+      line_number[plane][parity][slot] = line;
+      line_count[plane][parity][slot] = 0;
+      line_deadline_cycle[plane][parity][slot] = -1;
+      line_map[plane][parity][slot] = '0;
+    end
+    if (line_map[plane][parity][slot][offset[9:0]]) begin
+      fail($sformatf("plane %0d line %0d burst %0d read twice", plane, line, offset));
+      return;
+    end
+    line_map[plane][parity][slot][offset[9:0]] = 1'b1;
+    line_count[plane][parity][slot]++;
+    if (distance > segment_furthest[plane][parity]) begin
+      segment_furthest[plane][parity] = distance;
+    end
+    if (segment_state[plane][parity] == SEGMENT_ACTIVE) begin
+      buffer_bursts[plane]++;
+    end
+    if (line_count[plane][parity][slot] == segment_width[plane][parity] && line_deadline_cycle[plane][parity][slot] >= 0
+        && cycle > line_deadline_cycle[plane][parity][slot]) begin
+      $display("INFO %s: plane %0d line %0d completed %0d cycles after its deadline", test_name, plane, line,
+               cycle - line_deadline_cycle[plane][parity][slot]);
+    end
+  endfunction
+
+  // Some line within credit still has a burst to read
+  function automatic bit read_in_credit();
+    int id;
+    int parity;
+    int line;
+    int distance;
+    int slot;
+    for (int plane = 0; plane < 4; plane++) begin
+      id = segment_current[plane];
+      if (id < 0 || !enabled[plane]) begin
+        continue;
+      end
+      parity = id & 1;
+      if (segment_state[plane][parity] != SEGMENT_ACTIVE || segment_width[plane][parity] == 0) begin
+        continue;
+      end
+      for (int ahead = 0; ahead <= plane_credit[plane]; ahead++) begin
+        line = wrap_line(display_line + ahead);
+        distance = wrap_line(line - segment_origin[plane][parity]);
+        if (line >= V_ACTIVE || distance == 0 || distance > V_TOTAL / 2) begin
+          continue;
+        end
+        slot = line % 32;
+        if (line_valid[plane][parity][slot] && line_segment[plane][parity][slot] == id && line_number[plane][parity][slot] == line) begin
+          if (line_count[plane][parity][slot] < segment_width[plane][parity]) begin
+            return 1'b1;
+          end
+        end else if (distance >= segment_sure[plane][parity]) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Memory controller: bank state, timing checks, readiness and events
+
+  bit          bank_open [32];
+  logic [16:0] bank_row [32];
+  bit          bank_unknown [32];
+  int          bank_activated [32];
+  int          bank_precharged [32];
+  int          bank_busy [32];
+  int          bank_quiet [32];
+  int          bank_event [32];
+  logic [1:0]  bank_event_kind [32];
+
+  // Events waiting to be presented, fix-ups first
+  logic [23:0] fixup_queue [$];
+  logic [23:0] script_queue [$];
+  logic [23:0] reset_queue [$];
+  logic [23:0] release_event;
+  bit          release_event_pending = 1'b0;
+
+  bit          port_fresh = 1'b1;
+  logic [63:0] port_held;
+  int          port_first_seen = 0;
+  bit          ready_level = 1'b1;
+  int          ready_left = 0;
+  int          next_refresh_all = 0;
+
+  initial begin
+    for (int bank = 0; bank < 32; bank++) begin
+      bank_open[bank] = 1'b0;
+      bank_row[bank] = '0;
+      bank_unknown[bank] = 1'b1;
+      bank_activated[bank] = -100000;
+      bank_precharged[bank] = -100000;
+      bank_busy[bank] = -100000;
+      bank_quiet[bank] = 0;
+      bank_event[bank] = -100000;
+      bank_event_kind[bank] = EVENT_CLOSE;
+    end
+  end
+
+  // An event as the controller presents it: the bank's resulting state
+  function automatic void apply_event(input logic [1:0] kind, input logic rank, input logic [3:0] group_bank, input logic [16:0] row);
+    int bank = int'({rank, group_bank});
+    bit accepted = core_rst_n && core_released_edges >= 3;
+    events++;
+    bank_event_kind[bank] = kind;
+    case (kind)
+      EVENT_CLOSE: begin
+        bank_open[bank] = 1'b0;
+        bank_precharged[bank] = cycle;
+        bank_event[bank] = cycle;
+        if (accepted) begin
+          bank_unknown[bank] = 1'b0;
+        end
+      end
+      EVENT_OPEN: begin
+        bank_open[bank] = 1'b1;
+        bank_row[bank] = row;
+        bank_activated[bank] = cycle;
+        bank_event[bank] = cycle;
+        if (accepted) begin
+          bank_unknown[bank] = 1'b0;
+        end
+      end
+      EVENT_REFRESH: begin
+        bank_open[bank] = 1'b0;
+        bank_busy[bank] = cycle + t_rfc_pb();
+        bank_event[bank] = cycle;
+        if (accepted) begin
+          bank_unknown[bank] = 1'b0;
+        end
+      end
+      default: begin
+        for (int other = 16 * int'(rank); other < 16 * int'(rank) + 16; other++) begin
+          bank_open[other] = 1'b0;
+          bank_busy[other] = cycle + t_rfc_ab();
+          bank_event[other] = cycle;
+          bank_event_kind[other] = kind;
+          if (accepted) begin
+            bank_unknown[other] = 1'b0;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void queue_fixup(input logic [1:0] kind, input int bank, input logic [16:0] row);
+    fixup_queue.push_back({kind, 1'(bank >> 4), 4'(bank & 15), row});
+  endfunction
+
+  // A command at its transfer, checked against the bank as the block must
+  // see it. Commands first offered within four cycles after an event for
+  // their bank may be out of date; the controller fixes those up.
+  function automatic void execute_command(input logic [63:0] command, input int first_seen);
+    logic [1:0]  kind = command[63:62];
+    int          bank = int'(command[61:57]);
+    logic [16:0] row = command[56:40];
+    bit          excused = (first_seen <= bank_event[bank] + 4);
+    string       fault = "";
+    string       name;
+
+    commands++;
+    if (measure_commands) begin
+      measured_commands++;
+    end
+    case (kind)
+      CMD_ACT: name = "ACT";
+      CMD_RD: name = "RD";
+      CMD_PRE: name = "PRE";
+      default: name = "command 0";
+    endcase
+
+    if (kind == 2'd0) begin
+      fail($sformatf("command code 0 sent to bank %0d", bank));
+      return;
+    end
+    if (cycle < bank_quiet[bank]) begin
+      fault = $sformatf("within tRC (%0d) of the core reset release", t_rc());
+    end else begin
+      case (kind)
+        CMD_ACT: begin
+          if (bank_unknown[bank]) begin
+            fault = "before the bank was precharged after the core reset";
+          end else if (bank_open[bank]) begin
+            fault = $sformatf("while the bank is open on row 0x%05h", bank_row[bank]);
+          end else if (cycle - bank_precharged[bank] < t_rp()) begin
+            fault = $sformatf("%0d cycles after PRE or close, tRP is %0d", cycle - bank_precharged[bank], t_rp());
+          end else if (cycle - bank_activated[bank] < t_rc()) begin
+            fault = $sformatf("%0d cycles after ACT or open, tRC is %0d", cycle - bank_activated[bank], t_rc());
+          end else if (cycle < bank_busy[bank]) begin
+            fault = $sformatf("%0d cycles before its refresh ends", bank_busy[bank] - cycle);
+          end
+        end
+        CMD_RD: begin
+          if (bank_unknown[bank]) begin
+            fault = "before the bank was precharged after the core reset";
+          end else if (!bank_open[bank]) begin
+            fault = "while the bank is closed";
+          end else if (bank_row[bank] != row) begin
+            fault = $sformatf("to row 0x%05h while the bank is open on row 0x%05h", row, bank_row[bank]);
+          end else if (cycle - bank_activated[bank] < t_rcd()) begin
+            fault = $sformatf("%0d cycles after ACT or open, tRCD is %0d", cycle - bank_activated[bank], t_rcd());
+          end
+        end
+        default: begin
+          if (cycle - bank_activated[bank] < t_ras()) begin
+            fault = $sformatf("%0d cycles after ACT or open, tRAS is %0d", cycle - bank_activated[bank], t_ras());
+          end
+        end
+      endcase
+    end
+
+    if (fault != "") begin
+      if (!excused) begin
+        fail($sformatf("%s to bank %0d row 0x%05h %s (offered from cycle %0d, previous transfer at cycle %0d; last event for the bank: kind %0d at cycle %0d)",
+                       name, bank, row, fault, first_seen, last_transfer_cycle, bank_event_kind[bank], bank_event[bank]));
+      end else begin
+        fixups++;
+      end
+      case (kind)
+        CMD_ACT, CMD_RD: begin
+          if (!(bank_open[bank] && bank_row[bank] == row) || bank_unknown[bank]) begin
+            bank_open[bank] = 1'b1;
+            bank_row[bank] = row;
+            bank_activated[bank] = cycle;
+            queue_fixup(EVENT_OPEN, bank, row);
+          end
+        end
+        default: begin
+          if (bank_open[bank] || bank_unknown[bank]) begin
+            bank_open[bank] = 1'b0;
+            bank_precharged[bank] = cycle;
+            queue_fixup(EVENT_CLOSE, bank, row);
+          end
+        end
+      endcase
+      bank_unknown[bank] = 1'b0;
+    end else begin
+      case (kind)
+        CMD_ACT: begin
+          bank_open[bank] = 1'b1;
+          bank_row[bank] = row;
+          bank_activated[bank] = cycle;
+        end
+        CMD_PRE: begin
+          bank_open[bank] = 1'b0;
+          bank_precharged[bank] = cycle;
+          bank_unknown[bank] = 1'b0;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    last_transfer_cycle = cycle;
+    case (kind)
+      CMD_ACT: activates++;
+      CMD_PRE: precharges++;
+      default: begin
+        reads++;
+        last_read_cycle = cycle;
+        score_read(command, first_seen);
+      end
+    endcase
+  endfunction
+
+  // Sample the port and the presented event at each core edge
+  always @(posedge core_clk) begin
+    bit pending;
+    bit read_now;
+    read_now = 1'b0;
+    cycle++;
+    if (!core_rst_n) begin
+      core_low_edges++;
+    end else begin
+      if (core_released_edges < 1000) begin
+        core_released_edges++;
+      end
+      if (core_released_edges == 1) begin
+        for (int bank = 0; bank < 32; bank++) begin
+          bank_quiet[bank] = cycle + t_rc();
+          bank_unknown[bank] = 1'b1;
+        end
+      end
+    end
+
+    // Event first, then the command's effect over it
+    if (mc_evt_valid === 1'b1) begin
+      apply_event(mc_evt_kind, mc_evt_rank, mc_evt_bank, mc_evt_row);
+    end
+
+    // A command offered when the reset pin fell may still go at the first
+    // edge; from the second edge on the port must be idle until the block
+    // works again at the third edge after the release.
+    if ((!core_rst_n && core_low_edges >= 2) || (core_rst_n && core_released_edges <= 3)) begin
+      if (mc_cmd_valid !== 1'b0 && cycle > 4) begin
+        fail("mc_cmd_valid is not low while the core domain is in reset");
+      end
+      port_fresh = 1'b1;
+    end else if ($isunknown(mc_cmd_valid)) begin
+      if (cycle > 4) begin
+        fail("mc_cmd_valid is unknown after the core reset");
+      end
+    end else if (mc_cmd_valid) begin
+      if ($isunknown(mc_cmd_data)) begin
+        fail("mc_cmd_data is unknown while mc_cmd_valid is high");
+      end
+      if (!port_fresh && mc_cmd_data !== port_held) begin
+        fail($sformatf("mc_cmd_data changed from 0x%016h to 0x%016h before the transfer", port_held, mc_cmd_data));
+      end
+      if (port_fresh) begin
+        port_first_seen = cycle;
+        port_held = mc_cmd_data;
+      end
+      if (mc_cmd_ready) begin
+        read_now = (mc_cmd_data[63:62] == CMD_RD);
+        execute_command(mc_cmd_data, port_first_seen);
+        port_fresh = 1'b1;
+      end else begin
+        port_fresh = 1'b0;
+      end
+    end else begin
+      if (!port_fresh) begin
+        fail("mc_cmd_valid fell before the command was transferred");
+      end
+      port_fresh = 1'b1;
+    end
+
+    // The block forgets everything at the first edge of a core reset
+    if (!core_rst_n && core_low_edges == 1 && cycle > 4) begin
+      commands = 0;
+      reads = 0;
+      reset_registers();
+      enabled = 4'h0;
+      split_credit();
+      end_all_segments();
+    end
+
+    // Figures
+    if (measure_reads || measure_commands) begin
+      pending = read_in_credit();
+      if (measure_reads && pending) begin
+        credit_cycles++;
+        credit_reads += int'(read_now);
+      end
+      if (measure_commands && cycle >= measure_start_cycle && !pending && measure_end_cycle < 0) begin
+        measure_end_cycle = cycle;
+        measure_commands = 1'b0;
+      end
+    end
+    if (measure_commands && cycle < measure_start_cycle) begin
+      measured_commands = 0;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_low_edges = 0;
+    core_released_edges = 0;
+  end
+
+  // Readiness and the next event are set half a cycle ahead
+  always @(negedge core_clk) begin
+    logic [23:0] event_word;
+    bit          present;
+    bit          ready_now;
+    present = 1'b0;
+
+    // Readiness
+    if (ready_stretches) begin
+      if (ready_left <= 0) begin
+        ready_level = !ready_level;
+        if (ready_level) begin
+          ready_left = 8 + random_below(160);
+        end else begin
+          ready_left = (random_below(4) == 0) ? 1 + random_below(8) : 20 + random_below(300);
+        end
+      end
+      ready_left--;
+      ready_now = ready_level;
+    end else begin
+      ready_now = 1'b1;
+    end
+    if (rd_limit && mc_cmd_valid === 1'b1 && mc_cmd_data[63:62] == CMD_RD && cycle + 1 - last_read_cycle < 4) begin
+      ready_now = 1'b0;
+    end
+    if (!core_rst_n) begin
+      ready_now = 1'b0;
+    end
+    mc_cmd_ready = ready_now;
+
+    // Event for the next edge
+    if (!core_rst_n) begin
+      fixup_queue.delete();
+      if (reset_queue.size() > 0) begin
+        event_word = reset_queue.pop_front();
+        present = 1'b1;
+      end
+    end else if (core_released_edges >= 2) begin
+      if (release_event_pending && core_released_edges == 2) begin
+        release_event_pending = 1'b0;
+        event_word = release_event;
+        present = 1'b1;
+      end else if (fixup_queue.size() > 0) begin
+        event_word = fixup_queue.pop_front();
+        present = 1'b1;
+      end else if (script_queue.size() > 0) begin
+        event_word = script_queue.pop_front();
+        present = 1'b1;
+      end else begin
+        present = choose_foreign_event(event_word);
+      end
+    end
+    if (present) begin
+      mc_evt_valid = 1'b1;
+      {mc_evt_kind, mc_evt_rank, mc_evt_bank, mc_evt_row} = event_word;
+    end else begin
+      // Idle fields carry noise that the block must ignore
+      mc_evt_valid = 1'b0;
+      {mc_evt_kind, mc_evt_rank, mc_evt_bank, mc_evt_row} = 24'(random_word());
+    end
+  end
+
+  // Another requester on the channel, legal against the true bank state
+  function automatic bit choose_foreign_event(output logic [23:0] event_word);
+    int  bank;
+    int  rank;
+    int  roll;
+    bit  quiet;
+    logic [63:0] offered;
+
+    // Conflict aimed at the command just offered
+    if (conflict_permille > 0 && port_fresh && mc_cmd_valid === 1'b1 && random_below(1000) < conflict_permille) begin
+      offered = mc_cmd_data;
+      bank = int'(offered[61:57]);
+      if (offered[63:62] == CMD_ACT && !bank_open[bank] && cycle + 1 - bank_precharged[bank] >= t_rp()
+          && cycle + 1 - bank_activated[bank] >= t_rc() && cycle + 1 >= bank_busy[bank]) begin
+        event_word = {EVENT_OPEN, 1'(bank >> 4), 4'(bank & 15), offered[56:40] ^ 17'h00A5};
+        foreign_events++;
+        return 1'b1;
+      end
+      if (offered[63:62] == CMD_RD && bank_open[bank] && cycle + 1 - bank_activated[bank] >= t_ras()) begin
+        event_word = {(random_below(2) == 0) ? EVENT_CLOSE : EVENT_REFRESH, 1'(bank >> 4), 4'(bank & 15), 17'(random_word())};
+        foreign_events++;
+        return 1'b1;
+      end
+    end
+
+    if (refresh_all_period > 0 && !refresh_hold && cycle >= next_refresh_all) begin
+      rank = random_below(2);
+      quiet = 1'b1;
+      for (int other = 16 * rank; other < 16 * rank + 16; other++) begin
+        if (bank_open[other] && cycle + 1 - bank_activated[other] < t_ras()) begin
+          quiet = 1'b0;
+        end
+      end
+      if (quiet) begin
+        next_refresh_all = cycle + refresh_all_period;
+        event_word = {EVENT_REFRESH_ALL, 1'(rank), 4'(random_word()), 17'(random_word())};
+        foreign_events++;
+        return 1'b1;
+      end
+    end
+
+    roll = random_below(1000);
+    bank = random_below(32);
+    if (roll < refresh_permille && !refresh_hold) begin
+      if (!(bank_open[bank] && cycle + 1 - bank_activated[bank] < t_ras())) begin
+        event_word = {EVENT_REFRESH, 1'(bank >> 4), 4'(bank & 15), 17'(random_word())};
+        foreign_events++;
+        return 1'b1;
+      end
+    end else if (roll < refresh_permille + foreign_permille) begin
+      if (bank_open[bank] && cycle + 1 - bank_activated[bank] >= t_ras()) begin
+        event_word = {EVENT_CLOSE, 1'(bank >> 4), 4'(bank & 15), 17'(random_word())};
+        foreign_events++;
+        return 1'b1;
+      end
+      if (!bank_open[bank] && cycle + 1 - bank_precharged[bank] >= t_rp() && cycle + 1 - bank_activated[bank] >= t_rc()
+          && cycle + 1 >= bank_busy[bank]) begin
+        event_word = {EVENT_OPEN, 1'(bank >> 4), 4'(bank & 15), 17'(random_word())};
+        foreign_events++;
+        return 1'b1;
+      end
+    end
+    event_word = '0;
+    return 1'b0;
+  endfunction
+
+  // Register ring host: the rest of the ring, closed on the block
+
+  int          op_next = 0;
+  int          op_id [256];
+  int          op_state [256];
+  logic [1:0]  op_kind [256];
+  logic [15:0] op_addr [256];
+  logic [31:0] op_data [256];
+  logic [31:0] op_read [256];
+  int          op_retries [256];
+  int          op_wait [256];
+  bit          op_pair [256];
+  real         op_taken_ns [256];
+  int          op_commands [256];
+  int          op_reads [256];
+
+  int          ring_edge = 0;
+  int          ring_low_edges = 0;
+  int          ring_released_edges = 0;
+  int          ring_retries = 0;
+  int          ring_accesses = 0;
+  int          foreign_slots = 0;
+  int          foreign_to_send = 0;
+  int          edge_commands = 0;
+  int          edge_reads = 0;
+  logic [50:0] slot_sent [2];
+  int          slot_op [2];
+  bit          slot_checked [2];
+  int          lost_requests = 0;
+
+  initial begin
+    for (int index = 0; index < 256; index++) begin
+      op_id[index] = -1;
+      op_state[index] = OP_DONE;
+      op_retries[index] = 0;
+      op_wait[index] = 0;
+      op_pair[index] = 1'b0;
+    end
+    for (int index = 0; index < 2; index++) begin
+      slot_sent[index] = '0;
+      slot_op[index] = -1;
+      slot_checked[index] = 1'b0;
+    end
+  end
+
+  function automatic logic [50:0] pack_slot(input logic valid, input logic [1:0] kind, input logic [15:0] addr, input logic [31:0] data);
+    return {valid, kind, addr, data};
+  endfunction
+
+  function automatic bit op_open(input int slot);
+    return op_state[slot] == OP_QUEUED || op_state[slot] == OP_SENT || op_state[slot] == OP_TAKEN;
+  endfunction
+
+  function automatic bit request_outstanding();
+    for (int index = 0; index < 256; index++) begin
+      if (op_state[index] == OP_SENT || op_state[index] == OP_TAKEN) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A request taken within the core reset, or within 16 ring cycles after
+  // it, must fail; one taken 40 ring cycles after it must be served. A
+  // response leaving three ring cycles after a reset began must be an error
+  // when the reset came after the request was taken.
+  function automatic void judge_response(input int slot, input logic [1:0] kind, input logic [31:0] data);
+    logic [11:0] offset = op_addr[slot][11:0];
+    int          index = int'(offset[11:2]);
+    bit          bad_address = !register_known[index] || offset[1:0] != 2'd0;
+    bit          read_only = op_kind[slot] == SLOT_WRITE && !register_writable[index];
+    real         taken = op_taken_ns[slot];
+    real         now = $realtime;
+    bit          in_reset = core_assert_ns <= taken && core_release_ns < core_assert_ns;
+    bit          since_release = core_release_ns > core_assert_ns && core_release_ns <= taken;
+    bit          must_fail;
+    bit          may_fail;
+    logic [31:0] expected;
+    logic [31:0] low;
+    logic [31:0] high;
+    string       access = (op_kind[slot] == SLOT_WRITE) ? "write" : "read";
+    string       what = $sformatf("%s of 0x%03h", access, offset);
+
+    must_fail = bad_address || read_only || in_reset
+                || (since_release && taken - core_release_ns <= 16.0 * RING_NS)
+                || (core_assert_ns > taken && core_assert_ns < now - 3.0 * RING_NS);
+    may_fail = must_fail || core_assert_ns > taken
+               || (since_release && taken - core_release_ns <= 40.0 * RING_NS);
+    if (kind == SLOT_ERROR) begin
+      if (!may_fail) begin
+        fail($sformatf("ring %s answered with an error", what));
+      end
+      return;
+    end
+    if (must_fail) begin
+      fail($sformatf("ring %s answered as done, an error was due", what));
+      return;
+    end
+    if (op_kind[slot] == SLOT_WRITE) begin
+      if (data !== op_data[slot]) begin
+        fail($sformatf("ring %s answered with data 0x%08h, not the data written 0x%08h", what, data, op_data[slot]));
+      end
+      if (core_assert_ns <= taken) begin
+        register_value[index] = op_data[slot] & register_mask[index];
+      end
+      return;
+    end
+    if (offset == REG_COMMANDS || offset == REG_READS) begin
+      // The count may lag the controller's by a few commands
+      low = 32'((offset == REG_COMMANDS) ? op_commands[slot] : op_reads[slot]) - 32'd8;
+      high = 32'((offset == REG_COMMANDS) ? commands : reads);
+      if (data - low > high - low) begin
+        fail($sformatf("ring %s gave %0d, the controller counted %0d to %0d", what, data, low + 32'd8, high));
+      end
+      return;
+    end
+    if (offset == REG_MISSED) begin
+      if ((data & ~register_mask[index]) != 0) begin
+        fail($sformatf("ring %s gave 0x%08h with unlisted bits set", what, data));
+      end
+      return;
+    end
+    expected = register_value[index] & register_mask[index];
+    if (data !== expected) begin
+      fail($sformatf("ring %s gave 0x%08h, expected 0x%08h", what, data, expected));
+    end
+  endfunction
+
+  // Fate of the slot that the host sent two edges ago
+  function automatic void check_returned_slot(input logic [50:0] seen);
+    logic [50:0] sent = slot_sent[1];
+    int          slot = slot_op[1];
+    int          match;
+    if ($isunknown(seen[50])) begin
+      fail("rr_out_valid is unknown");
+      return;
+    end
+    if (slot >= 0) begin
+      if (seen === sent) begin
+        op_state[slot] = OP_QUEUED;
+        op_retries[slot]++;
+        op_wait[slot] = 3;
+        ring_retries++;
+        if (op_retries[slot] > 40) begin
+          fail($sformatf("ring request for 0x%03h was passed on 40 times and never taken", op_addr[slot][11:0]));
+          op_state[slot] = OP_DONE;
+        end
+      end else if (!seen[50]) begin
+        op_state[slot] = OP_TAKEN;
+        op_taken_ns[slot] = $realtime - RING_NS;
+        op_commands[slot] = edge_commands;
+        op_reads[slot] = edge_reads;
+        if (op_kind[slot] == SLOT_WRITE && op_addr[slot][11:0] == REG_CTRL && core_rst_n) begin
+          plane_enables_written(op_data[slot][3:0]);
+        end
+      end else begin
+        fail($sformatf("ring request for 0x%03h came back changed, as kind %0d address 0x%04h", op_addr[slot][11:0], seen[49:48], seen[47:32]));
+        op_state[slot] = OP_DONE;
+      end
+    end else if (sent[50]) begin
+      if (seen !== sent) begin
+        fail($sformatf("slot of kind %0d for address 0x%04h was not passed on unchanged in one cycle", sent[49:48], sent[47:32]));
+      end
+    end else if (seen[50]) begin
+      if (seen[49:48] != SLOT_DONE && seen[49:48] != SLOT_ERROR) begin
+        fail($sformatf("the node put a request of kind %0d into an empty slot", seen[49:48]));
+        return;
+      end
+      match = -1;
+      for (int index = 0; index < 256; index++) begin
+        if (op_state[index] == OP_TAKEN && op_addr[index] == seen[47:32]) begin
+          match = index;
+        end
+      end
+      if (match < 0 && lost_requests > 0) begin
+        fail($sformatf("response for address 0x%04h, which has no request waiting (a request lost at a ring reset may have been answered)", seen[47:32]));
+        return;
+      end
+      if (match < 0) begin
+        fail($sformatf("response for address 0x%04h, which has no request waiting", seen[47:32]));
+        return;
+      end
+      op_state[match] = OP_DONE;
+      op_read[match] = seen[31:0];
+      judge_response(match, seen[49:48], seen[31:0]);
+    end
+  endfunction
+
+  // The oldest waiting request; a paired one goes even while another is out
+  function automatic int next_request();
+    int chosen = -1;
+    bit busy = request_outstanding();
+    for (int index = 0; index < 256; index++) begin
+      if (op_state[index] == OP_QUEUED && op_wait[index] > 0) begin
+        op_wait[index]--;
+      end else if (op_state[index] == OP_QUEUED && (!busy || op_pair[index])) begin
+        if (chosen < 0 || op_id[index] < op_id[chosen]) begin
+          chosen = index;
+        end
+      end
+    end
+    return chosen;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    logic [50:0] seen;
+    logic [50:0] next_slot;
+    int          chosen;
+
+    ring_edge++;
+    seen = pack_slot(rr_out_valid, rr_out_kind, rr_out_addr, rr_out_data);
+    if (!ring_rst_n) begin
+      // Every node shares the ring reset, so held requests are lost
+      ring_low_edges++;
+      if (ring_low_edges >= 2 && ring_edge > 4 && rr_out_valid !== 1'b0) begin
+        fail("rr_out_valid is not low during the ring reset");
+      end
+      for (int index = 0; index < 256; index++) begin
+        if (op_state[index] == OP_SENT || op_state[index] == OP_TAKEN) begin
+          op_state[index] = OP_LOST;
+          lost_requests++;
+        end
+      end
+      slot_checked[0] = 1'b0;
+      slot_checked[1] = 1'b0;
+      rr_in_valid <= 1'b0;
+    end else begin
+      if (ring_released_edges < 1000) begin
+        ring_released_edges++;
+      end
+      if (ring_released_edges <= 3 && rr_out_valid !== 1'b0) begin
+        fail("rr_out_valid is not low before the node leaves the ring reset");
+      end
+      if (slot_checked[1]) begin
+        check_returned_slot(seen);
+      end
+
+      // Next slot into the block; empty slots carry noise
+      next_slot = pack_slot(1'b0, 2'(random_word()), 16'(random_word()), random_word());
+      chosen = -1;
+      if (ring_released_edges >= 2) begin
+        chosen = next_request();
+        if (chosen >= 0) begin
+          next_slot = pack_slot(1'b1, op_kind[chosen], op_addr[chosen], op_data[chosen]);
+          op_state[chosen] = OP_SENT;
+        end else if (foreign_to_send > 0) begin
+          foreign_to_send--;
+          foreign_slots++;
+          if (random_below(2) == 0) begin
+            next_slot = pack_slot(1'b1, 2'(random_word()), {OTHER_NODE, 12'(random_word())}, random_word());
+          end else begin
+            next_slot = pack_slot(1'b1, 2'd2 + 2'(random_below(2)), {NODE_ID, 12'(random_word())}, random_word());
+          end
+        end
+      end
+      rr_in_valid <= next_slot[50];
+      rr_in_kind <= next_slot[49:48];
+      rr_in_addr <= next_slot[47:32];
+      rr_in_data <= next_slot[31:0];
+      slot_sent[1] = slot_sent[0];
+      slot_op[1] = slot_op[0];
+      slot_checked[1] = slot_checked[0];
+      slot_op[0] = chosen;
+      slot_sent[0] = next_slot;
+      slot_checked[0] = (ring_released_edges >= 2);
+    end
+    edge_commands = commands;
+    edge_reads = reads;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_low_edges = 0;
+    ring_released_edges = 0;
+  end
+
+  function automatic int queue_access(input logic [1:0] kind, input logic [11:0] offset, input logic [31:0] data);
+    int slot = op_next % 256;
+    op_id[slot] = op_next;
+    op_next++;
+    op_state[slot] = OP_QUEUED;
+    op_kind[slot] = kind;
+    op_addr[slot] = {NODE_ID, offset};
+    op_data[slot] = data;
+    op_retries[slot] = 0;
+    op_wait[slot] = 0;
+    op_pair[slot] = 1'b0;
+    ring_accesses++;
+    return slot;
+  endfunction
+
+  task automatic wait_access(input int slot);
+    real start = $realtime;
+    while (op_open(slot)) begin
+      @(posedge ring_clk);
+      if ($realtime - start > 2000.0 * RING_NS) begin
+        fail($sformatf("ring access to 0x%03h got no response in 2000 ring cycles", op_addr[slot][11:0]));
+        op_state[slot] = OP_DONE;
+      end
+    end
+  endtask
+
+  task automatic ring_write(input logic [11:0] offset, input logic [31:0] data);
+    int slot = queue_access(SLOT_WRITE, offset, data);
+    wait_access(slot);
+  endtask
+
+  task automatic ring_read(input logic [11:0] offset, output logic [31:0] data);
+    int slot = queue_access(SLOT_READ, offset, 32'h0);
+    wait_access(slot);
+    data = op_read[slot];
+  endtask
+
+  task automatic ring_check(input logic [11:0] offset);
+    logic [31:0] data;
+    ring_read(offset, data);
+  endtask
+
+  // Run steps
+
+  task automatic bring_up();
+    #20.3 core_rst_n = 1'b1;
+    core_release_ns = $realtime;
+    #26.8 ring_rst_n = 1'b1;
+    #(40.0 * RING_NS);
+  endtask
+
+  // The display starts at the given position in the first cycle after the
+  // pixel reset, and every enabled plane restarts there.
+  task automatic start_display(input int line, input int hpos);
+    restart_line = line;
+    restart_hpos = hpos;
+    restart_after_reset = 1'b1;
+    #3.3 pix_rst_n = 1'b1;
+    wait (!restart_after_reset);
+  endtask
+
+  task automatic pixel_reset(input real low_ns, input int line, input int hpos);
+    restart_line = line;
+    restart_hpos = hpos;
+    restart_after_reset = 1'b1;
+    pix_rst_n = 1'b0;
+    #(low_ns) pix_rst_n = 1'b1;
+    wait (!restart_after_reset);
+  endtask
+
+  task automatic program_plane(input int plane, input logic [26:0] base, input logic [17:0] stride, input logic [9:0] width);
+    ring_write(REG_BASE + 12'(16 * plane), 32'(base));
+    ring_write(REG_STRIDE + 12'(16 * plane), 32'(stride));
+    ring_write(REG_WIDTH + 12'(16 * plane), 32'(width));
+  endtask
+
+  task automatic standard_planes(input logic [26:0] spacing, input logic [17:0] stride);
+    for (int plane = 0; plane < 4; plane++) begin
+      program_plane(plane, 27'(plane) * spacing + 27'(plane * 85), stride, 10'd240);
+    end
+  endtask
+
+  task automatic wait_lines(input real lines);
+    #(lines * LINE_NS);
+  endtask
+
+  // Until the display has shown the start of a line
+  task automatic wait_line_start(input int line);
+    while (!(display_line == line && display_hpos == 1)) begin
+      @(posedge pix_clk);
+    end
+  endtask
+
+  task automatic read_counters();
+    ring_check(REG_COMMANDS);
+    ring_check(REG_READS);
+    ring_check(REG_MISSED);
+  endtask
+
+  task automatic jump(input int line, input int hpos);
+    jump_line = line;
+    jump_hpos = hpos;
+    jump_request = 1'b1;
+    wait (!jump_request);
+  endtask
+
+  // Runs
+
+  // Four 4K60 planes from empty line buffers over six lines, with another
+  // requester, refreshes and at most one RD in four cycles
+  task automatic run_workload();
+    logic [31:0] missed;
+    rd_limit = 1'b1;
+    foreign_permille = 4;
+    refresh_permille = 3;
+    refresh_all_period = 9000;
+    bring_up();
+    standard_planes(27'h4_0000, 18'd240);
+    ring_write(REG_CTRL, 32'hF);
+    measure_reads = 1'b1;
+    start_display(V_TOTAL - 1, 0);
+    wait_line_start(5);
+    measure_reads = 1'b0;
+    ring_check(REG_COMMANDS);
+    ring_check(REG_READS);
+    ring_read(REG_MISSED, missed);
+    $display("INFO %s: %0d lines missed by the block's own estimate", test_name, missed & 32'hFFFF);
+    $display("FIGURE missed_deadlines %0d", missed_lines);
+    $display("FIGURE cycles_per_read %0.3f", (credit_reads == 0) ? 99.0 : real'(credit_cycles) / real'(credit_reads));
+  endtask
+
+  // Always ready, descriptors over all 32 banks, until the rings first run empty
+  task automatic run_saturation();
+    bring_up();
+    ring_write(REG_CREDIT, 32'h0010_000F);
+    for (int plane = 0; plane < 4; plane++) begin
+      program_plane(plane, 27'(plane * 256), 18'd1024, 10'd240);
+    end
+    ring_write(REG_CTRL, 32'hF);
+    measure_start_cycle = 32'h7FFF_FFFF;
+    measure_commands = 1'b1;
+    start_display(V_TOTAL - 1, 0);
+    measure_start_cycle = restart_cycle + 200;
+    wait_line_start(0);
+    if (measure_end_cycle < 0) begin
+      measure_end_cycle = cycle;
+      measure_commands = 1'b0;
+      $display("INFO %s: the rings had not run empty by line 0", test_name);
+    end
+    $display("INFO %s: %0d commands in cycles %0d to %0d after the restart", test_name, measured_commands,
+             measure_start_cycle - restart_cycle, measure_end_cycle - restart_cycle);
+    $display("FIGURE commands_per_cycle %0.3f", real'(measured_commands) / real'(measure_end_cycle - measure_start_cycle + 1));
+  endtask
+
+  // mc_cmd_ready low for long stretches, with other bank timing
+  task automatic run_backpressure();
+    ready_stretches = 1'b1;
+    foreign_permille = 2;
+    bring_up();
+    ring_write(REG_TIMING0, 32'h3D13_2A14);
+    standard_planes(27'h2_0000, 18'd240);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(500, 0);
+    wait_line_start(503);
+    read_counters();
+  endtask
+
+  // Another requester opens and closes the banks of commands as they are offered
+  task automatic run_conflict();
+    conflict_permille = 120;
+    foreign_permille = 3;
+    refresh_permille = 2;
+    refresh_all_period = 5000;
+    bring_up();
+    ring_write(REG_TIMING1, 32'h0000_E670);
+    standard_planes(27'h1_0000, 18'd240);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(700, 0);
+    wait_line_start(703);
+    $display("INFO %s: %0d commands fixed up by the controller", test_name, fixups);
+    if (fixups == 0) begin
+      fail("no command needed a fix-up, so no conflict was reached");
+    end
+  endtask
+
+  // Core reset alone in mid-traffic, with ring accesses during it and an
+  // event and a ring request in the first cycle after it
+  task automatic run_core_reset();
+    int slot;
+    foreign_permille = 3;
+    refresh_permille = 1;
+    bring_up();
+    standard_planes(27'h3_0000, 18'd240);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(100, 0);
+    wait_lines(1.3);
+
+    // No refresh may still be running when the block forgets its banks
+    refresh_hold = 1'b1;
+    wait_lines(0.05);
+
+    // A write taken just before the reset must not land
+    slot = queue_access(SLOT_WRITE, REG_SCHED, 32'h0033_0200);
+    while (op_state[slot] == OP_QUEUED) begin
+      @(posedge ring_clk);
+    end
+    @(posedge ring_clk);
+    #1.3;
+    reset_queue.push_back({EVENT_OPEN, 1'b0, 4'd6, 17'h00123});
+    reset_queue.push_back({EVENT_CLOSE, 1'b1, 4'd9, 17'h00000});
+    core_assert_ns = $realtime;
+    core_rst_n = 1'b0;
+    wait_access(slot);
+    ring_write(REG_RECENT, 32'h0000_1234);
+    ring_check(REG_ID);
+
+    // Release 2.1 ns before the node samples a request
+    release_event = {EVENT_OPEN, 1'b0, 4'd5, 17'h00077};
+    release_event_pending = 1'b1;
+    @(negedge ring_clk);
+    slot = queue_access(SLOT_READ, REG_CTRL, 32'h0);
+    @(posedge ring_clk);
+    #7.9;
+    core_release_ns = $realtime;
+    core_rst_n = 1'b1;
+    wait_access(slot);
+
+    // Still within the ring node's stretch
+    while ($realtime - core_release_ns < 10.0 * RING_NS) begin
+      @(posedge ring_clk);
+    end
+    ring_check(REG_ID);
+    refresh_hold = 1'b0;
+
+    // Past the stretch the registers serve again, at their reset values
+    #(40.0 * RING_NS);
+    ring_check(REG_SCHED);
+    ring_check(REG_RECENT);
+    standard_planes(27'h3_0000, 18'd240);
+    ring_write(REG_CTRL, 32'hF);
+    wait_lines(1.6);
+    read_counters();
+  endtask
+
+  // Pixel reset alone in mid-traffic, then a pulse shorter than a pixel clock
+  task automatic run_pixel_reset();
+    foreign_permille = 2;
+    bring_up();
+    standard_planes(27'h5_0000, 18'd240);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(1000, 0);
+    wait_lines(1.3);
+    pixel_reset(300.0 * PIX_NS, 0, 0);
+    wait_lines(1.2);
+    pixel_reset(0.9, 600, 0);
+    wait_lines(1.15);
+  endtask
+
+  // Ring reset alone in mid-traffic while the node holds a request, and a
+  // request in the first cycle after it
+  task automatic run_ring_reset();
+    int slot;
+    bring_up();
+    standard_planes(27'h6_0000, 18'd240);
+    ring_write(REG_GUARD, 32'h0000_0050);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(300, 0);
+    repeat (30) begin
+      ring_check(REG_COMMANDS);
+      #(200.0);
+    end
+    slot = queue_access(SLOT_READ, REG_RECENT, 32'h0);
+    while (op_state[slot] == OP_QUEUED) begin
+      @(posedge ring_clk);
+    end
+    @(posedge ring_clk);
+    #2.1 ring_rst_n = 1'b0;
+    #(20.0 * RING_NS + 3.7) ring_rst_n = 1'b1;
+    if (op_state[slot] != OP_LOST) begin
+      fail("the request held at the ring reset was not lost");
+    end
+    slot = queue_access(SLOT_READ, REG_ID, 32'h0);
+    foreign_to_send = 4;
+    wait_access(slot);
+    ring_check(REG_GUARD);
+    ring_check(REG_CTRL);
+    wait_lines(1.0);
+    read_counters();
+  endtask
+
+  // Position jumps forward, backward and into the last active line
+  task automatic run_jump();
+    bring_up();
+    standard_planes(27'h7_0000, 18'd240);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(300, 0);
+    wait_lines(1.1);
+    jump(900, 1500);
+    wait_lines(1.1);
+    jump(250, 800);
+    wait_lines(1.05);
+    jump(V_ACTIVE - 2, 1000);
+    wait_lines(1.0);
+  endtask
+
+  // A plane disabled mid-frame and enabled again with a new base. Credit
+  // moves between the enabled planes only, so in every steady line period
+  // the enabled planes together run the whole credit total ahead.
+  task automatic run_disable();
+    bring_up();
+    program_plane(0, 27'h08_0000, 18'd240, 10'd240);
+    program_plane(1, 27'h10_0040, 18'd240, 10'd240);
+    program_plane(2, 27'h18_0080, 18'd240, 10'd80);
+    program_plane(3, 27'h20_00C0, 18'd240, 10'd240);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(400, 0);
+    wait_lines(0.3);
+    ring_write(REG_CTRL, 32'hD);
+    wait_line_start(401);
+    lead_sum_check = 1'b1;
+    wait_line_start(402);
+    wait_lines(0.3);
+    lead_sum_check = 1'b0;
+    program_plane(1, 27'h14_0000, 18'd240, 10'd240);
+    ring_write(REG_CTRL, 32'hF);
+    wait_line_start(403);
+    lead_sum_check = 1'b1;
+    wait_line_start(404);
+    wait_lines(0.05);
+  endtask
+
+  // Start-up from empty line buffers with every plane base on a 64 KB
+  // boundary, so that all planes start in the same bank
+  task automatic run_startup();
+    rd_limit = 1'b1;
+    bring_up();
+    for (int plane = 0; plane < 4; plane++) begin
+      program_plane(plane, 27'(37 * (plane + 1)) << 10, 18'd1024, 10'd240);
+    end
+    ring_write(REG_CTRL, 32'hF);
+    start_display(0, 0);
+    wait_line_start(3);
+  endtask
+
+  // Every register through the ring: reset values, masks, errors and retries
+  task automatic run_registers();
+    logic [11:0] offset;
+    int          first;
+    int          second;
+    bring_up();
+    start_display(50, 0);
+
+    // Reset values
+    for (int index = 0; index < 1024; index++) begin
+      if (register_known[index]) begin
+        ring_check(12'(index * 4));
+      end
+    end
+
+    // Addresses outside the map and read-only registers
+    for (int index = 0; index < 10; index++) begin
+      case (index)
+        0: offset = 12'h014;
+        1: offset = 12'h018;
+        2: offset = 12'h01C;
+        3: offset = 12'h040;
+        4: offset = 12'h0FC;
+        5: offset = 12'h10C;
+        6: offset = 12'h140;
+        7: offset = 12'hFFC;
+        8: offset = 12'h800;
+        default: offset = 12'h006;
+      endcase
+      ring_check(offset);
+      ring_write(offset, 32'hFFFF_FFFF);
+    end
+    ring_write(REG_ID, 32'h1234_5678);
+    ring_write(REG_MISSED, 32'hFFFF_FFFF);
+    ring_write(REG_COMMANDS, 32'h0000_0010);
+    ring_write(REG_READS, 32'h0000_0010);
+    ring_check(REG_ID);
+    ring_check(REG_MISSED);
+    ring_check(REG_COMMANDS);
+
+    // Writable fields; other bits read as zero
+    for (int index = 0; index < 1024; index++) begin
+      if (register_known[index] && register_writable[index] && index != int'(REG_CTRL[11:2])) begin
+        ring_write(12'(index * 4), 32'hFFFF_FFFF);
+        ring_check(12'(index * 4));
+        ring_write(12'(index * 4), 32'h5AA5_C33C ^ (32'(index) * 32'h0101_0101));
+        ring_check(12'(index * 4));
+        ring_write(12'(index * 4), register_reset[index]);
+        ring_check(12'(index * 4));
+      end
+    end
+    ring_write(REG_CTRL, 32'hFFFF_FFFF);
+    ring_check(REG_CTRL);
+    ring_write(REG_CTRL, 32'h0);
+    ring_check(REG_CTRL);
+
+    // A request right behind another comes back and is sent again
+    first = queue_access(SLOT_READ, REG_ID, 32'h0);
+    second = queue_access(SLOT_WRITE, REG_GUARD, 32'h0000_0123);
+    op_pair[second] = 1'b1;
+    wait_access(first);
+    wait_access(second);
+    if (op_retries[second] == 0) begin
+      fail("a request sent right behind another for the same node was taken, not passed on");
+    end
+    ring_check(REG_GUARD);
+
+    // Slots for another node, and responses, pass unchanged
+    foreign_to_send = 24;
+    wait (foreign_to_send == 0);
+    #(4.0 * RING_NS);
+    ring_check(REG_COMMANDS);
+    ring_check(REG_READS);
+  endtask
+
+  // Sequence, watchdog and verdict
+
+  task automatic finish_run();
+    int open_accesses = 0;
+    for (int index = 0; index < 256; index++) begin
+      open_accesses += int'(op_open(index));
+    end
+    if (open_accesses > 0) begin
+      fail($sformatf("%0d ring accesses still open at the end", open_accesses));
+    end
+    $display("INFO %s: %0d commands (%0d ACT, %0d RD, %0d PRE), %0d fix-ups, %0d events (%0d from another requester)",
+             test_name, commands, activates, reads, precharges, fixups, events, foreign_events);
+    $display("INFO %s: %0d lines checked at their deadline, %0d missed; %0d ring accesses, %0d retries, %0d slots for another node",
+             test_name, checked_lines, missed_lines, ring_accesses, ring_retries, foreign_slots);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #0.1;
+    case (test_name)
+      "workload": run_limit_ns = 60000.0;
+      "registers": run_limit_ns = 40000.0;
+      default: run_limit_ns = 45000.0;
+    endcase
+    case (test_name)
+      "workload": run_workload();
+      "saturation": run_saturation();
+      "backpressure": run_backpressure();
+      "conflict": run_conflict();
+      "core_reset": run_core_reset();
+      "pixel_reset": run_pixel_reset();
+      "ring_reset": run_ring_reset();
+      "jump": run_jump();
+      "disable": run_disable();
+      "startup": run_startup();
+      "registers": run_registers();
+      default: fail($sformatf("unknown run '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #1.0;
+    #(run_limit_ns);
+    fail($sformatf("watchdog: the run did not end within %0.0f ns", run_limit_ns));
+    finish_run();
+  end
+
+endmodule
