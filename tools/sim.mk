@@ -1,0 +1,78 @@
+# Bench runs in Verilator (as sign-off builds them) and in Poppy (four states)
+
+SIM_PYTHON ?= python3
+SIM_JOBS ?= 4
+SIM_TIMEOUT ?= 600
+SIM_DIR := build/tb
+
+sim_field = $(shell $(SIM_PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+
+SIM_TOP := $(call sim_field,d["bench"]["top"])
+SIM_RTL := $(call sim_field," ".join(d["files"]))
+SIM_BENCH := $(call sim_field," ".join(d["bench"]["files"]))
+SIM_PERIOD := $(call sim_field,d["clocks"][0]["period_ns"])
+SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
+SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+
+# One word per run: the plusargs of an entry joined by commas
+SIM_RUNS ?= $(call sim_field," ".join(",".join(entry.split()) for entry in d["bench"]["plusargs"]))
+
+# A run passes when it exits 0, prints no error or BENCH FAIL, and its last
+# line of its own (the simulators add lines starting with '- ') is BENCH PASS.
+define sim_judge
+if [ $$status -eq 0 ] && ! grep -q -E '%Error|^ERROR|BENCH FAIL' $$log \
+   && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+  printf '%-28s pass  %6s s\n' $$name $$seconds; \
+else \
+  printf '%-28s FAIL  %6s s  %s\n' $$name $$seconds "$$(grep -m 1 -E '%Error|^ERROR|BENCH FAIL' $$log | sed 's/.*Assertion failed in [^:]*: //' | cut -c 1-200)"; \
+  failed=$$((failed + 1)); \
+fi
+endef
+
+# Seconds since a start in nanoseconds, to a tenth
+define sim_clock
+sim_seconds() { elapsed=$$(( ($$(date +%s%N) - $$1) / 100000000 )); echo $$((elapsed / 10)).$$((elapsed % 10)); }
+endef
+
+# Verilator
+VERILATOR_BIN := $(SIM_DIR)/verilator/$(SIM_TOP)
+
+$(VERILATOR_BIN): $(SIM_SOURCES) design.json
+	mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(SIM_JOBS) \
+	    --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/verilator/obj -o $(abspath $@) \
+	    $(SIM_SOURCES) > $(SIM_DIR)/verilator/build.log 2>&1 || \
+	    { grep -E '^%Error' $(SIM_DIR)/verilator/build.log | head -20; exit 1; }
+
+.PHONY: bench bench-poppy
+bench: $(VERILATOR_BIN)
+	@$(sim_clock); failed=0; total_start=$$(date +%s%N); \
+	for run in $(SIM_RUNS); do \
+	    name=$$(echo $$run | tr -d +); log=$(SIM_DIR)/verilator/$$name.log; \
+	    start=$$(date +%s%N); \
+	    timeout $(SIM_TIMEOUT) $(VERILATOR_BIN) $$(echo $$run | tr , ' ') +period_ns=$(SIM_PERIOD) > $$log 2>&1; status=$$?; \
+	    seconds=$$(sim_seconds $$start); \
+	    $(sim_judge); \
+	done; \
+	printf 'verilator: %d failed, %s s in all\n' $$failed $$(sim_seconds $$total_start); \
+	[ $$failed -eq 0 ]
+
+# Poppy, with the seed of each run
+$(SIM_DIR)/poppy/files.f: $(SIM_SOURCES) design.json
+	mkdir -p $(SIM_DIR)/poppy
+	printf '%s\n' $(SIM_SOURCES) > $@
+
+bench-poppy: $(SIM_DIR)/poppy/files.f
+	@$(sim_clock); failed=0; total_start=$$(date +%s%N); \
+	for run in $(SIM_RUNS); do \
+	    name=$$(echo $$run | tr -d +); log=$(SIM_DIR)/poppy/$$name.log; \
+	    seed=$$(echo $$run | tr , '\n' | sed -n 's/^+seed=//p'); \
+	    start=$$(date +%s%N); \
+	    timeout $(SIM_TIMEOUT) poppy sim -f $(SIM_DIR)/poppy/files.f --top $(SIM_TOP) --seed $${seed:-1} \
+	        --threads $(SIM_JOBS) --build-threads $(SIM_JOBS) --cache $(SIM_DIR)/poppy/cache \
+	        $$(echo $$run | tr , ' ') +period_ns=$(SIM_PERIOD) > $$log 2>&1; status=$$?; \
+	    seconds=$$(sim_seconds $$start); \
+	    $(sim_judge); \
+	done; \
+	printf 'poppy: %d failed, %s s in all\n' $$failed $$(sim_seconds $$total_start); \
+	[ $$failed -eq 0 ]
