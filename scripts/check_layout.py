@@ -1,0 +1,547 @@
+#!/usr/bin/env python3
+"""Holds the placed layout and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+TARGET_UTILISATION = 0.56
+UTILISATION_TOLERANCE = 0.01
+TARGET_ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+HALO = 2.0
+LEAST_ROW = 14.0
+CHANNEL = (18.0, 18.5)
+STRAP_SHARE = {"M6": 0.15, "M7": 0.30}
+ROUTING_LAYERS = ("M2", "M7")
+REMOVED_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
+SCAN_CHAINS = 16
+
+PIN_SIDES = [
+    (r"dp_|pix_clk$|pix_rst_n$", "west"),
+    (r"mc_", "east"),
+    (r"rr_in_|rr_out_|strap_node_id|ring_clk$|ring_rst_n$", "north"),
+    (r"core_clk$|core_rst_n$|scan_|test_mode$", "south"),
+]
+
+STD_CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+                 "asap7sc7p5t_28_SL_1x_220121a.lef"]
+MACRO_LEFS = ["fakeram_256x64.lef", "fakeram7_64x28.lef"]
+TECH_LEF = "asap7_tech_7m.lef"
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def check(self, name, passed, detail):
+        print(f"{'ok  ' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failed.append(name)
+
+    def note(self, name, detail):
+        print(f"note {name}: {detail}")
+
+
+def read_config(path):
+    text = Path(path).read_text().replace("\\\n", " ")
+    settings = {}
+    for line in text.splitlines():
+        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).split("#")[0].strip()
+    return settings
+
+
+def read_lef(paths):
+    """Sizes and classes of the macros, sites and layers of the given LEFs."""
+    masters, sites, layers = {}, {}, {}
+    for path in paths:
+        name = kind = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("MACRO", "SITE", "LAYER") and len(words) == 2 and name is None:
+                kind, name = words[0], words[1]
+                if kind == "MACRO":
+                    masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set()}
+                    pin = None
+                elif kind == "LAYER":
+                    layers[name] = {}
+            elif words[0] == "END" and len(words) == 2 and words[1] == name:
+                name = kind = None
+            elif kind == "MACRO" and words[0] == "PIN":
+                pin = words[1]
+            elif kind == "MACRO" and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                masters[name]["outputs"].add(pin)
+            elif kind == "MACRO" and words[0] == "CLASS":
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif kind in ("MACRO", "SITE") and words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+                if kind == "MACRO":
+                    masters[name]["size"] = size
+                else:
+                    sites[name] = size
+            elif kind == "LAYER" and words[0] in ("WIDTH", "SPACING", "TYPE", "DIRECTION") \
+                    and words[0] not in layers[name]:
+                layers[name][words[0]] = words[1]
+    return masters, sites, layers
+
+
+def def_statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["units"] = units
+    corners = [float(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = tuple(corners)
+
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)",
+                             text, re.M):
+        site, x, y, orient, count, _, step, _ = match.groups()
+        design["rows"].append({"site": site, "x": float(x) / units, "y": float(y) / units,
+                               "sites": int(count), "step": float(step) / units})
+
+    design["tracks"] = defaultdict(list)
+    for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        design["tracks"][(layer, axis)] = [(int(start) + i * int(step)) / units for i in range(int(count))]
+
+    design["via_layers"] = {}
+    for statement in def_statements(text, "VIAS"):
+        name = statement.split()[1]
+        layers = set(re.findall(r"\+ RECT (\S+)", statement))
+        match = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", statement)
+        if match:
+            layers.update(match.groups())
+        design["via_layers"][name] = layers
+
+    design["components"] = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        match = re.search(r"\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?", statement)
+        status, x, y, orient = match.groups() if match else ("UNPLACED", None, None, None)
+        design["components"][words[1]] = {
+            "master": words[2], "status": status,
+            "x": float(x) / units if x else None, "y": float(y) / units if y else None,
+            "orient": orient}
+
+    design["pins"] = {}
+    for statement in def_statements(text, "PINS"):
+        words = statement.split()
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        design["pins"][words[1]] = {
+            "net": re.search(r"\+ NET (\S+)", statement).group(1),
+            "direction": (re.search(r"\+ DIRECTION (\S+)", statement) or [None, "INPUT"])[1],
+            "special": "+ SPECIAL" in statement,
+            "layers": {layer[0] for layer in layers},
+            "status": place.group(1) if place else "UNPLACED",
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None}
+
+    design["special"] = []
+    for statement in def_statements(text, "SPECIALNETS"):
+        net = statement.split()[1]
+        for match in re.finditer(
+                r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE (\S+))? \( (-?\d+) (-?\d+)(?: \d+)? \)"
+                r"(?: \( (\S+) (\S+)(?: \d+)? \)| (\S+))?", statement):
+            layer, width, shape, x1, y1, x2, y2, via = match.groups()
+            x1, y1 = float(x1) / units, float(y1) / units
+            if x2 is not None:
+                x2 = x1 if x2 == "*" else float(x2) / units
+                y2 = y1 if y2 == "*" else float(y2) / units
+            design["special"].append({"net": net, "layer": layer, "width": float(width) / units,
+                                      "shape": shape, "from": (x1, y1),
+                                      "to": (x2, y2) if x2 is not None else None, "via": via})
+
+    design["nets"] = {}
+    design["net_layers"] = set()
+    for statement in def_statements(text, "NETS"):
+        name = statement.split()[1]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+        design["net_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+|V\d+|Pad)", statement))
+    return design
+
+
+def box_of(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def is_macro(component, masters):
+    return masters[component["master"]]["class"].startswith("BLOCK")
+
+
+def is_tap(component, masters):
+    return masters[component["master"]]["class"].startswith(("CORE WELLTAP", "ENDCAP"))
+
+
+def core_of(design):
+    rows = design["rows"]
+    return (min(r["x"] for r in rows), min(r["y"] for r in rows),
+            max(r["x"] + r["sites"] * r["step"] for r in rows),
+            max(r["y"] for r in rows) + design["row_height"])
+
+
+def scan_tie_cells(design):
+    """Tie cells whose nets feed nothing but scan inputs: they go at stitching."""
+    ties = set()
+    for pins in design["nets"].values():
+        drivers = [inst for inst, pin in pins if design["components"].get(inst, {}).get("master", "")
+                   .startswith("TIELO")]
+        loads = [(inst, pin) for inst, pin in pins if inst not in drivers]
+        if drivers and loads and all(pin == "SI" for _, pin in loads):
+            ties.update(drivers)
+    return ties
+
+
+def check_settings(report, settings, layers):
+    report.check("settings.routing_layers",
+                 (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")) == ROUTING_LAYERS,
+                 f"MIN_ROUTING_LAYER {settings.get('MIN_ROUTING_LAYER')}, "
+                 f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}")
+    clock_layer = settings.get("MIN_CLK_ROUTING_LAYER", "M2")
+    report.check("settings.clock_layers", re.fullmatch(r"M[2-7]", clock_layer) is not None,
+                 f"MIN_CLK_ROUTING_LAYER {clock_layer}")
+    outline = (settings.get("CORE_TARGET_UTILIZATION"), settings.get("CORE_TARGET_ASPECT"))
+    report.check("settings.outline",
+                 outline[0] is not None and outline[1] is not None
+                 and abs(float(outline[0]) - TARGET_UTILISATION) < 1e-9
+                 and abs(float(outline[1]) - TARGET_ASPECT) < 1e-9,
+                 f"utilisation {outline[0]}, aspect {outline[1]}")
+    halos = (settings.get("MACRO_ROWS_HALO_X"), settings.get("MACRO_ROWS_HALO_Y"))
+    report.check("settings.halo", all(h is not None and float(h) >= HALO for h in halos),
+                 f"MACRO_ROWS_HALO_X {halos[0]}, MACRO_ROWS_HALO_Y {halos[1]}")
+    dont_use = settings.get("DONT_USE_CELLS", "")
+    report.check("settings.dont_use", "DFFHQx4" in dont_use,
+                 "DFFHQx4, which has no scan twin, is not used" if "DFFHQx4" in dont_use
+                 else "DFFHQx4 is free for repairs")
+    removed = sorted(REMOVED_LAYERS & set(layers))
+    report.check("technology.layers", not removed,
+                 "no M8, M9, V7 to V9 or Pad" if not removed else f"has {', '.join(removed)}")
+
+
+def check_outline(report, design):
+    x1, y1, x2, y2 = design["die"]
+    aspect = (x2 - x1) / (y2 - y1)
+    report.check("outline.aspect", abs(aspect - TARGET_ASPECT) <= ASPECT_TOLERANCE,
+                 f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, {aspect:.3f}:1")
+
+
+def utilisation(design, masters, leave_out=()):
+    core = core_of(design)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for name, component in design["components"].items():
+        if is_tap(component, masters) or name in leave_out:
+            continue
+        width, height = masters[component["master"]]["size"]
+        used += width * height
+    return used / core_area, core_area
+
+
+def check_utilisation(report, floorplan, placed, masters):
+    ties = scan_tie_cells(floorplan)
+    start, core_area = utilisation(floorplan, masters, ties)
+    report.check("outline.utilisation", abs(start - TARGET_UTILISATION) <= UTILISATION_TOLERANCE,
+                 f"{100 * start:.1f}% of the {core_area:.0f} um2 core at the floorplan "
+                 f"(cells after the scan swap and macros; taps and {len(ties)} scan-input ties left out)")
+    end, _ = utilisation(placed, masters)
+    report.note("outline.placed", f"{100 * end:.1f}% after placement and repair, ties included")
+
+
+def check_macros(report, design, masters):
+    core = core_of(design)
+    site = design["site_width"]
+    row_height = design["row_height"]
+    macros = {n: c for n, c in design["components"].items() if is_macro(c, masters)}
+    for name, macro in sorted(macros.items()):
+        box = box_of(macro, masters)
+        on_grid = all(abs(v - round(v)) < 1e-3 for v in
+                      ((box[0] - core[0]) / site, (box[1] - core[1]) / row_height))
+        inside = core[0] - 1e-6 <= box[0] and box[2] <= core[2] + 1e-6 \
+            and core[1] - 1e-6 <= box[1] and box[3] <= core[3] + 1e-6
+        report.check(f"macro.{name}", macro["status"] == "FIXED" and macro["orient"] in ("N", "FN")
+                     and on_grid and inside,
+                     f"{macro['master']} {macro['status']} {macro['orient']} at ({box[0]:.3f}, {box[1]:.3f})"
+                     f"{'' if on_grid else ', off the site grid'}{'' if inside else ', outside the core'}")
+
+    # Ring SRAM column: two rows against the north and south edges, face-to-face pairs
+    ring = [c for c in macros.values() if c["master"] == "fakeram_256x64"]
+    upper = sorted((c for c in ring if box_of(c, masters)[3] > core[3] - row_height), key=lambda c: c["x"])
+    lower = sorted((c for c in ring if abs(box_of(c, masters)[1] - core[1]) < 1e-6), key=lambda c: c["x"])
+    report.check("column.rows", len(upper) == 4 and len(lower) == 4 and len(ring) == 8,
+                 f"{len(upper)} SRAMs flush with the north edge, {len(lower)} with the south edge, "
+                 f"{len(ring)} in all")
+    for label, row in (("upper", upper), ("lower", lower)):
+        if len(row) != 4:
+            continue
+        boxes = [box_of(c, masters) for c in row]
+        orients = [c["orient"] for c in row]
+        channels = [boxes[1][0] - boxes[0][2], boxes[3][0] - boxes[2][2]]
+        backs = boxes[2][0] - boxes[1][2]
+        report.check(f"column.{label}",
+                     abs(boxes[0][0] - core[0]) < 1e-6 and orients == ["FN", "N", "FN", "N"]
+                     and all(CHANNEL[0] <= c <= CHANNEL[1] for c in channels) and 0 <= backs < site,
+                     f"orientations {' '.join(orients)}, channels {channels[0]:.3f} and {channels[1]:.3f} um, "
+                     f"pairs {backs:.3f} um apart, west edge at {boxes[0][0] - core[0]:.3f} um from the core")
+    column_right = max((box_of(c, masters)[2] for c in ring), default=core[0])
+    for name, macro in sorted(macros.items()):
+        if macro["master"] == "fakeram7_64x28":
+            gap = box_of(macro, masters)[0] - column_right
+            report.check(f"column.east.{name}", gap >= 2 * HALO + LEAST_ROW,
+                         f"{gap:.3f} um east of the column")
+    return macros
+
+
+def check_keepouts(report, design, masters, macros):
+    keepouts = []
+    for name, macro in macros.items():
+        x1, y1, x2, y2 = box_of(macro, masters)
+        keepouts.append((name, (x1 - HALO, y1 - HALO, x2 + HALO, y2 + HALO)))
+    intruders = []
+    for name, component in design["components"].items():
+        if component["x"] is None or is_macro(component, masters):
+            continue
+        box = box_of(component, masters)
+        for macro, keepout in keepouts:
+            if overlaps(box, keepout):
+                intruders.append(f"{name} near {macro}")
+    report.check("keepout.cells", not intruders,
+                 f"no cell within {HALO} um of a macro" if not intruders
+                 else f"{len(intruders)} cells inside a halo, such as {intruders[0]}")
+
+    short, covered = [], []
+    for row in design["rows"]:
+        box = (row["x"], row["y"], row["x"] + row["sites"] * row["step"], row["y"] + design["row_height"])
+        length = box[2] - box[0]
+        for macro, keepout in keepouts:
+            if overlaps(box, keepout):
+                covered.append(f"row at ({box[0]:.3f}, {box[1]:.3f}) under {macro}")
+            elif keepout[1] < box[3] - 1e-6 and box[1] < keepout[3] - 1e-6 and length < LEAST_ROW - 1e-6:
+                short.append(f"{length:.3f} um row at ({box[0]:.3f}, {box[1]:.3f}) beside {macro}")
+    report.check("keepout.rows", not covered,
+                 "no row inside a halo" if not covered else f"{len(covered)}, such as {covered[0]}")
+    report.check("keepout.short_rows", not short,
+                 f"every row beside a macro is at least {LEAST_ROW} um long" if not short
+                 else f"{len(short)} shorter, such as {short[0]}")
+
+
+def check_pins(report, design, masters, macros):
+    x1, y1, x2, y2 = design["die"]
+    ring = [box_of(c, masters) for c in macros.values() if c["master"] == "fakeram_256x64"]
+    middle = (y1 + y2) / 2
+    band = (max((b[3] for b in ring if b[1] < middle), default=y1),
+            min((b[1] for b in ring if b[1] > middle), default=y2))
+    wrong = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["special"]:
+            continue
+        if pin["x"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        sides = {"west": abs(pin["x"] - x1), "east": abs(pin["x"] - x2),
+                 "south": abs(pin["y"] - y1), "north": abs(pin["y"] - y2)}
+        side = min(sides, key=sides.get)
+        wanted = next((s for pattern, s in PIN_SIDES if re.match(pattern, name)), None)
+        if wanted is None:
+            wrong.append(f"{name} belongs to no interface")
+        elif side != wanted:
+            wrong.append(f"{name} on the {side} edge, not the {wanted}")
+        elif side == "west" and not band[0] <= pin["y"] <= band[1]:
+            wrong.append(f"{name} outside the band between the SRAM rows")
+        elif name in ("core_clk", "core_rst_n") and abs(pin["x"] - (x1 + x2) / 2) > 0.05 * (x2 - x1):
+            wrong.append(f"{name} {pin['x'] - (x1 + x2) / 2:.1f} um from the middle of the south edge")
+        bad_layers = [layer for layer in pin["layers"] if not ROUTING_LAYERS[0] <= layer <= ROUTING_LAYERS[1]]
+        if bad_layers:
+            wrong.append(f"{name} on {' '.join(bad_layers)}")
+    signal_pins = sum(1 for p in design["pins"].values() if not p["special"])
+    report.check("pins.sides", not wrong,
+                 f"{signal_pins} pins on their interfaces' edges" if not wrong
+                 else f"{len(wrong)} misplaced: {'; '.join(wrong[:4])}")
+    supply = {n: p for n, p in design["pins"].items() if p["special"]}
+    report.check("pins.supply", bool(supply) and all(p["layers"] == {"M7"} for p in supply.values()),
+                 ", ".join(f"{n} on {' '.join(sorted(p['layers']))}" for n, p in sorted(supply.items())))
+
+
+def drivers_and_loads(design, masters):
+    driver_of, loads_of = {}, defaultdict(list)
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                output = design["pins"].get(pin, {}).get("direction") == "INPUT"
+                master = ""
+            else:
+                master = design["components"][inst]["master"]
+                output = pin in masters[master]["outputs"]
+            if output:
+                driver_of[net] = (inst, pin, master)
+            else:
+                loads_of[net].append((inst, pin))
+    return driver_of, loads_of
+
+
+def check_scan(report, design, masters):
+    components = design["components"]
+    flops = {n: c["master"] for n, c in components.items()
+             if re.match(r"(DFF|SDF|DHL|DLL)", c["master"])}
+    scan = {n for n, m in flops.items() if m.startswith("SDFH")}
+    resets = {n for n, m in flops.items() if m.startswith("DFFASRHQN") and "reset_sync." in n}
+    others = sorted(set(flops) - scan - resets)
+    report.check("scan.flops", not others and scan,
+                 f"{len(scan)} SDFH, {len(resets)} reset synchroniser flops"
+                 + (f", {len(others)} others such as {others[0]} ({flops[others[0]]})" if others else ""))
+
+    pin_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            pin_of[(inst, pin)] = net
+    driver_of, loads_of = drivers_and_loads(design, masters)
+
+    def source(net):
+        """The driver behind a net past buffers and inverters, and whether it arrives inverted."""
+        inverted = False
+        for _ in range(100):
+            if net not in driver_of:
+                break
+            inst, pin, master = driver_of[net]
+            if not master.startswith(("BUF", "HB", "INV")):
+                return inst, pin, master, inverted
+            inverted ^= master.startswith("INV")
+            net = pin_of.get((inst, "A"))
+        return "", None, "", inverted
+
+    enables = [n for n in scan if source(pin_of.get((n, "SE"))) != ("PIN", "scan_en", "", False)]
+    report.check("scan.enable", not enables,
+                 "every SE comes from scan_en" if not enables
+                 else f"{len(enables)} SE pins elsewhere, such as {enables[0]}")
+
+    fed_by_flop = {n for n in scan if source(pin_of.get((n, "SI")))[1] == "QN"}
+    tied = {n for n in scan if source(pin_of.get((n, "SI")))[2].startswith(("TIELO", "TIEHI"))}
+    if not fed_by_flop:
+        report.check("scan.chains", tied == scan,
+                     "not stitched yet, every SI tied" if tied == scan
+                     else f"{len(scan - tied)} SI pins neither tied nor stitched")
+        return
+
+    # Stitched: each scan_in[k] runs through its flops to scan_out[k]
+    next_of = {}
+    for net, loads in loads_of.items():
+        head = source(net)
+        for inst, pin in loads:
+            if pin == "SI" or (inst == "PIN" and pin.startswith("scan_out")):
+                next_of.setdefault((head[0], head[1]), []).append(inst if inst != "PIN" else pin)
+    chains, visited, broken = 0, set(), []
+    for k in range(SCAN_CHAINS):
+        step, length = next_of.get(("PIN", f"scan_in[{k}]"), [None])[0], 0
+        while step and step in scan and step not in visited:
+            visited.add(step)
+            length += 1
+            step = next_of.get((step, "QN"), [None])[0]
+        if step == f"scan_out[{k}]" and length:
+            chains += 1
+        else:
+            broken.append(f"scan_in[{k}] ends at {step} after {length} flops")
+    report.check("scan.chains", chains == SCAN_CHAINS and visited == scan,
+                 f"{chains} chains, {len(visited)} of {len(scan)} scan flops on them"
+                 + (f"; {'; '.join(broken[:3])}" if broken else ""))
+
+
+def check_layers(report, design):
+    used = {s["layer"] for s in design["special"]}
+    for shape in design["special"]:
+        if shape["via"]:
+            used |= design["via_layers"].get(shape["via"], set())
+    for pin in design["pins"].values():
+        used |= pin["layers"]
+    used |= design["net_layers"]
+    removed = sorted(REMOVED_LAYERS & used)
+    report.check("layers.removed", not removed,
+                 f"layers in use {' '.join(sorted(used))}" if not removed else f"shapes on {', '.join(removed)}")
+
+
+def check_straps(report, design, layers):
+    core = core_of(design)
+    for layer, limit in STRAP_SHARE.items():
+        horizontal = layers[layer]["DIRECTION"] == "HORIZONTAL"
+        tracks = design["tracks"][(layer, "Y" if horizontal else "X")]
+        low, high = (core[1], core[3]) if horizontal else (core[0], core[2])
+        tracks = [t for t in tracks if low <= t <= high]
+        reach = float(layers[layer]["SPACING"]) + float(layers[layer]["WIDTH"]) / 2
+        straps = [(s["from"][1] if horizontal else s["from"][0], s["width"] / 2)
+                  for s in design["special"]
+                  if s["layer"] == layer and s["to"] is not None and s["width"] > 0
+                  and s["shape"] == "STRIPE" and (s["from"][1] == s["to"][1]) == horizontal]
+        taken = sum(1 for t in tracks if any(abs(t - centre) < half + reach - 1e-9 for centre, half in straps))
+        share = taken / len(tracks) if tracks else 1.0
+        report.check(f"grid.{layer}_share", share <= limit and straps,
+                     f"{len(straps)} straps take {taken} of {len(tracks)} tracks, {100 * share:.1f}% "
+                     f"(at most {100 * limit:.0f}%)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    args = parser.parse_args()
+
+    platform = Path(args.platform)
+    lefs = [platform / "lef" / TECH_LEF] + [platform / "lef" / name for name in STD_CELL_LEFS + MACRO_LEFS]
+    for path in lefs + [Path(args.config), Path(args.floorplan), Path(args.placed)]:
+        if not path.is_file():
+            print(f"FAIL inputs: {path} is missing")
+            return 2
+
+    masters, sites, layers = read_lef(lefs)
+    settings = read_config(args.config)
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+    for design in (floorplan, placed):
+        site = sites[design["rows"][0]["site"]]
+        design["site_width"], design["row_height"] = site
+        unknown = {c["master"] for c in design["components"].values()} - set(masters)
+        if unknown:
+            print(f"FAIL inputs: masters without a LEF: {' '.join(sorted(unknown))}")
+            return 2
+
+    report = Report()
+    check_settings(report, settings, layers)
+    check_outline(report, placed)
+    check_utilisation(report, floorplan, placed, masters)
+    macros = check_macros(report, placed, masters)
+    check_keepouts(report, placed, masters, macros)
+    check_pins(report, placed, masters, macros)
+    check_scan(report, placed, masters)
+    check_layers(report, placed)
+    check_straps(report, placed, layers)
+
+    if report.failed:
+        print(f"layout check: {len(report.failed)} failed ({', '.join(report.failed)})")
+        return 1
+    print("layout check: passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,20 @@
+# Pictures of the placed design and of the routing congestion estimated from it
+
+set platform $::env(LAYOUT_PLATFORM)
+read_lef $platform/lef/asap7_tech_7m.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_64x28.lef
+read_def $::env(LAYOUT_DEF)
+
+set view {}
+foreach {control value} {
+  "Layers/*" false "Nets/*" false "Misc/Instances/*" true
+} {
+  lappend view -display_option [list $control $value]
+}
+save_image -width 1280 {*}$view $::env(LAYOUT_IMAGE)
+save_image -width 1280 {*}$view -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} \
+  $::env(LAYOUT_CONGESTION_IMAGE)
