@@ -1,0 +1,102 @@
+# Floorplan and placement: the ORFS flow, run by laypnr, on flow/config.mk
+#
+# Each stage keeps a digest of its inputs' contents and runs again only when
+# that digest changes, so an edited script or a new netlist redoes its stage
+# and everything after it, while a touched file does not.
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/dalby_dfs.v
+LAYOUT_SDC ?= constraints/dalby_dfs_func.sdc
+LAYOUT_PLATFORM ?= build/platform/asap7
+LAYOUT_PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= /usr/local/bin/laypnr
+
+layout_results := $(abspath $(LAYOUT_DIR))
+layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) \
+	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	WORK_HOME=$(layout_results) \
+	RESULTS_DIR=$(layout_results) \
+	LOG_DIR=$(layout_results)/logs \
+	REPORTS_DIR=$(layout_results)/reports \
+	OBJECTS_DIR=$(layout_results)/objects
+
+floorplan_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM)/lef/asap7_tech_7m.lef \
+	flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+	flow/tapcell.tcl flow/pdn.tcl flow/floorplan_saved.tcl $(LAYOUT_PLATFORM)/config.mk
+place_inputs = $(LAYOUT_DIR)/floorplan.digest flow/config.mk flow/place_saved.tcl
+
+# A digest file is rewritten only when the contents it covers change.
+define layout_digest
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: floorplan place place-report layout-check layout-check-cases picture FORCE
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.def
+
+place: $(LAYOUT_DIR)/3_place.def
+
+$(LAYOUT_DIR)/floorplan.digest: FORCE $(LAYOUT_NETLIST) $(LAYOUT_PLATFORM)/lef/asap7_tech_7m.lef
+	$(call layout_digest,$(floorplan_inputs))
+
+$(LAYOUT_DIR)/place.digest: FORCE $(LAYOUT_DIR)/2_floorplan.def
+	$(call layout_digest,$(place_inputs))
+
+$(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/floorplan.digest
+	rm -f $(LAYOUT_DIR)/[1-6]_* $(LAYOUT_DIR)/logs/[1-6]_*
+	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
+	cp $(LAYOUT_NETLIST) $(LAYOUT_DIR)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_DIR)/1_2_yosys.sdc
+	$(layout_orfs) do-1_synth
+	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LAYOUT_DIR)/logs/1_synth.log; then \
+	  echo "The constraints name objects that the netlist lacks."; exit 1; fi
+	$(layout_orfs) do-floorplan
+	test -s $@
+
+$(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/place.digest $(LAYOUT_DIR)/2_floorplan.def
+	rm -f $(LAYOUT_DIR)/[3-6]_* $(LAYOUT_DIR)/logs/[3-6]_*
+	$(layout_orfs) do-place
+	test -s $@
+
+$(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.def
+	test -s $@
+
+# Area, slow-corner timing, the pick loop and a trial global route
+place-report: $(LAYOUT_DIR)/logs/3_report.log
+
+$(LAYOUT_DIR)/logs/3_report.log: $(LAYOUT_DIR)/3_place.def scripts/layout_report.tcl
+	$(layout_orfs) run RUN_SCRIPT=$(abspath scripts/layout_report.tcl) RUN_LOG_NAME_STEM=3_report \
+	  > /dev/null
+	grep -E '^(area|utilisation|wns|tns|worst slack)' $@
+
+layout-check: $(LAYOUT_DIR)/3_place.def layout-check-cases
+	$(LAYOUT_PYTHON) scripts/check_layout.py --config flow/config.mk \
+	  --platform $(LAYOUT_PLATFORM) --floorplan $(LAYOUT_DIR)/2_floorplan.def \
+	  --placed $(LAYOUT_DIR)/3_place.def
+
+# The check must fail on a known bad layout and config, each check for its
+# own fault, or it proves nothing about the real one.
+layout-check-cases:
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_PYTHON) scripts/check_layout.py --config tests/cases/layout_bad.mk \
+	  --platform $(LAYOUT_PLATFORM) --floorplan tests/cases/layout_bad.def \
+	  --placed tests/cases/layout_bad.def > $(LAYOUT_DIR)/layout_bad.log; test $$? -eq 1
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(LAYOUT_DIR)/layout_bad.log | diff - tests/cases/layout_bad.expected
+	@echo "The layout check fails the bad case as expected."
+
+# Two small pictures for the run records: the placement, and the routing
+# congestion estimated from it
+picture: $(LAYOUT_DIR)/3_place.def
+	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(layout_results)/objects \
+	  LAYOUT_PLATFORM=$(abspath $(LAYOUT_PLATFORM)) LAYOUT_DEF=$(layout_results)/3_place.def \
+	  LAYOUT_IMAGE=$(layout_results)/place.png LAYOUT_CONGESTION_IMAGE=$(layout_results)/congestion.png \
+	  openroad -no_splash -exit $(CURDIR)/scripts/layout_picture.tcl > $(layout_results)/logs/picture.log 2>&1
+	convert $(LAYOUT_DIR)/place.png -resize 640x -colors 64 runs/place.png
+	convert $(LAYOUT_DIR)/congestion.png -resize 640x -colors 64 runs/place_congestion.png
