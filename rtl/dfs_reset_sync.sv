@@ -21,6 +21,6 @@ module dfs_reset_sync (
   end
 
   // Scan and test take the reset straight from the port
-  assign rst_n = test_mode ? arst_n : release_sync;
+  assign rst_n = release_sync | (test_mode & arst_n);
 
 endmodule
