@@ -1,4 +1,4 @@
-include = "signoff/dalby_dfs.limits.toml"
+include = ["signoff/dalby_dfs.limits.toml", "signoff/dalby_dfs.crossings.toml"]
 design = "design.json"
 
 [files]
@@ -33,3 +33,64 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after the floorplan"
+
+# Port budgets in scan shift, and for the scan ports in functional mode. The
+# functional ports keep their functional budgets in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "mc_evt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "mc_cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "dp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.760]
+
+[[timing.port]]
+name = "rr_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[14]"
+modes = ["func"]
+input_ns = [0.0, 0.841]
+
+[[timing.port]]
+name = "scan_out[14]"
+modes = ["func"]
+output_ns = [0.0, 0.841]
+
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[allow]]
+what = "unread_input"
+names = ["dp_vblank"]
+reason = "the display pipe presents its blanking flags as one set; the block fetches by line number and the FRAME register, so only the horizontal flag is used"

@@ -1,0 +1,39 @@
+# Dalby-DFS: display fetch scheduler, ASAP7 on M1 to M7
+# The tools behind each step are listed in tools/README.rst.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/flow.mk
+include tools/layout.mk
+include tools/sim.mk
+
+SIGNOFF_CONFIG := signoff/dalby_dfs.toml
+
+.PHONY: all model early early-synth signoff ci
+
+all: platform synth bench model place layout-check vt-mix equiv early
+
+model:
+	$(MAKE) -C model model
+
+# Constraints and taps on the placed design
+early: $(LAYOUT_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out build/signoff/early
+
+# Constraints on the synthesized netlist, before any layout
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out build/signoff/early-synth
+
+signoff: all
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# Continuous integration: the sign-off command on the RTL and bench, then the
+# flow through global placement, its own checks and the equivalence proof
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) layout-check
+	$(MAKE) vt-mix
+	$(MAKE) equiv
+	$(MAKE) early

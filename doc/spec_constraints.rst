@@ -1,0 +1,274 @@
+Constraints, technology and synthesis
+-------------------------------------
+
+Dalby-DFS runs on three clocks that have no fixed phase to each other, and it
+is timed in two modes: functional use and scan shift. The constraints are
+``constraints/dalby_dfs_func.sdc`` and ``constraints/dalby_dfs_shift.sdc``,
+written in ps and fF. The functional file is also the one that synthesis and
+the layout flow read, and it is written to serve all three.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+============ ============ ============== =============== ======================
+clock        port         ``func``       ``shift``       uncertainty
+============ ============ ============== =============== ======================
+``core_clk`` ``core_clk`` 1111 ps        10000 ps        setup 33 ps, hold 8 ps
+``pix_clk``  ``pix_clk``  1683 ps        10000 ps        setup 33 ps, hold 8 ps
+``ring_clk`` ``ring_clk`` 10000 ps       10000 ps        setup 33 ps, hold 8 ps
+============ ============ ============== =============== ======================
+
+In ``func`` the sign-off holds ``scan_en`` and ``test_mode`` at 0 by case
+analysis. Synthesis and layout read the same file without these two lines
+(they are only applied when the sign-off's mode variable is set). We leave
+both inputs free there on purpose. With ``scan_en`` free the path from one
+scan flop's QN to the next scan input is timed at the core period, and the
+layout repairs hold on every chain, and with ``test_mode`` free the reset
+bypass gets a buffer tree that meets the core period.
+
+In ``shift`` every clock runs at 10 ns, ``scan_en`` and ``test_mode`` are held
+at 1, every clock gate is open, the SRAM chip enables are low, and each
+domain's flops take their reset straight from its port. No chain crosses a
+domain (chains 0 to 13 on ``core_clk``, 14 on ``pix_clk``, 15 on
+``ring_clk``), and the three clocks stay unrelated in shift too.
+
+Both modes derate every cell and net by 5% early and late. The two SRAM
+macros come with a typical view only, which stands in at the slow and the
+fast corner. Their cell delays and checks are derated by 10% instead. Any
+slack that rests on an SRAM path is therefore an estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the part of the period that the neighbour uses outside the pin.
+It counts from the mean clock arrival at the port registers, with a
+``BUFx2_ASAP7_75t_L`` driving every input and 5 fF on every output. The
+remainder, less the setup uncertainty, is ours: for the bank events that is
+1111 - 555 - 33 = 523 ps from the pin to the port register's setup, and for
+the command port 1111 - 445 - 33 = 633 ps from the port register's clock to
+the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 14
+
+   * - ports
+     - clock
+     - ``func`` in
+     - ``func`` out
+     - ``shift``
+   * - ``mc_cmd_ready``
+     - ``core_clk``
+     - 445 ps
+     -
+     - as ``func``
+   * - ``mc_cmd_valid``, ``mc_cmd_data``
+     - ``core_clk``
+     -
+     - 445 ps
+     - as ``func``
+   * - ``mc_evt_*``
+     - ``core_clk``
+     - 555 ps
+     -
+     - as ``func``
+   * - ``dp_*``
+     - ``pix_clk``
+     - 760 ps
+     -
+     - as ``func``
+   * - ``rr_in_*``, ``rr_out_*``
+     - ``ring_clk``
+     - 5000 ps
+     - 5000 ps
+     - as ``func``
+   * - ``scan_in``, ``scan_out`` bits 0 to 13
+     - ``core_clk``
+     - 555 ps
+     - 555 ps
+     - 5000 ps
+   * - ``scan_in``, ``scan_out`` bit 14
+     - ``pix_clk``
+     - 841 ps
+     - 841 ps
+     - 5000 ps
+   * - ``scan_in``, ``scan_out`` bit 15
+     - ``ring_clk``
+     - 5000 ps
+     - 5000 ps
+     - 5000 ps
+   * - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 555 ps
+     -
+     - held at 1
+
+Every minimum delay is 0, which keeps the hold check of each clocked port. The scan
+ports take half the period of their chain's clock in both modes. In shift the
+functional ports keep their functional budgets, which leaves them ample room
+at 10 ns. ``scan_en`` and ``test_mode`` are timed to ``core_clk`` only where
+they are free, in synthesis and layout. Sign-off holds them constant in both
+modes.
+
+Exceptions
+~~~~~~~~~~
+
+There is no false path without a bound. Every asynchronous input and every
+crossing keeps a maximum delay that ignores clock latency, and loses only its
+hold check, because hold has no meaning between clocks without a fixed
+phase.
+
+================================== ============= ============= =====================================
+paths                              ``func``      ``shift``     reason
+================================== ============= ============= =====================================
+``pix_clk`` to ``core_clk``        1111 ps       10000 ps      snapshot request through a
+                                                               synchronizer, data held still
+``core_clk`` to ``pix_clk``        1111 ps       10000 ps      snapshot acknowledge through a
+                                                               synchronizer
+``ring_clk`` to ``core_clk``       1111 ps       10000 ps      register request through a
+                                                               synchronizer, request word held still
+``core_clk`` to ``ring_clk``       1111 ps       10000 ps      acknowledge and response word, and
+                                                               the core reset seen by the ring node
+``core_rst_n``                     1111 ps       10000 ps      asynchronous assertion,
+                                                               synchronized release
+``pix_rst_n``                      1683 ps       10000 ps      as above
+``ring_rst_n``                     10000 ps      10000 ps      as above
+``strap_node_id``                  10000 ps      10000 ps      tied at the top level
+================================== ============= ============= =====================================
+
+Each crossing is bounded to one period of ``core_clk``, the faster clock of
+every pair. The bound is what keeps a handshake honest: the core copies the
+pixel snapshot two to three core cycles after the request was launched, and
+the snapshot data must have settled by then. One core period leaves more
+than a cycle of margin.
+
+The ``test_mode`` and scan paths into the ``pix_clk`` and ``ring_clk``
+registers fall under the ``core_clk`` pairs in the flow, because both inputs
+are timed to ``core_clk`` there.
+
+Crossings
+~~~~~~~~~
+
+``signoff/dalby_dfs.crossings.toml`` lists every crossing and asynchronous
+input for the sign-off's crossing check. The synchronizer on each request and
+acknowledge is ``dfs_sync_bit`` (two flops), and each data word crosses as a
+qualified word: it stands still while the request or acknowledge that
+enables its capture is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - source
+     - scheme
+     - captured in
+   * - ``u_pix_capture.req``
+     - synchronizer
+     - ``core_clk``
+   * - ``u_pix_capture.ack_n``
+     - synchronizer
+     - ``pix_clk``
+   * - ``u_pix_capture.held``
+     - qualified
+     - ``core_clk``
+   * - ``u_ring_node.reg_req``
+     - synchronizer
+     - ``core_clk``
+   * - ``u_regs.reg_ack``
+     - synchronizer
+     - ``ring_clk``
+   * - ``u_ring_node.reg_write``, ``word_addr``, ``word_data``
+     - qualified
+     - ``core_clk``
+   * - ``u_regs.reg_error``, ``reg_rdata``
+     - qualified
+     - ``ring_clk``
+   * - ``core_rst_n``, ``pix_rst_n``, ``ring_rst_n``
+     - reset
+     - own domain (``core_rst_n`` also in ``ring_clk``)
+   * - ``strap_node_id``
+     - static
+     - ``ring_clk``
+
+The reset entry holds in ``func`` only. In ``shift`` the bypass of
+``test_mode`` takes each reset port straight to its domain's flops, and a
+separate entry records that the tester changes the resets only while the
+clocks stand still.
+
+The check traces the raw reset through logic, with ``test_mode`` at 0. The
+bypass in ``dfs_reset_sync`` is therefore written as
+``release_sync | (test_mode & arst_n)``. This is the same function as a
+multiplexer on ``test_mode``, because both synchronizer flops are cleared
+while ``arst_n`` is low. A multiplexer was built by synthesis with its
+consensus term (to keep the output free of glitches from the asynchronous
+inputs), and through that term the raw reset still reached all 7,333 flops
+and clock-gate enables of the core domain with ``test_mode`` at 0.
+
+Technology setup
+~~~~~~~~~~~~~~~~
+
+The product's stack ends at M7. ``flow/setup_platform.py`` copies the kit's
+ASAP7 platform to ``build/platform/asap7`` and only removes from the copy.
+What it removes is listed below, and the script stops with an error if any
+of these is not where it expects it. A changed kit cannot pass silently.
+
+================================= ==========================================
+file                              removed
+================================= ==========================================
+technology LEF                    layers M8, M9, Pad and cuts V7, V8, V9,
+                                  vias VIA78, VIA89, VIA9Pad, via rules
+                                  M8_M7, M9_M8, Pad_M9
+``openRoad/make_tracks.tcl``      tracks of M8, M9 and Pad
+``setRC.tcl``                     resistance of V7 and V8
+================================= ==========================================
+
+The reduced technology LEF is written as ``lef/asap7_tech_7m.lef``, the kit's
+own file is deleted from the copy, and ``config.mk`` and the KLayout
+technology point at the new name. The routing settings already end at M7
+(``MAX_ROUTING_LAYER``), the global router's adjustments follow the layer
+range, and no power grid script of the copy names a removed layer. The
+script checks all three. It then reads the reduced LEF, the cell LEFs and
+the two SRAM LEFs in OpenROAD, builds a small floorplan, sources the tracks
+and RC settings, and requires M7 to be the top routing layer. The kit's DRC
+and LVS decks are used unchanged.
+
+Synthesis
+~~~~~~~~~
+
+The design is synthesized flat for the slow corner (SS, 0.63 V, 100 C) from
+the LVT, RVT and SLVT libraries, with the SRAM macros' typical views read
+last. The functional constraints set the clock and the port budgets.
+
+Some cells are barred. DFFHQx4 and DFFLQx4 have no scan twin, and the layout
+swaps each DFFHQN for the SDFH of the same drive. These two must not
+appear. Latches, negative-edge flops and scan flops are barred as well, and
+so are the sub-x1 cells, which crowd M1 pin access. The only flops with an
+asynchronous reset are the DFFASRHQNx1 cells of the reset synchronizers,
+which stay out of the chains.
+
+Every register of the RTL keeps its name and polarity in the netlist, also a
+constant one or a twin of another. This costs a few percent of cells, and it
+is what lets the sign-off's comparison with the RTL and the scan swap find
+every register. Clock gates are never inferred, and every gate that the RTL
+instantiates is kept, also one whose enable is constant.
+
+The instance counts of trial syntheses at the four window depths are below.
+Instances include the ten macros, and the area is that of the standard cells
+alone, before scan. The trials ran on the RTL before freeze, and one round of
+RTL edits moved them by about 1,000 instances. They rank the depths rather
+than fix the final size.
+
+============ =========== ========= ============ ========= ==========
+depth        instances   flops     clock gates  SLVT      area
+============ =========== ========= ============ ========= ==========
+24           42,893      8,555     154          4.7%      6,086 um2
+32           48,265      9,168     170          5.0%      6,786 um2
+40           53,645      9,838     186          4.7%      7,513 um2
+48           59,522      10,570    202          4.7%      8,291 um2
+============ =========== ========= ============ ========= ==========
+
+Depth 32 comes nearest the planned 50,000 instances. Each step of eight
+entries adds about 5,500 instances and 700 flops. SLVT stays well under its
+limit of 28% of instances, which ``scripts/vt_mix.py`` checks on every
+netlist that synthesis writes. At depth 32 the standard cells take
+6,786 um2, close to the plan's first estimate of 6,600 um2.
