@@ -1,4 +1,4 @@
-# Floorplan and placement: the ORFS flow, run by laypnr, on flow/config.mk
+# Floorplan to GDS: the ORFS flow, run by laypnr, on flow/config.mk
 #
 # Each stage keeps a digest of its inputs' contents and runs again only when
 # that digest changes, so an edited script or a new netlist redoes its stage
@@ -26,31 +26,62 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(layout_results)/objects
 
 floorplan_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM)/lef/asap7_tech_7m.lef \
-	flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
+	flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/floorplan_saved.tcl $(LAYOUT_PLATFORM)/config.mk
-place_inputs = $(LAYOUT_DIR)/floorplan.digest flow/config.mk flow/place_saved.tcl
+place_inputs = $(LAYOUT_DIR)/floorplan.digest flow/scan_stitch.tcl flow/place_saved.tcl
+cts_inputs = $(LAYOUT_DIR)/place.digest flow/clock_tree.tcl flow/cts_repair.tcl flow/stage_summary.tcl
+grt_inputs = $(LAYOUT_DIR)/cts.digest flow/global_route_saved.tcl
+route_inputs = $(LAYOUT_DIR)/grt.digest flow/route_saved.tcl
+final_inputs = $(LAYOUT_DIR)/route.digest flow/final_saved.tcl
 
-# A digest file is rewritten only when the contents it covers change.
+# A digest file is rewritten only when the contents it covers change. The
+# settings count up to the stage's own section of flow/config.mk, so that a
+# change to the routing settings leaves the placement standing.
 define layout_digest
 	@mkdir -p $(@D)
 	@md5sum $(1) > $@.new
+	@awk '/^# (Design|Libraries|Floorplan|Routing layers|Placement|Clock tree|Routing|Runs)$$/ \
+	  { section = substr($$0, 3) } section !~ /^($(or $(2),-))$$/' flow/config.mk | md5sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: floorplan place place-report layout-check layout-check-cases picture FORCE
+.PHONY: floorplan place cts groute route finish gds place-report layout-check layout-check-cases \
+	gds-check gds-check-cases picture FORCE
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.def
 
 place: $(LAYOUT_DIR)/3_place.def
 
+cts: $(LAYOUT_DIR)/4_cts.def
+
+groute: $(LAYOUT_DIR)/5_1_grt.def
+
+route: $(LAYOUT_DIR)/5_route.def
+
+finish: $(LAYOUT_DIR)/final.def
+
+gds: $(LAYOUT_DIR)/final.gds
+
 $(LAYOUT_DIR)/floorplan.digest: FORCE $(LAYOUT_NETLIST) $(LAYOUT_PLATFORM)/lef/asap7_tech_7m.lef
-	$(call layout_digest,$(floorplan_inputs))
+	$(call layout_digest,$(floorplan_inputs),Clock tree|Routing)
 
 $(LAYOUT_DIR)/place.digest: FORCE $(LAYOUT_DIR)/2_floorplan.def
-	$(call layout_digest,$(place_inputs))
+	$(call layout_digest,$(place_inputs),Clock tree|Routing)
+
+$(LAYOUT_DIR)/cts.digest: FORCE $(LAYOUT_DIR)/3_place.def
+	$(call layout_digest,$(cts_inputs),Routing)
+
+$(LAYOUT_DIR)/grt.digest: FORCE $(LAYOUT_DIR)/4_cts.def
+	$(call layout_digest,$(grt_inputs),)
+
+$(LAYOUT_DIR)/route.digest: FORCE $(LAYOUT_DIR)/5_1_grt.def
+	$(call layout_digest,$(route_inputs),)
+
+$(LAYOUT_DIR)/final.digest: FORCE $(LAYOUT_DIR)/5_route.def
+	$(call layout_digest,$(final_inputs),)
 
 $(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/floorplan.digest
-	rm -f $(LAYOUT_DIR)/[1-6]_* $(LAYOUT_DIR)/logs/[1-6]_*
+	rm -f $(LAYOUT_DIR)/[1-6]_* $(LAYOUT_DIR)/logs/[1-6]_* $(LAYOUT_DIR)/final.*
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
 	cp $(LAYOUT_NETLIST) $(LAYOUT_DIR)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_DIR)/1_2_yosys.sdc
@@ -61,12 +92,43 @@ $(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/floorplan.digest
 	test -s $@
 
 $(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/place.digest $(LAYOUT_DIR)/2_floorplan.def
-	rm -f $(LAYOUT_DIR)/[3-6]_* $(LAYOUT_DIR)/logs/[3-6]_*
+	rm -f $(LAYOUT_DIR)/[3-6]_* $(LAYOUT_DIR)/logs/[3-6]_* $(LAYOUT_DIR)/final.*
 	$(layout_orfs) do-place
 	test -s $@
 
 $(LAYOUT_DIR)/3_place.v: $(LAYOUT_DIR)/3_place.def
 	test -s $@
+
+$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/cts.digest $(LAYOUT_DIR)/3_place.def
+	rm -f $(LAYOUT_DIR)/[4-6]_* $(LAYOUT_DIR)/logs/[4-6]_* $(LAYOUT_DIR)/final.*
+	$(layout_orfs) do-cts
+	test -s $@
+
+$(LAYOUT_DIR)/5_1_grt.def: $(LAYOUT_DIR)/grt.digest $(LAYOUT_DIR)/4_cts.def
+	rm -f $(LAYOUT_DIR)/5_* $(LAYOUT_DIR)/6_* $(LAYOUT_DIR)/logs/5_* $(LAYOUT_DIR)/logs/6_* \
+	  $(LAYOUT_DIR)/final.* $(LAYOUT_DIR)/route.guide
+	$(layout_orfs) do-5_1_grt
+	test -s $@
+
+# Detailed routing, its antenna check and the filler cells
+$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/route.digest $(LAYOUT_DIR)/5_1_grt.def
+	rm -f $(LAYOUT_DIR)/5_[2-9]_* $(LAYOUT_DIR)/5_route.* $(LAYOUT_DIR)/6_* \
+	  $(LAYOUT_DIR)/logs/5_[2-9]_* $(LAYOUT_DIR)/logs/6_* $(LAYOUT_DIR)/final.*
+	$(layout_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -s $@
+
+# Extraction and the final views
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.digest $(LAYOUT_DIR)/5_route.def
+	rm -f $(LAYOUT_DIR)/6_* $(LAYOUT_DIR)/logs/6_* $(LAYOUT_DIR)/final.*
+	$(layout_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(LAYOUT_DIR)/6_final.def $@
+
+# The GDS is streamed beside the DEF, and must hold no shape above M7.
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py scripts/check_gds_layers.py
+	$(LAYOUT_PYTHON) flow/stream_gds.py --def $< --platform $(LAYOUT_PLATFORM) --out $@.new \
+	  > $(LAYOUT_DIR)/logs/stream_gds.log
+	$(LAYOUT_PYTHON) scripts/check_gds_layers.py --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt $@.new
+	mv $@.new $@
 
 # Area, slow-corner timing, the pick loop and a trial global route
 place-report: $(LAYOUT_DIR)/logs/3_report.log
