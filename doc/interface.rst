@@ -265,11 +265,12 @@ kind   name              effect on the block's state of the bank
 ====== ================= ====================================================
 
 An event presented at edge n is registered at edge n, applied to the bank
-state at edge n+1, and seen by the pick registered at edge n+3. A command
-picked earlier may be out of date. Because a bank has at most one command
-between pick and transfer and the port holds two commands, such a command is,
-seen at the port, one transferred up to edge n+5, the one offered at edge
-n+5, or the one transferred right after that. When an event and the transfer of
+state at edge n+1, and seen by every pick from edge n+3 on. A command picked
+earlier may be out of date. The port holds up to four commands (the offered
+one and three behind it), and a picked command enters it two cycles after the
+pick, so such a command is, seen at the port, one transferred up to edge n+3
+or one of the first four transferred after it. A bank has at most one command
+between pick and transfer. When an event and the transfer of
 one of the block's own commands for the same bank take effect in one cycle,
 the event is applied first and the command's effect over it, because the
 controller executes that command after the change that the event reports.
@@ -290,6 +291,16 @@ reported as an event. Such a fix-up is legal only for a command that may be out
 of date by the rule under Bank events, that is, picked before the event for
 the change reached the pick. Any other command that is illegal by the rules
 above is an error of the block.
+
+The controller also reports, as an event, the bank state that every such
+command leaves when it executes, whether it needed a fix-up or not, and holds
+``mc_cmd_ready`` low while it has no room to queue such a report. Without
+that report the block could apply its own command before an event that the
+controller executed earlier, and end with the wrong state. For example, the
+block transfers ACT R to a bank that another requester has just opened on
+row Z; the controller holds it, precharges the bank for the other requester
+(reported as a close event), and then executes ACT R as issued. The open
+event for row R that follows brings the block into step.
 
 Register ring
 -------------
@@ -422,7 +433,9 @@ values serve a 4K60 scanout on LPDDR5 at 900 MHz; the planes start disabled.
      - 0x0
      - [9:0] bursts per line (1 to 1023; 0 fetches nothing)
 
-The reset values give tRCD 17, tRAS 38, tRP 17 and tRC 55 cycles, tRFCpb 126
+tRCD and tRAS must be at least 2 cycles, because the entries' row-hit bits
+follow the open row one cycle after the ready bits. The reset values give
+tRCD 17, tRAS 38, tRP 17 and tRC 55 cycles, tRFCpb 126
 and tRFCab 252 cycles, a line period of 6,666 cycles, 1.516 core cycles per
 pixel clock, 2,160 active of 2,250 total lines, eight lines of credit, a
 rebalance threshold of one line, a read interval of five cycles, an urgency
@@ -455,7 +468,9 @@ Deadlines
 The deadline of line L is the core cycle at which the display pipe presents
 ``dp_line`` = L with ``dp_hpos`` = 0. The block estimates it from the
 snapshots as the snapshot's time, less ``dp_hpos`` times the PIXEL ratio,
-plus the line period for each line ahead, less GUARD. A line's deadline is
+plus the line period for each line ahead, less GUARD. The product of
+``dp_hpos`` and the PIXEL ratio is truncated to whole cycles, and lines ahead
+are counted modulo the total line count. A line's deadline is
 missed when its last RD is transferred after its deadline; MISSED counts
 such lines by the block's own estimate, and a testbench judges by the true
 deadline.
@@ -490,6 +505,11 @@ with the fullest line buffer to the enabled plane with the emptiest, when
 their fill levels differ by more than the rebalance threshold and the donor
 holds more than one line. Ties go to the lower-numbered plane.
 
+The first snapshot after a reset moves no credit, since it has no earlier
+blanking flag to compare with. The CREDIT total must be at least the number
+of enabled planes: with a smaller total, the planes beyond it hold no credit
+and fetch nothing.
+
 A read of plane p and line L is in credit while L is no more than plane p's
 credit ahead of the current scanout line.
 
@@ -514,8 +534,9 @@ a two-stage synchroniser. A reset of one domain leaves the other two running.
 reset        what it does
 ============ ==========================================================
 core         clears the window, rings, tracker, generators, registers and
-             the command port; ``mc_cmd_valid`` is low and events are
-             ignored while it is asserted. The ring node answers every
+             the command port; from the first ``core_clk`` edge after
+             the reset pin falls, ``mc_cmd_valid`` is low and events
+             are ignored. The ring node answers every
              request for this node with an error response while the core
              is in reset and for a stretch of at least 16 ``ring_clk``
              cycles after. After the release every bank is taken as open
