@@ -552,7 +552,9 @@ ring         clears the ring node. The outgoing slot is empty during the
 ============ ==========================================================
 
 A reset takes effect at the first rising edge of its clock after the reset
-pin falls: from that edge the domain's flops hold their reset values. Note
+pin falls: from that edge the domain's flops hold their reset values, except
+the data words that a handshake qualifies (the held snapshot and the register
+request and response words), which keep their value. Note
 that a command offered at that edge may still be transferred. The first cycle
 after a reset ends is the cycle after the third rising edge of the domain's
 clock after the reset pin rises, when the synchroniser has released the

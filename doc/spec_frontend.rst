@@ -52,12 +52,30 @@ a pixel reset the pixel side raises no request until it has really seen the
 acknowledge low. A short pixel reset therefore cannot reload the holding
 register while the core is still sampling it.
 
+The holding register has no reset, for the same reason. A pixel reset lowers
+the request at its first edge and leaves the snapshot as it was. The core may
+see the old request for up to three core cycles after that and then copies a
+whole snapshot from before the reset. The earliest reload is four pixel clocks
+after the request fell (two reset edges and the two-stage acknowledge
+synchroniser), which is later than that.
+
 A snapshot shows the position that the display presented 5.0 to 6.0 core
 cycles before ``snap_valid``: two pixel clocks through the port and holding
 registers, and two to three core clocks through the synchroniser and the
 copy. In steady operation a new snapshot arrives every 12 or 13 core cycles,
 about eight pixel clocks. The first snapshot after a pixel reset carries
 ``snap_first``.
+
+After a core reset the core acknowledges the first request but drops its
+snapshot, and ``snap_valid`` stays low. That request can have waited through
+the whole reset, so its snapshot may be far older than the 6 cycles that the
+deadline generator allows for. After a 2 us core reset it is about 1,800
+cycles old, and lines begun from it would keep deadlines that much too late,
+because the next snapshot is still within a line of the extrapolation. The
+next snapshot comes 12 to 13 cycles later and is the first that the core
+uses. A ``snap_first`` on the dropped snapshot is lost, which does no harm,
+because the first snapshot used after a core reset restarts every plane
+anyway.
 
 Deadline estimate
 ~~~~~~~~~~~~~~~~~
@@ -231,8 +249,9 @@ fetched.
 Resets
 ~~~~~~
 
-Every flop of these units has a synchronous reset from its domain's reset
-synchroniser. The units work as usual from the first cycle after the release.
+Every flop of these units except the pixel side's holding register has a
+synchronous reset from its domain's reset synchroniser. The units work as
+usual from the first cycle after the release.
 
 ============ ============================================================
 reset        effect on the front end
@@ -241,13 +260,14 @@ core         clears the core side of the capture, the deadline generator,
              credits, the fetch generator and the ring pointers, counts
              and head buffers. ``now`` restarts at 0 and every epoch is 0.
              Every plane needs a restart, which it gets at the first
-             snapshot after it is enabled. A request that the pixel side
-             holds at the release is taken as an ordinary snapshot.
-pixel        clears the port and holding registers and the pixel side of
-             the handshake. The core side goes on extrapolating and the
-             generator goes on within credit. The first snapshot after the
-             reset restarts every enabled plane. A handshake that the reset
-             cuts can deliver one snapshot of mixed values just before
-             that first one, which restarts the planes anyway.
+             snapshot used after it is enabled. The first snapshot after
+             the release is acknowledged and dropped.
+pixel        clears the port registers and the pixel side of the
+             handshake, and leaves the holding register. The core side
+             goes on extrapolating and the generator goes on within
+             credit. The first snapshot after the reset restarts every
+             enabled plane. A handshake that the reset cuts can still
+             deliver the whole snapshot from before the reset, just
+             before that first one.
 ring         none
 ============ ============================================================

@@ -89,11 +89,18 @@ falls in the cycle after the block sees ``reg_req`` low. The node sees
 ``reg_ack`` through two flops, copies the response (the read data into the
 data register that held the write data) and lowers ``reg_req``.
 
+The request word in the node and the response word in the register block
+have no reset. They are only data, qualified by the request and the
+acknowledge, and the other side may go on seeing the old request or
+acknowledge through its synchroniser for a few cycles after a reset. A reset
+therefore lowers the request or acknowledge and leaves the word as it was, so
+every copy is a whole word. A word changes only in the normal course of its
+handshake, never at a reset.
+
 The node holds a done response for two ring cycles before it puts it out. A
-core reset changes ``reg_rdata`` and ``reg_error`` at once, and when it falls
-just before the node copies them the copy may be corrupt. That reset reaches
-the node's in-reset flag within three ring edges, so after two cycles of
-holding the response is turned into an error instead.
+core reset that comes just after the access reaches the node's in-reset flag
+within three ring edges, so the response is then turned into an error, as it
+is for an access that the reset cut.
 
 Core reset at the ring node
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,6 +124,11 @@ after its reset ends, which is longer than the four ring cycles (40 ns) the
 node takes to withdraw the request. As an example, a 2 ns pulse on
 ``core_rst_n`` while a write to RECENT is raised gives an error response,
 and RECENT keeps its reset value.
+
+The flag also outlasts that quiet time. The node raises its first request
+after a core reset at least 20 ring cycles (200 ns) after ``core_rst_n``
+rises, and the register block is ready 130 core cycles (144 ns) after it, so
+that request never has to wait in the register block.
 
 Recovery from a reset of one side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,17 +168,27 @@ Recovery from a reset of one side
      - ``reg_ack`` high, or response waiting
      - The response is lost, and the access took effect.
 
-A ring reset clears ``reg_req`` at its first edge but the request word one
-edge later. The register block may see ``reg_req`` high for up to three core
-cycles after it fell, and it captures the word in that time, so it never
-writes a word that is half cleared. After the reset the node takes the slot of
-the first cycle as usual, but raises no request until its synchronisers hold
-real samples (two cycles) and the old ``reg_ack`` is low.
+A ring reset clears ``reg_req`` at its first edge and leaves the request
+word alone. The register block may see ``reg_req`` high for up to three core
+cycles after it fell, and if it starts the access in that time it captures the
+word as the host sent it. The ring domain stays in reset for at least two
+edges, so the next take, which is the first change to the word, comes at
+least two ring cycles after ``reg_req`` fell. After the reset the node takes
+the slot of the first cycle as usual, but raises no request until its
+synchronisers hold real samples (two cycles) and the old ``reg_ack`` is low.
 
-Both margins rest on the clock ratio. The quiet time needs four ring cycles
-and three core cycles to be under 129 core cycles, and the word hold needs
-three core cycles to be under one ring cycle. Both hold while ``core_clk`` is
-4 to 30 times faster than ``ring_clk``, and the product has 9.
+A ring reset also clears the node's stretch of the core reset. When a ring
+reset ends shortly after a core reset, the node can raise a request while the
+register block is still in its quiet time. That request waits and is
+served with its whole word once the quiet time is over, and a second ring
+reset in the meantime either withdraws it unserved or lets it be served as
+above.
+
+These margins rest on the clock ratio. The quiet time needs four ring cycles
+and three core cycles to be under 129 core cycles, the stretched flag needs
+20 ring cycles to be over 130 core cycles, and the word hold needs three core
+cycles to be under two ring cycles. All three hold while ``core_clk`` is 7 to
+30 times faster than ``ring_clk``, and the product has 9.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -179,8 +201,8 @@ Configuration registers drive ``cfg`` straight from their flops, and a write
 takes effect at the edge that raises ``reg_ack``.
 
 Every register group with a common enable has its own ``dfs_clock_gate``.
-Each gate is also open while the core is in reset, so that the synchronous
-reset reaches its flops.
+Each gate except the response's is also open while the core is in reset, so
+that the synchronous reset reaches its flops.
 
 .. list-table::
    :header-rows: 1

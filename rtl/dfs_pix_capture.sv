@@ -84,30 +84,26 @@ module dfs_pix_capture (
     end
   end
 
-  // Snapshot held for the core. A pixel reset clears it even while the core
-  // may be sampling it. The one mixed snapshot that can result comes just
-  // before the first snapshot after the reset, which restarts the planes.
+  // Snapshot held for the core. These flops have no reset, because the core
+  // may still be copying them for a few core cycles after a pixel reset has
+  // lowered the request.
   snapshot_t held;
   logic held_clk;
 
   dfs_clock_gate u_held_gate (
     .clk       (pix_clk),
-    .enable    (load || !pix_rst_n),
+    .enable    (load && pix_rst_n),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    if (!pix_rst_n) begin
-      held <= '0;
-    end else if (load) begin
-      held.first <= first_pending;
-      held.line <= port_line;
-      held.hpos <= port_hpos;
-      held.hblank <= port_hblank;
-      held.vblank <= port_vblank;
-      held.fill <= port_fill;
-    end
+    held.first <= first_pending;
+    held.line <= port_line;
+    held.hpos <= port_hpos;
+    held.hblank <= port_hblank;
+    held.vblank <= port_vblank;
+    held.fill <= port_fill;
   end
 
   // Core side of the handshake
@@ -123,14 +119,21 @@ module dfs_pix_capture (
 
   assign capture = req_core && ack_n;
 
+  // The first request after a core reset may have waited through the whole
+  // reset, so its snapshot can be far older than the delay that the deadline
+  // generator allows for. We acknowledge it without passing it on.
+  logic stale;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ack_n <= 1'b1;
       snap_valid <= 1'b0;
+      stale <= 1'b1;
     end else begin
-      snap_valid <= capture;
+      snap_valid <= capture && !stale;
       if (capture) begin
         ack_n <= 1'b0;
+        stale <= 1'b0;
       end else if (!req_core) begin
         ack_n <= 1'b1;
       end

@@ -251,24 +251,20 @@ module dfs_regs
     end
   end
 
-  // Response
+  // Response. These flops have no reset, so a core reset never changes a response that
+  // the ring node may be copying. They change only when the next access is served.
   logic response_clk;
 
   dfs_clock_gate u_response_gate (
     .clk       (clk),
-    .enable    (serve | !rst_n),
+    .enable    (serve & rst_n),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n) begin
-      reg_error <= 1'b0;
-      reg_rdata <= '0;
-    end else begin
-      reg_error <= !known | (access_write & read_only);
-      reg_rdata <= read_value;
-    end
+    reg_error <= !known | (access_write & read_only);
+    reg_rdata <= read_value;
   end
 
   // Register group clocks

@@ -157,9 +157,9 @@ module dfs_ring_node (
     end
   end
 
-  // Request word. A ring reset clears it one cycle after the request falls, so a core side
-  // that starts on a request as it is withdrawn still captures a whole word.
-  logic        word_clear;
+  // Request word. These flops have no reset, because the register block may still capture
+  // the word for a few core cycles after a ring reset has lowered reg_req. The next take
+  // comes at least two ring edges after that.
   logic        word_load;
   logic        data_load;
   logic        address_clk;
@@ -167,39 +167,31 @@ module dfs_ring_node (
   logic [15:0] word_addr;
   logic [31:0] word_data;
 
-  assign word_clear = !rst_n & !reg_req;
   assign word_load = rst_n & take;
   assign data_load = word_load | (rst_n & answered & !reg_write & !reg_error);
 
   dfs_clock_gate u_address_gate (
     .clk       (ring_clk),
-    .enable    (word_load | word_clear),
+    .enable    (word_load),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
 
   dfs_clock_gate u_data_gate (
     .clk       (ring_clk),
-    .enable    (data_load | word_clear),
+    .enable    (data_load),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    if (!rst_n) begin
-      reg_write <= 1'b0;
-      word_addr <= '0;
-    end else begin
-      reg_write <= rr_in_kind[0];
-      word_addr <= rr_in_addr;
-    end
+    reg_write <= rr_in_kind[0];
+    word_addr <= rr_in_addr;
   end
 
   // The read data replaces the request's data once the request is answered
   always_ff @(posedge data_clk) begin
-    if (!rst_n) begin
-      word_data <= '0;
-    end else if (holding) begin
+    if (holding) begin
       word_data <= reg_rdata;
     end else begin
       word_data <= rr_in_data;
