@@ -6,8 +6,8 @@ in it, working from the requirements and the plan alone. Each finding below
 came with a concrete failing case, and the plan was fixed before work went on.
 No target was eased. Bench runs are named by their ``+test=`` argument, and
 the two Murphi models are the message model and the pick-loop model. Any later
-change to the architecture gets the same review, and its findings are added to
-this table.
+change to the architecture gets the same review, which is recorded in the
+sections that follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,211 @@ this table.
        gates, OCV and uncertainty, with at least 5% of the period left, and
        the loop's worst path in ``runs/``. Routed timing in the first full
        pass.
+
+Review of the implementation's changes
+--------------------------------------
+
+Building the units changed the architecture in eight places. These changes
+went through the same review as the plan, working from the requirements, the
+plan, the findings above and the list of changes. Timing in the cases below
+uses LPDDR5 at 900 MHz (tRAS 38, tRP 17 and tRCD 17 cycles), and edge numbers
+are ``core_clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - id
+     - change
+     - reason
+   * - C1
+     - The command port holds four commands, an output register and three
+       skid entries, where the plan had a port register and one skid entry.
+     - The pick sees ``mc_cmd_ready`` only through the port's registered
+       fill, and a command is pushed two cycles after its pick. Four entries
+       let one command per cycle go out, keep ``mc_cmd_ready`` out of the
+       pick loop, and leave no gap when the controller becomes ready again.
+   * - C2
+     - A fix-up is legal for a command transferred up to edge n + 3 or among
+       the first four transferred after it (event presented at edge n).
+     - A command picked before the event reached the picks can wait in the
+       port for any number of cycles.
+   * - C3
+     - The tracker computes the ready bits without a register, and every
+       entry selects and registers its own bit a cycle ahead. Counters load
+       their limit less four.
+     - The broadcast and the select by bank leave the pick loop (R14).
+   * - C4
+     - A line table of 16 slots holds each line's reads left and is freed by
+       the line's last RD.
+     - Urgency per line (R2) needs the reads left of every line in flight.
+   * - C5
+     - The ring node has its own synchronised and stretched copy of the core
+       reset. The register block ignores requests for 128 cycles after its
+       reset, and the node holds a done response for two ring cycles.
+     - The node must see every core reset (R7), even one shorter than a ring
+       cycle, and a request raised just before a short reset must not reach
+       a register block that is already out of it.
+   * - C6
+     - A snapshot is stamped with its arrival cycle less 6.
+     - The crossing then never makes a deadline late.
+   * - C7
+     - A plane disabled in the middle of a line still writes the rest of it.
+     - Its line start has already given the sequencer the burst count, so
+       the line's slot is freed as usual.
+   * - C8
+     - A restart waits until no descriptor of the epoch that it toggles to
+       is left in the rings.
+     - The epoch is one bit, so two restarts close together could make the
+       oldest descriptors current again.
+
+The review found four faults. Each has been fixed, either in the contract or
+in the RTL as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - C2 with the plan's event contract. Another requester's ACT Z to bank B
+       executes at edge 100, and we pick ACT R for B at 101, seen closed. The
+       open event is applied at 103 and our ACT R, transferred at 104, over
+       it. The controller keeps our ACT behind the other requester's PRE at
+       138, reported as a close, and executes it as issued at 155. The tracker
+       is left with B closed while it is open on R, and the next ACT R, some
+       15 transfers after the event and outside every fix-up window, reaches
+       an open bank.
+     - serious
+     - The contract now has the controller report the state that every one of
+       our possibly stale commands leaves when it executes, whether it needed
+       a fix-up or not, and hold ``mc_cmd_ready`` low while it has no room to
+       queue such a report. The message model found the same hole.
+     - The message model, in which an event can reach the tracker after our
+       later commands have executed. The ``conflict`` run checks every command
+       after the controller's events and fix-ups. Its controller changes a bank
+       in the cycle in which it presents the event, so the bench cannot build
+       this order, which is left open.
+   * - R16
+     - C4 with C7 and C8. A pixel reset in mid-traffic restarts every plane
+       while 8 lines (two a plane at the reset credit) hold slots with 240
+       reads left each. If the restart does not free them, a second restart
+       leaves all 16 slots taken, no line can start and every later deadline
+       is missed. Freeing them at once instead lets up to four old RDs
+       between pick and port count against a new line with the same plane
+       and line number.
+     - serious
+     - None needed beyond the RTL as built. A restart frees every slot of the
+       plane's old epoch at the next edge, except one whose command is in the
+       pick register, which is freed when that command moves on. Entries
+       carry their slot, descriptors are matched by plane, line and epoch,
+       and a read is counted as it leaves the pick register, so no old RD
+       reaches a new slot.
+     - The ``pixel_reset`` run, with two pixel resets in mid-traffic, and
+       the ``jump`` run, with three jumps. Lines must start and meet their
+       deadlines after every restart.
+   * - R17
+     - C5. A core reset ends at 0 ns, and the register block ignores requests
+       until about 144 ns. The node's copy of the reset is released by 20 ns,
+       and a request raised at 30 ns waits. A ring reset at 140 ns clears the
+       request and its word at one edge, and the register block then serves a
+       word that changed 0.9 ns earlier, an access that the host never made.
+     - minor
+     - The node's in-reset flag now falls 20 or 21 ring cycles after the pin
+       rises, after the quiet time, so no request waits at the register
+       block. The request word has no reset and keeps its value through a
+       ring reset, so a request that the register block still sees is served
+       with the word the host sent.
+     - The ``core_reset`` run (error responses during the stretch, normal
+       answers after it), the ``ring_reset`` run (the held request is lost,
+       the registers keep their values) and the ``registers`` run (every
+       access lands with its own word). No bench case sweeps a ring reset
+       across the capture of the word or puts one right after a core reset,
+       which is left open.
+   * - R18
+     - C6. A core reset alone lasts 2 us (1,800 cycles) while the pixel side
+       runs. The snapshot request waits through the reset, and the core takes
+       it just after the release and stamps it arrival - 6, though it is
+       about 1,806 cycles old. The next snapshot is within a line of the
+       extrapolation, so nothing restarts, and lines begun in between keep
+       deadlines about 1,794 cycles late.
+     - minor
+     - After a core reset the first snapshot is acknowledged and dropped. The
+       next one, 12 or 13 cycles later, is the first used.
+     - The ``core_reset`` run. No bench case checks deadlines right after a
+       long core reset, which is left open. The reset also clears CTRL, so no
+       plane begins a line until the host enables it again, and that hides
+       the case at the ports.
+
+The other changes were found sound, each against a worked case:
+
+* C1: With the controller always ready, the port holds one command and one
+  command per cycle goes out. With ``mc_cmd_ready`` low for ten cycles the
+  port fills to four and never to five, and when it returns the four queued
+  commands cover the two cycles the refill takes.
+* C2, the count alone: with ``mc_cmd_ready`` low for 100 cycles after an
+  event, every command picked before the event reached the picks falls within
+  the window.
+* C3: An ACT transferred at edge t lets the next RD of its row be transferred
+  at t + tRCD + 1 at the earliest. Of two entries of one bank the second cannot
+  be picked in the next cycle, because the pick register masks the bank, and
+  after that the bank is pending. This needs the entries' ready flops outside
+  their clock gates and a new entry's bit from the insertion bus, as built.
+* C4, apart from R16: with a CREDIT total of 15 at most 15 lines are in
+  flight, briefly 19 after a disable, against 16 slots. The generator then
+  waits, which only delays prefetch.
+* C5, the response hold and the quiet time: after a 0.5 ns core reset the node
+  drops the old request within 10 ns, and the register block sees it low
+  within about 12 core cycles, well inside 128.
+* C6 in normal running: a deadline is at most a cycle early, and its total
+  jitter of two to three cycles is far below GUARD.
+* C7: A plane disabled after 3 of the 8 descriptors of a line writes the
+  other 5, its reads left reach zero and the slot is freed.
+* C8: Of two restarts 13 cycles apart, the second waits until the first's old
+  descriptors have left the rings, so no descriptor of the oldest epoch
+  remains.
+
+Findings of the protocol models
+-------------------------------
+
+The two Murphi models found four faults in the contract and the pick loop as
+first planned. Each is fixed in the specification and the RTL, and
+``make -C model counterexamples`` shows each one again with its rule switched
+back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - finding
+     - fix
+     - covered by
+   * - Own command between a change and its event: our command executed as
+       issued after a change whose event was still on its way, and the older
+       event then overwrote it in the tracker.
+     - The controller reports the state after every possibly stale command of
+       ours and holds ``mc_cmd_ready`` low while it cannot queue the report
+       (as for R15).
+     - The message model. The bench cannot build the case (R15).
+   * - Fix-up window: a stale command in the port at edge n + 3 was
+       transferred at n + 4, outside the three cycles the contract allowed.
+     - A fix-up is legal for every command picked before the event reached
+       the picks, however long it waits in the port.
+     - The pick-loop model. The ``backpressure`` and ``conflict`` runs,
+       whose controller model applies the same window.
+   * - Mask of the last pick: masking only the picked command let a PRE
+       follow an RD to the same bank in the next cycle.
+     - The last pick blocks every command to its bank for one cycle.
+     - The pick-loop model. Every run checks each command's legality at
+       transfer, and the ``saturation`` run spreads its descriptors over all
+       32 banks.
+   * - Lag of the hit bits: with tRCD or tRAS of one cycle, a stale hit bit
+       let an RD reach a replaced row, or an entry precharge its own new row
+       for ever.
+     - tRCD and tRAS in TIMING0 must be at least two cycles.
+     - The pick-loop model. No bench run programs them to two, which is
+       left open.

@@ -39,14 +39,19 @@ pin            frequency  edge         relation
 
 The three clocks are asynchronous to each other, and the block needs no phase
 relation between them. No clock is divided or forwarded, so each one is
-delivered to its pin as it is.
+delivered to its pin as it is. The reset margins of the register handshake
+need ``core_clk`` to run 7 to 30 times as fast as ``ring_clk`` (9 at the
+frequencies above).
 
 ``core_rst_n``, ``pix_rst_n`` and ``ring_rst_n`` are active low and may be
 asserted at any time. Each is synchronised inside the block, and the flops
 behind it use a synchronous reset. A domain's flops therefore clear at the
 first edge of its clock after the pin falls, and the clock must run during
 the reset. The domain works normally from the third edge after the pin rises.
-Each reset acts on its own domain only.
+Each reset acts on its own domain only. The ring node also sees
+``core_rst_n``, and it answers register requests with an error response
+during a core reset and until 20 or 21 ``ring_clk`` cycles after the pin
+rises. A host should program the block only after that.
 
 ``ring_rst_n`` must be shared by every node on the register ring. If this
 block's ring reset were asserted alone, the node would empty its outgoing slot
@@ -64,6 +69,18 @@ round trip.
 block's address range. The node serves requests whose ``rr_in_addr[15:12]``
 equals it, at register byte addresses 0x000 to 0xFFF. The two copies must get
 different numbers, and no other node on the ring may use either.
+
+Memory controller
+-----------------
+
+The controller on ``mc_cmd_*`` and ``mc_evt_*`` must keep the contract given
+in the Dalby-DFS interface, section "Controller contract". Besides executing
+the block's commands in transfer order and fixing up those that are out of
+date, it reports as an event the bank state that every such command leaves
+when it executes, whether it needed a fix-up or not. It holds
+``mc_cmd_ready`` low while it has no room to queue such a report. Without
+these reports the block's view of a bank can stay wrong. TIMING0 must hold a
+tRCD and a tRAS of at least two cycles.
 
 Port timing
 -----------
@@ -126,7 +143,9 @@ pin           width use
 Chains 0 to 13 are clocked by ``core_clk``, chain 14 by ``pix_clk`` and chain
 15 by ``ring_clk``. Shift runs with ``scan_en`` and ``test_mode`` high and
 every clock at up to 100 MHz. The clock gates are then open and the SRAMs
-idle. No chain crosses a clock domain, so the block has no lockup latches. A
+idle. The eight flops of the four reset synchronisers are the only flops
+outside the chains. No chain crosses a clock domain, so the block has no
+lockup latches. A
 top level that joins chains of different clocks must add its own. Each chain
 inverts once per flop, so its polarity at ``scan_out`` depends on its length.
 The lengths and polarities of the stitched chains will come with the hand-off.

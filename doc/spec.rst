@@ -18,11 +18,12 @@ Data flow
 
 The pixel capture registers the scanout line, horizontal position, blanking
 flags and the four line-buffer fill levels on ``pix_clk``, and passes a
-snapshot of them to the core clock. The deadline generator turns the latest
-snapshot into the deadline of every line still to fetch, in core cycles. For
-each enabled plane the fetch address generator walks the line from
-BASE + line x STRIDE for WIDTH bursts, cuts it at 2 KB row boundaries, and
-writes one descriptor per row into the ring of that row's rank and bank group.
+snapshot of them to the core clock. The deadline generator extrapolates the
+scanout line and the cycle at which it started, and corrects both at every
+snapshot. For each enabled plane the fetch address generator keeps the
+deadline of the next line, walks the line from BASE + line x STRIDE for WIDTH
+bursts, cuts it at 2 KB row boundaries, and writes one descriptor per row into
+the ring of that row's rank and bank group.
 The sequencer moves ring heads into a candidate window and picks one command
 per cycle from it, using the bank tracker's view of every bank. The command
 port hands the command to the controller, and the controller's bank events
@@ -47,7 +48,9 @@ all due at about the same cycle.
 Units and pipeline
 ------------------
 
-Every unit runs on ``core_clk`` unless the table says otherwise.
+Every unit runs on ``core_clk`` unless the table says otherwise. The top
+instantiates the sequencer alone for the back end, and the bank tracker,
+recent-row table and command and event ports sit inside it.
 
 .. list-table::
    :header-rows: 1
@@ -62,45 +65,49 @@ Every unit runs on ``core_clk`` unless the table says otherwise.
        copy of the snapshot
    * - deadline generator
      - ``dfs_deadline_gen``
-     - the cycle counter ``now``, the extrapolated scanout line, each plane's
-       next deadline and epoch
+     - the cycle counter ``now``, the extrapolated scanout line and its
+       start, each plane's epoch
    * - fetch address generator
      - ``dfs_fetch_addr_gen``
-     - each plane's current line and burst, and the shared ring write bus
+     - each plane's next line, its deadline and line offset, the current
+       address and bursts left, and the shared ring write bus
    * - blanking rebalancer
      - ``dfs_blank_rebalancer``
      - each plane's fetch-ahead credit
    * - request ring
      - ``dfs_request_ring``
      - eight 256 x 64 SRAM FIFOs, their pointers and two-entry head buffers,
-       and the insertion register
+       the entry counts per plane and epoch, and the insertion register
    * - sequencer
      - ``dfs_sequencer``
-     - the ``WINDOW_DEPTH`` window entries, the age matrix, the line table of
-       reads left per line
+     - the ``WINDOW_DEPTH`` window entries with their registered ready bits,
+       the order matrix, the line table of 16 lines and the pick register
    * - bank tracker
      - ``dfs_bank_tracker``
-     - per bank the open row, timing counters, refresh-busy counter, pending
-       bit and registered ready bits
+     - per bank the open row, timing counters, refresh-busy counter and
+       pending bit, and a record of the last change for the entries
    * - recent-row table
      - ``dfs_recent_rows``
      - two ways of 64 sets on two 64 x 28 SRAMs
    * - command port
      - ``dfs_cmd_port``
-     - the port register and one skid entry
+     - the output register and three skid entries (four commands), and a
+       copy of the offered command
    * - event port
      - ``dfs_evt_port``
      - the ``mc_evt_*`` port registers
    * - ring node
      - ``dfs_ring_node`` (``ring_clk``)
-     - the ring slot registers, the request being served and its response
+     - the ring slot registers, the request word and its response, and the
+       node's copy of the core reset
    * - registers
      - ``dfs_regs``
      - the register file and counters
 
-A descriptor at a ring head reaches the controller in five cycles when nothing
-competes with it. An ACT needs tRCD (17 cycles at reset) before the first RD of
-its row, so the five cycles count to the first command of a descriptor.
+A descriptor taken from a ring head in cycle 0 is offered to the controller
+in cycle 4 when nothing competes with it. This counts to the first command of
+the descriptor, because an ACT needs tRCD (17 cycles at reset) before the
+first RD of its row.
 
 .. list-table::
    :header-rows: 1
@@ -109,34 +116,45 @@ its row, so the five cycles count to the first command of a descriptor.
    * - cycle
      - step
    * - 0
-     - The ring whose head has the earliest deadline among the rings that
-       the sequencer allows is popped from its head buffer into the insertion
+     - Of the rings that the sequencer allows, the one whose head has the
+       earliest deadline is popped from its head buffer into the insertion
        register. The SRAM read refills the head buffer.
    * - 1
-     - The insertion bus carries the descriptor into a free window entry. Its
-       row-hit bit is computed against the tracker, with a bypass for an ACT
-       to the same bank in this cycle.
+     - The insertion bus carries the descriptor, which is written into the
+       lowest free window entry at the end of the cycle. The entry takes the
+       tracker's state of its bank in this cycle, and its ready bit for
+       cycle 2 is formed from the bus.
    * - 2
-     - The pick loop selects the entry.
+     - The pick loop grants the entry, and the grant is registered in the
+       pick register.
    * - 3
-     - The command is formatted into the port register.
+     - The command is formatted from the pick register and pushed into the
+       command port.
    * - 4
      - ``mc_cmd_valid`` is high at the pin.
 
-The pick loop closes in one cycle, from a bank's state to the next pick. The
-tracker computes the 96 ACT, RD and PRE ready bits of the 32 banks a cycle
-ahead and registers them. In the pick cycle they are masked by the registered
-one-hot of the bank and command picked the cycle before and broadcast to every
-entry, where the entry's own one-hot bank and command select its bit. The
-select over the entries follows, and the grant goes back to the tracker. The
-loop starts and ends at plain flops (the tracker counters are not clock
-gated). Open rows and the entries' hit bits follow one cycle later, which is
-safe because tRCD spans many cycles.
+The pick loop closes in one cycle, from one pick to the next. From its state
+the tracker computes, without a register, each bank's RD readiness and its
+ACT-or-PRE readiness for the next cycle. Every entry selects the bit of its own
+bank and next command and registers it as its ready bit, masked by what its
+class permits and by room in the port. In the pick cycle an entry is eligible
+when its ready bit is set and its bank is not the bank in the pick register, so
+the last pick blocks every command to its bank for one cycle. The grant goes to
+the eligible entry of the highest level that comes first by the order matrix,
+and is registered in the pick register. Only the compare with the pick
+register's bank and the grant lie inside the loop, and the tracker's counters
+and the entries' ready flops are not clock gated. Each entry's copy of its bank
+state, from which its hit bit comes, is the tracker's state of the cycle
+before. For that reason tRCD and tRAS must be at least two cycles.
 
 A picked command keeps its bank not ready until it is transferred, and the
 bank's counters start at the transfer. The controller executes our commands in
-transfer order, and a command can sit in the skid buffer for many cycles while
-``mc_cmd_ready`` is low, so timing counted from the pick would be short.
+transfer order, and a command can wait in the command port for many cycles
+while ``mc_cmd_ready`` is low, so timing counted from the pick would be short.
+The port holds four commands, because the pick sees ``mc_cmd_ready`` only
+through the port's registered fill, and a command reaches the port two cycles
+after its pick. With the controller ready, one command per cycle goes out,
+and when it stops, the port still has room for the commands already under way.
 
 The order of service follows section 4.1 of the Clean-Prefetcher letter:
 urgent reads first, then reads within their plane's credit (prefetch ahead),
@@ -168,14 +186,27 @@ it with the PRE and ACT it needs. It reports on ``mc_evt_*`` every bank state
 change that is not one of our commands executed as issued, including the final
 state of every fix-up, and each event carries the bank's resulting state. The
 tracker overwrites that bank's state with the event's and restarts its
-counters, so the last event for a bank always brings the tracker back in step.
-Our own commands are never withdrawn.
+counters. Our own commands are never withdrawn.
+
+The tracker applies our commands in transfer order and events in the order in
+which they arrive, and both orders can differ from the order of execution.
+Suppose another requester opens bank B on row Z, and before its event reaches
+our picks we pick ACT R for B, which we still see closed. The controller holds
+our ACT behind the other requester's PRE, reports the close, and then executes
+ACT R as issued, since the bank is closed by then. Without a further event the
+tracker ends with B closed while it is open on R. The controller therefore also
+reports the state that every one of our commands that may be out of date leaves
+when it executes, whether it needed a fix-up or not, and it holds
+``mc_cmd_ready`` low while it has no room to queue such a report. The last
+event for a bank then always follows the bank's last change, and the tracker
+comes back in step.
 
 The rules that a testbench checks (bank timing counted from transfer, event
 latency, an event and our own transfer on one bank in one cycle, the window in
-which a fix-up is legal) are given in the Dalby-DFS interface, sections "Bank
-timing", "Bank events" and "Controller contract". The message protocol and
-the pick loop are model-checked ahead of the sequencer RTL.
+which a fix-up is legal, and the reports) are given in the Dalby-DFS
+interface, sections "Bank timing", "Bank events" and "Controller contract".
+The message protocol and the pick loop were model-checked before the
+sequencer RTL was written, as described next.
 
 .. include:: spec_models.rst
 
@@ -208,21 +239,20 @@ cycles, 39 line times, and a plane is never more than 15 lines ahead, so a
 live descriptor always compares correctly. A restart drops every descriptor
 that could age past that range.
 
+The line table holds 16 lines, which covers each plane's current line and
+twelve lines of credit. With a CREDIT total above 12 the generator waits for a
+free slot, which delays prefetch and nothing else.
+
 Window depth
 ------------
 
-``WINDOW_DEPTH`` is planned at 32 entries. The accepted range is 24 to 48 in
-steps of 8, and the value is chosen after trial synthesis against area and the
-pick loop's placed slack. Our fill estimate for the east part of the
-floorplan (40% at 32 entries, 54% at 48) puts one entry at about 85 um2 of
-cells, 680 um2 for each step of eight. The pick loop estimate below loses about
-115 ps going from 32 to 48 entries.
-
-================================ ==========================
-chosen ``WINDOW_DEPTH``          set at trial synthesis
-cells at that depth              set at trial synthesis
-flops at that depth              set at trial synthesis
-================================ ==========================
+``WINDOW_DEPTH`` may be 24 to 48 in steps of 8. The RTL and the layout runs
+use 32, and the value is fixed at RTL freeze. Trial synthesis at the four
+depths is listed in section Synthesis below. Depth 32 came nearest the planned
+50,000 instances. Each step of eight entries adds about 700 um2 of cells,
+close to our estimate of 85 um2 an entry, on which the fill of the east part
+of the floorplan below rests (40% at 32 entries, 54% at 48). The pick loop
+keeps its margin at 32 (section Pick loop under Timing budgets).
 
 Floorplan
 ---------
@@ -300,39 +330,48 @@ registers of each clock within 30 ps of that clock's mean arrival. The core
 tree from the middle of the south edge to the far corners is estimated at
 about 200 ps of insertion delay at SS.
 
-================================ ============== =====================================
-crossing                         signals        scheme
-================================ ============== =====================================
-snapshot, ``pix_clk`` to core    request        ``dfs_sync_bit``, two stages
-snapshot, core to ``pix_clk``    acknowledge    ``dfs_sync_bit``, two stages
-snapshot data                    60 bits        held still while the request is high
-register request, ring to core   request, word  four-phase, word held still
-register response, core to ring  ack, word      four-phase, word held still
-core reset to the ring node      in-reset flag  ``dfs_sync_bit``, then stretched
-``strap_node_id``                4 bits         static
-each reset                       its domain     ``dfs_reset_sync``
-================================ ============== =====================================
+The handshake margins of the register ring hold while ``core_clk`` is 7 to 30
+times as fast as ``ring_clk`` (9 in the product), as worked out in section
+Recovery from a reset of one side.
 
-A snapshot round trip crosses a synchroniser four times and takes 17 to 22 ns,
-so the core gets a new snapshot every 10 to 13 pixel clocks. When the deadline
-generator sees a snapshot, its position is one pixel clock plus up to four core
-cycles old, about six core cycles. The generator stamps it with the cycle at
-which it arrives, so its deadlines can be late by those six cycles. The other
-errors make them early, because the PIXEL ratio of 388/256 (1.5156) is above
-900/594 (1.5152) and the line period of 6,666 cycles is below the true
-6,666.7. The reset GUARD of 64 cycles therefore covers the crossing with more
-than 50 cycles to spare.
+=============================== ============== ======================================
+crossing                        signals        scheme
+=============================== ============== ======================================
+snapshot, ``pix_clk`` to core   request        ``dfs_sync_bit``, two stages
+snapshot, core to ``pix_clk``   acknowledge    ``dfs_sync_bit``, two stages
+snapshot data                   60 bits        held still from the request until the
+                                               acknowledge falls
+register request, ring to core  request, word  four-phase, word held still
+register response, core to ring ack, word      four-phase, word held still
+core reset to the ring node     ``core_rst_n`` ``dfs_reset_sync`` on ``ring_clk``
+                                               (``u_ring_node.u_core_reset_sync``),
+                                               ``dfs_sync_bit``, then stretched
+``strap_node_id``               4 bits         static
+each reset                      its domain     ``dfs_reset_sync``
+=============================== ============== ======================================
 
-A register access crosses twice. The request reaches ``dfs_regs`` two to three
-core cycles after the ring node raises it, and the acknowledge comes back in
-two to three ring cycles, so a response is ready about four ring cycles after
-the request leaves the ring.
+A snapshot round trip crosses a synchroniser four times, and in steady
+operation the core gets a new snapshot every 12 or 13 core cycles, about
+eight pixel clocks. The position in a snapshot is 5.03 to 6.03 core cycles old
+when the deadline generator sees it: two pixel clocks (3.03 core cycles)
+through the port and holding registers, and two to three core cycles through
+the synchroniser and the copy. The generator stamps it with its arrival cycle
+less 6, so the crossing makes a deadline up to one cycle early and never late
+by a whole cycle. Truncating the product of ``dp_hpos`` and the PIXEL ratio
+makes it up to one cycle late. The other errors make it early, because the
+PIXEL ratio of 388/256 (1.5156) is above 900/594 (1.5152) and the line period
+of 6,666 cycles is below the true 6,666.7. The reset GUARD of 64 cycles
+therefore covers the estimate with about 60 cycles to spare.
 
-The core's in-reset flag must reach the ring node even after a core reset
-shorter than one ring cycle. It is therefore held in the core domain for at
-least 32 core cycles after the core reset ends, which a two-stage ring
-synchroniser cannot miss, and the ring node stretches it to at least 16 ring
-cycles.
+A register access crosses twice, once for the request and once for the
+acknowledge, and each side holds its word still while the other samples it.
+Section Ring node above gives the timeline of a read.
+
+The ring node must see every core reset, even one far shorter than a ring
+cycle. ``core_rst_n`` therefore also clears a reset synchroniser on
+``ring_clk`` inside the node, and the node stretches what it sees, so that
+its in-reset flag outlasts the register block's quiet time after the reset.
+Section Core reset at the ring node gives the figures.
 
 Timing budgets
 --------------
@@ -362,11 +401,14 @@ port                        period outside inside clock  flop  left    use
 ``rr_out_*`` out            10,000 5,000   4,967  35     75    4,857   35
 =========================== ====== ======= ====== ====== ===== ======= =====
 
-``mc_cmd_ready`` is the one input that does more than load a flop. It steers
-the skid buffer, so it fans out to the select of about 130 flops in the port
-register and the skid entry. Those registers hold by a select rather than a
-clock gate, which keeps them on the ungated branch. Every other data input
-goes straight to one flop per bit.
+``mc_cmd_ready`` is the one input that does more than load a flop. It moves
+the command port's queue up, so it fans out to the select of about 260 flops
+in the output register and the three skid entries. Those registers hold by a
+select rather than a clock gate, which keeps them on the ungated branch. The
+use of 130 ps in the table was estimated for half that fan-out. The first
+placement of the full netlist met setup on every ``core_clk`` path, this one
+included, with ideal clocks. Every other data input goes straight to one flop
+per bit.
 
 Hold is the tighter side at the ports. The minimum outside delay is zero, so
 at FF an input path must take about 50 ps (a register up to 30 ps after the
@@ -381,30 +423,15 @@ Scan ports are timed at half the period of their chain's clock in both modes
 Pick loop
 ~~~~~~~~~
 
-The loop must fit in 1,111 ps at SS with scan flops, OCV and uncertainty. The
-stage figures are estimates for LVT cells at SS and are to be confirmed by
-placed timing. They assume that each entry's class, row-hit bit and order
-against the other entries (deadline, then age) are registered a cycle ahead,
-so no deadline is compared inside the loop.
-
-============================================================= ======== ========
-stage (ps)                                                    depth 32 depth 48
-============================================================= ======== ========
-clock-to-q of the ready and last-pick flops                   75       75
-mask by the last pick                                         25       25
-broadcast of the 96 ready bits to every entry                 120      150
-entry's own bit from its one-hot bank and command             110      110
-class levels and which levels hold a request                  85       100
-select over the entries                                       200      240
-grant back to the tracker, one OR per bank and command        140      165
-setup of the last-pick flops                                  25       25
-data path                                                     780      890
-5% late derate on the data path                               39       45
-clock skew and OCV between launch and capture                 30       30
-setup uncertainty                                             33       33
-total                                                         882      998
-slack                                                         229      113
-============================================================= ======== ========
+The loop must fit in 1,111 ps at SS with scan flops, OCV and uncertainty.
+Every entry's ready bit, class, hit bit and order against the other entries
+are registered a cycle ahead, so no deadline is compared inside the loop.
+What remains is the decode of the pick register's bank, its compare with
+every entry's bank, and the grant over the eligible entries. Section The pick
+loop under Back end gives the trial synthesis figures. In the first placement
+of the full netlist (depth 32, ideal clocks) the worst path of the loop and
+the registers that feed it, from the tracker's record of the last change to
+an entry's ready bit, had 70.4 ps of slack.
 
 A chosen depth is accepted when the loop's placed slack at SS is at least 5%
 of the period (56 ps), which leaves room for routing.
@@ -425,8 +452,8 @@ write bus, address and enables into the SRAM             240      840
 (75 clock-to-q, 110 along the band, 55 setup)
 ring select into the insertion register                  450      630
 (eight heads, earliest deadline modulo 2^19)
-insertion bus into the window and row-hit bit            430      650
-(bus, open-row select, 17-bit compare, ACT bypass)
+insertion bus into the window, row-hit and ready bit     430      650
+(bus, open-row select, 17-bit compare, ready select)
 ======================================================== ======== =====
 
 Hold is the concern at the SRAM inputs. Each needs 55 ps of hold, 8 ps of
@@ -512,12 +539,20 @@ Resets
 ------
 
 Each domain has its own reset pin, asserted asynchronously and released by a
-``dfs_reset_sync`` in two stages. All other flops take the synchroniser's
-output as a synchronous reset, so a domain's flops clear at the first edge of
-its clock after the pin falls. If the pin rises just after edge k, the
-synchroniser releases at edge k + 2, and from edge k + 3 on the domain works
-normally. We call edge k + 3 the first cycle after the reset. With
+``dfs_reset_sync`` in two stages, and ``core_rst_n`` has a second one on
+``ring_clk`` for the ring node. Every other flop takes its domain's
+synchroniser output as a synchronous reset, so a domain's flops clear at the
+first edge of its clock after the pin falls. If the pin rises just after edge
+k, the synchroniser releases at edge k + 2, and from edge k + 3 on the domain
+works normally. We call edge k + 3 the first cycle after the reset. With
 ``test_mode`` high the pin drives the flops' reset directly.
+
+Three data words that cross with a handshake have no reset: the held
+snapshot, the ring node's request word and the register block's response
+word. The other side may go on seeing the old request or acknowledge through
+its synchroniser for a few cycles after a reset, so a reset lowers the
+request or acknowledge and leaves the word as it was. Every copy the other
+side takes is then a whole word.
 
 A reset of one domain leaves the other two running. The outcome at the ports
 is given in the Dalby-DFS interface, section "Resets". Inside the block each
@@ -536,12 +571,18 @@ reset works as follows.
        from that edge on is dropped. A command that was offered when the pin
        fell can still be transferred at that first edge, and the block forgets
        it. This is safe because after the reset every bank waits tRC and is
-       precharged before its first ACT. The ring node answers every request
-       for this node with an error response, a request already held included.
+       precharged before its first ACT. The ring node lowers a raised
+       request and answers every request for this node with an error
+       response, a request already held included. A response that the node
+       holds for its two ring cycles becomes an error as well.
      - An event presented at edge k + 3 is applied. The command port is idle,
-       since no descriptor exists yet. The ring node still answers with
-       errors until the stretched in-reset flag falls, at least 16 ring
-       cycles later, and then serves requests normally.
+       since no descriptor exists yet. The first snapshot is acknowledged and
+       dropped, because its request may have waited through the whole reset.
+       The next one, 12 or 13 cycles later, is the first used, and each plane
+       restarts at the first snapshot used after the host enables it again. The
+       register block ignores requests for 128 cycles, and the ring node
+       answers with errors until its in-reset flag falls, 20 or 21 ring cycles
+       after the pin rises. No request therefore waits at the register block.
    * - pixel
      - The pixel side of the snapshot handshake clears. The held snapshot
        keeps its value, because the core side may be sampling it while its
@@ -550,28 +591,33 @@ reset works as follows.
        request. The first snapshot is marked first and restarts every
        enabled plane.
    * - ring
-     - The node clears and the outgoing slot is empty. A held request is lost
-       without a response. The held request word keeps its value for the
-       same reason as the snapshot, and a register access that the core side
-       had already seen completes.
+     - The node clears, the outgoing slot is empty and ``reg_req`` falls at
+       the first edge. A held request is lost without a response. The
+       request word keeps its value, so an access that the register block
+       has already seen completes with the word that the host sent. The
+       node's stretch of a core reset is cleared too.
      - The slot registered at edge k + 3 is passed on or served. The node
-       raises no request to the core until the old acknowledge has fallen.
+       raises no request to the core until its synchronisers hold real
+       samples (two cycles) and the old acknowledge has fallen.
 
 Scan and test
 -------------
 
-Every functional flop becomes an SDFH scan flop. The six flops of the three
-reset synchronisers, which need an asynchronous reset, are the only flops left
-out. Flops are swapped by a script after the floorplan and stitched by location
-after the first global placement into 16 chains. Chains 0 to 13 are on
-``core_clk``, chain 14 on ``pix_clk`` and chain 15 on ``ring_clk``. No chain
-crosses a domain, so there are no lockup latches. SDFH has only a QN output, so
-each chain inverts once per flop and its polarity at ``scan_out`` follows its
-length.
+Every functional flop becomes an SDFH scan flop. The only flops left out are
+the eight flops of the four reset synchronisers, which need an asynchronous
+reset. There is one synchroniser for each of the core, pixel and ring
+domains, and the ring node has its own copy of the core reset on
+``ring_clk``. Flops are swapped by a script after the floorplan and stitched
+by location after the first global placement into 16 chains. Chains 0 to 13
+are on ``core_clk``, chain 14 on ``pix_clk`` and chain 15 on ``ring_clk``. No
+chain crosses a domain, so there are no lockup latches. SDFH has only a QN
+output, so each chain inverts once per flop and its polarity at ``scan_out``
+follows its length.
 
-By estimate the pixel domain has about 130 flops and the ring domain about 200,
-which leaves about 8,100 for the 14 core chains, about 580 each. A full load
-then takes 580 shift cycles, 5.8 us at 100 MHz.
+The first placement of the full netlist swapped 9,160 flops. A few hundred of
+them are on ``pix_clk`` and ``ring_clk`` by estimate, which leaves about 630
+for each of the 14 core chains. A full load then takes about 630 shift
+cycles, 6.3 us at 100 MHz.
 
 ==================== ============= ============= ==================================
 mode                 ``scan_en``   ``test_mode`` behaviour

@@ -59,7 +59,7 @@ whole snapshot from before the reset. The earliest reload is four pixel clocks
 after the request fell (two reset edges and the two-stage acknowledge
 synchroniser), which is later than that.
 
-A snapshot shows the position that the display presented 5.0 to 6.0 core
+A snapshot shows the position that the display presented 5.03 to 6.03 core
 cycles before ``snap_valid``: two pixel clocks through the port and holding
 registers, and two to three core clocks through the synchroniser and the
 copy. In steady operation a new snapshot arrives every 12 or 13 core cycles,

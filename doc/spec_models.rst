@@ -233,7 +233,7 @@ command that was picked, an RD to bank 0 in cycle k was followed in cycle k+1
 by a PRE to bank 0 for another entry, because the PRE ready bit had been
 registered before the RD's pending bit was set. In the other order an RD
 follows a PRE and reaches a closed bank. We decided that the last pick clears
-all three ready bits of its bank for one cycle. Bench test: in the
+every ready bit of its bank for one cycle (the model has one for each command; the tracker has an RD bit and an ACT-or-PRE bit). Bench test: in the
 ``saturation`` run, two descriptors of one bank with different rows are
 inserted while the first row is open and ready. The controller model checks
 that every command is legal.
