@@ -23,28 +23,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pix_clk", "period_ns": 1.683, "target_ns": 1.683},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 1.683,
+      "target_ns": 1.683
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pix_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dalby_dfs_tb",
-    "files": ["tb/dalby_dfs_tb.sv"],
+    "files": [
+      "tb/dalby_dfs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=saturation",
+      "+test=backpressure +seed=2",
+      "+test=conflict +seed=3",
+      "+test=core_reset",
+      "+test=pixel_reset",
+      "+test=ring_reset",
+      "+test=jump",
+      "+test=disable",
+      "+test=startup",
+      "+test=registers",
+      "+test=urgency"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/dfs_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dalby_dfs_func.sdc"]},
-  "goal": {"figure": "bench_missed_deadlines", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Look-Ahead Prefetching without Cache Pollution", "Translation-Triggered Prefetching"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dalby_dfs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_missed_deadlines",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Look-Ahead Prefetching without Cache Pollution",
+      "Translation-Triggered Prefetching"
+    ]
+  }
 }

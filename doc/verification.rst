@@ -16,7 +16,8 @@ Sign-off builds the bench in Verilator and runs it once for each entry of
 the design's plusargs list, with ``+period_ns=1.111`` added for
 ``core_clk``. The make target ``bench`` does the same in Verilator, and a
 second target runs the list in the four-state simulator. Both add the SRAM
-and clock-gate models in ``tb/models`` and fail when any run fails. Their
+and clock-gate models in ``tb/models`` and fail when any run fails. With
+``SIM_SEED=N`` every entry runs with that seed in place of its own. Their
 commands are in the make include under ``tools/``.
 
 Clocks and resets
@@ -47,10 +48,23 @@ TIMING0 and TIMING1 values as programmed, counted at transfer:
 * RD only to a bank open on the command's row, tRCD after the ACT or open.
 * PRE tRAS after the last ACT or open.
 
-A command that was first offered within four cycles after an event for its
-bank may be out of date. The controller then completes it with the PRE and
-ACT it needs, counts it as a fix-up and reports the bank's final state as an
-event. Any later command that breaks a rule fails the run. After a core
+An event that the model presents at edge n reaches every pick from edge n+3
+on (Dalby-DFS interface, section Bank events), so a command picked earlier
+may be out of date. Seen at the port, that is a command transferred up to
+edge n+3, or one of the first four commands transferred after it, counting
+the transfers to every bank. The model keeps, for each bank, the edge of its
+latest event and the transfers since that edge plus three, and only a
+command inside that window may break a bank rule. The model then completes
+it with the PRE and ACT it needs and counts a fix-up. Every command inside
+the window, fixed up or not, has the state it leaves reported as an event
+(same document, section Controller contract). The model's queue of reports has no limit,
+so it never holds ``mc_cmd_ready`` low for want of room. A command outside
+every window that breaks a rule fails the run. As an example, after a close
+event presented at edge 1,000 with one transfer per cycle, a RD of the old
+row transferred at edge 1,007 is fixed up and one at edge 1,008 fails.
+
+An event presented while the core is in reset is ignored by the block and
+opens no window, and the core reset closes every open one. After a core
 reset every bank counts as open on an unknown row: no command may reach it
 for tRC cycles after the release, and its first command must be a PRE.
 
@@ -109,13 +123,43 @@ lines that it had generated, and no later line.
 Two checks hold the fetch-ahead credit. No plane may read more lines ahead
 of the display than the CREDIT total less one line for every other enabled
 plane (one line more within the last 64 pixel clocks of a line). In the
-disable run, at the start of every line in a steady stretch, the enabled
-planes together must have read at least the CREDIT total ahead of the line
-that just ended. This fails when a disabled plane keeps credit (R10) and when
-a plane that received credit does not use it (R4).
+``disable`` and ``urgency`` runs, at the start of every line in a steady stretch,
+the enabled planes together must have read at least the CREDIT total ahead
+of the line that just ended. This fails when a disabled plane keeps credit
+(R10), when a plane that received credit does not use it (R4), and when a
+move takes credit from two planes at once.
 
 The bench also keeps its own copy of every plane's credit, split and moved
 as the interface describes, only to measure ``cycles_per_read``.
+
+Urgent bit
+~~~~~~~~~~
+
+Bit 1 of a command says whether its line was urgent when the command was
+picked, by the rule under Order of service in the interface. The bench
+judges the bit at the command's first offer, but only where nothing hidden
+inside the block could change the answer. It works with these bounds:
+
+* Slack: cycles from the offer to the line's true deadline, taken from the
+  display's own timing, less GUARD. The block's estimate may differ by 32
+  cycles.
+* Time of the decision: the pick came after the fourth-last transfer (at most
+  four commands are under way between pick and transfer) and at least two
+  cycles before the offer, and the line's class may be 21 cycles older than
+  the pick, for which the bench allows 24.
+* Reads due: every RD carries its line's deadline field, so the bench counts
+  the same lines as the block, including the same line of another plane
+  only when its field is not later. The least count takes the lines seen
+  before the earliest decision time, less six commands under way. The most
+  adds every other line of the restart in full and one read for each cycle
+  of the span.
+
+A command must be marked urgent when the largest slack is less than the
+read interval times the least count plus the margin. It must not be marked
+when the smallest slack is more than that sum with the most count. Commands
+in between, and those within 400 cycles of a restart, a change of CTRL or a
+write to SCHED, are not judged. In the ``urgency`` run about 3,400 commands
+have to be urgent and 3,000 must not be.
 
 Register ring host
 ------------------
@@ -136,9 +180,11 @@ An error response is required for an address outside the map, a write to a
 read-only register, and a request taken while the core is in reset or within
 16 ring cycles after its release. It is also required when a core reset
 began after the request was taken and more than three ring cycles before the
-response. The bench expects normal answers from 40 ring cycles after a core
-reset ends. While the ring reset is low the block's outgoing slot must be
-empty, and a request that it held must never be answered.
+response. A done answer to a request taken before a core reset must carry
+the register's value from before the reset. The bench expects normal answers
+from 40 ring cycles after a core reset ends. While the ring reset is low the
+block's outgoing slot must be empty, and a request that it held must never
+be answered.
 
 Runs
 ----
@@ -174,12 +220,15 @@ Runs
      - commands after each event; at least one fix-up
      - R3
    * - ``core_reset``
-     - A core reset alone in mid-traffic. A register write taken just
-       before it, accesses during it, an event and a ring request in the
-       first cycle after it, and one more request within the stretch.
-     - error responses, registers back at reset values, no command within
-       tRC, PRE before ACT, restart after re-enabling
-     - R6, R7
+     - First a read cut by a short core reset two and a half ring cycles
+       before its response, after the registers have answered. Then a core
+       reset alone in mid-traffic: a register write taken just before it,
+       accesses during it, an event and a ring request in the first cycle
+       after it, and one more request within the stretch.
+     - the cut read answered with an error or the old value, error
+       responses, registers back at reset values, no command within tRC, PRE
+       before ACT, restart after re-enabling
+     - R6, R7, R17
    * - ``pixel_reset``
      - A pixel reset alone in mid-traffic (300 pixel clocks), then a pulse
        of 0.9 ns, shorter than a pixel clock. The display restarts at lines
@@ -205,15 +254,30 @@ Runs
      - R4, R10
    * - ``startup``
      - Start-up from empty buffers with all plane bases and lines on 64 KB
-       boundaries, at most one RD in four cycles.
-     - no missed deadline for lines 1 to 3
+       boundaries, at most one RD in four cycles. Then plane 3 moves to rank
+       1 and joins a line after the others, with CREDIT 15 and no window
+       quota, so its first line is due before everything left in the rings
+       of rank 0.
+     - no missed deadline for lines 1 to 3, nor for plane 3's first line,
+       which must enter the full window ahead of older descriptors
      - R2
    * - ``registers``
      - Every register read at reset, written with ones and a pattern and
        read back; addresses outside the map; writes to read-only
        registers; a request right behind another; slots for another node.
-     - error responses, retry, pass-through
+       Then RECENT at work (below).
+     - error responses, retry, pass-through, no best-effort ACT of a row
+       activated within RECENT_CYCLES
      -
+   * - ``urgency``
+     - Planes 160, 80, 16 and 240 bursts wide with CREDIT 15 and a
+       rebalance threshold of 4, at most one RD in four cycles. Start-up
+       with an urgency margin of 12,000 cycles, 8,000 from the next line.
+       Then every plane restarts at 240 bursts with margins of 5,000 and,
+       a line later, 6,000 cycles.
+     - urgent bit, credit held by the enabled planes while credit moves at
+       every blanking interval, fifteen line-table slots in use
+     - R2, R4
    * - common
      - every run
      - bank rules at transfer, port stability, every burst exactly once,
@@ -223,32 +287,155 @@ Runs
 Rows R12 to R14 concern the floorplan, placement and timing and are covered
 by the layout runs, not by the bench.
 
+The ``urgency`` run is the twelfth entry of the plusargs list
+(``+test=urgency``). Its margins are chosen so that lines cross the
+urgency limit while their reads are being picked, where a wrong sum of
+reads or a lost urgent bit shows.
+
+In the ``registers`` run, plane 0 reads one row a line (STRIDE 0, WIDTH 32)
+with CREDIT 4 and RECENT at 65,535. Its row shares a recent-row set with the
+row it read before, so the table holds both. The controller refreshes the
+bank 40 pixel clocks before a line, which keeps the new line's descriptor
+waiting in the window, and plane 1 is then enabled, which halves the credit
+of plane 0 and leaves that line beyond it. When the refresh ends the bank is
+closed, and until the next line any ACT of the bank would be a best-effort
+ACT of a row activated a few lines before. The bench fails on such an ACT.
+No other ACT can fall in that span, and no lookup is lost, because the block
+sends no other ACT while the descriptor is looked up.
+
 Figures
 -------
 
-Each figure is printed as ``FIGURE name value``.
+Each figure is printed as ``FIGURE name value``, and its run fails when the
+figure misses the goal in the last column.
 
-================== ========== =============================================
-figure             run        definition
-================== ========== =============================================
-missed_deadlines   workload   lines of any plane whose last RD was
+================== ========== ========================================= ======
+figure             run        definition                                goal
+================== ========== ========================================= ======
+missed_deadlines   workload   lines of any plane whose last RD was      0
                               transferred after the line's deadline
-cycles_per_read    workload   cycles in which some line within its plane's
-                              credit has a burst still to read, divided by
-                              the RDs transferred in those cycles (4.0 is
-                              the floor)
-commands_per_cycle saturation commands transferred from cycle 200 after the
-                              restart to the cycle of the last read of the
-                              lines in credit at the start, divided by the
-                              cycles in that span
-================== ========== =============================================
+cycles_per_read    workload   cycles in which some line within its      <= 5.0
+                              plane's credit has a burst still to
+                              read, divided by the RDs transferred in
+                              those cycles (4.0 is the floor)
+commands_per_cycle saturation commands transferred from cycle 200 after >= 1.0
+                              the restart up to the first cycle in
+                              which the lines within credit have no
+                              more than 1,542 bursts left to read,
+                              divided by the cycles in that span
+================== ========== ========================================= ======
 
-The bench cannot see the rings, so the saturation run takes "the rings first
-run empty" as the moment when no line within credit has a burst left to
-read. That includes the last descriptors draining from the window, so the
-figure is slightly lower than a count that stops when the rings empty. As an
-example, a block that issues every one of the 3,840 commands of that run in
-consecutive cycles scores exactly 1.0.
+The Dalby-DFS design review (row R5) counts ``commands_per_cycle`` until the
+rings first run empty, and the bench cannot see the rings. It stops instead at the last cycle in which
+the rings must still hold work. The window holds at most 48 entries (the
+largest ``WINDOW_DEPTH``) of at most 32 bursts, 1,536 bursts, and at most
+six more commands are between pick and transfer (four in the port and two
+picked in the cycles before). While more than 1,542 bursts of lines within
+credit are unread, some of them are therefore still in the rings or not yet
+generated, and the block has work that it has not brought into the window.
+The span leaves out the window's drain at the end, which the plan does not
+count, and ends no later than the rings first run empty. In the run the
+span is cycles 200 to 2,275 after the restart, with 2,076 commands in 2,076
+cycles (1.000). The earlier count, which ran until every burst was read,
+gave 0.981.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+the benches must catch 26 and 14 of them (see the sign-off command's help on
+mutants). We answer a survivor with a better check or run, never with a
+change to the RTL. The counts below are from sign-off mutant runs with the
+default draw. The first used the bench with eleven runs and the old rule for
+fix-ups, and the second the checks above and twelve runs, ``urgency``
+included, on the RTL with handshake words kept through resets.
+
+=========================== ============= ==============
+bench                       all           control
+=========================== ============= ==============
+eleven runs, before         14 of 30      19 of 20
+twelve runs, now            26 of 30      19 of 20
+=========================== ============= ==============
+
+The survivors of the first run were answered as follows.
+
+======================================== ======================================
+change                                   caught by
+======================================== ======================================
+urgent bit of a command always 0 (two    urgent bit, ``core_reset`` and
+places)                                  ``urgency``
+reads of the upper line-table slots      urgent bit, ``urgency``
+counted 256 too high, one slot never
+freed, one pair of slots out of
+deadline order, bit 1 of a slot's line
+stuck
+hpos bit 11 of the snapshot inverted     urgent bit, ``saturation``
+rebalancer taking plane 0 as fullest     credit sum, ``urgency``
+when plane 3 is fuller
+entry order inverted on insertion        ``commands_per_cycle`` below 1.0
+insertion compare of rings 7 and 2       plane 3 joining in rank 1,
+stuck                                    ``startup``
+recent-row answer lost, write enable of  RECENT case, ``registers``
+way 0 inverted
+======================================== ======================================
+
+These mutants survive, and no short test reaches them:
+
+============ ================================= ===============================
+mutant       change                            why
+============ ================================= ===============================
+3            the generator's write strobe      Every core reset holds the
+             loses its reset                   domain's reset low for two
+                                               edges or more. The first
+                                               empties the generator and the
+                                               second clears the strobe, and
+                                               a write at the first edge
+                                               lands in a ring that is
+                                               itself in reset.
+5            the ring node reloads the         The register block's read
+             response word in every held       data now keep their value
+             cycle instead of at the answer    until the next access, through
+                                               a core reset too, so every
+                                               reload gives the same word.
+                                               Between requests the word
+                                               follows the incoming slot,
+                                               which nothing reads.
+9            FRAME's register group clocked    FRAME changes at the falling
+             by the inverted clock             edge inside the write cycle.
+                                               It reads back the same, and
+                                               it is used only at a snapshot,
+                                               where one cycle earlier is
+                                               within the rule.
+10           reset value of plane 2's          Enabling a plane sets the
+             restart request                   request anyway, and a plane's
+                                               generator holds until its
+                                               first restart.
+91 (control) an all-bank refresh of rank 0     It shows only when that bank
+             lost for one bank                 still has reads of its open
+                                               row after the refresh and the
+                                               next one falls outside the
+                                               fix-up window. The runs' all-
+                                               bank refreshes have not been
+                                               followed by such a RD.
+============ ================================= ===============================
+
+We found no input sequence that shows mutants 3, 9 and 10. The sign-off
+proof does not finish on this design, so they count as survivors.
+
+Known misses
+------------
+
+The ``workload`` run passes with its own seed. With other seeds of the
+controller's random traffic the block misses a deadline, with seeds 2, 6, 7
+and 24 of the first 24 (plane 3, line 0, 5 to 32 of 240 bursts short at the
+deadline). With seed 6 the last descriptor of the line, 32 bursts in one
+bank, turns urgent about 450 cycles before the deadline. Its bank stays
+pending from pick to transfer, and with one RD in four cycles at the
+controller the port fills with reads of other banks in between, so the line
+gets one RD every 16 cycles and is 5 bursts short. The urgency rule counts
+five cycles a read, which holds only while a line's reads are spread over
+banks. This is reported against the RTL. No seed of the list was changed to
+avoid it.
 
 What is not checked
 -------------------
@@ -260,11 +447,15 @@ What is not checked
   planes are disabled until the ring has programmed them again. That takes
   longer than tRC, so the timing part of R6 can't be reached at the ports.
   The PRE-before-ACT rule is checked.
-* The deadline field, the urgent bit and the row field of a PRE are not
-  checked. MISSED is only read and printed, because the block judges it by
-  its own estimate.
+* The deadline field and the row field of a PRE are not checked, and the
+  urgent bit only where the bounds above decide it. MISSED is only read and
+  printed, because the block judges it by its own estimate.
 * Which plane gives and which receives credit at a blanking interval is not
   checked. Only the sum and the bound above are.
-* Registers are written only while the planes they affect are disabled.
+* Registers are written only while the planes they affect are disabled,
+  apart from SCHED in the ``urgency`` run.
+* A best-effort ACT is checked only in the directed case of the
+  ``registers`` run. Elsewhere the bench cannot tell when a descriptor was
+  looked up, and a lost lookup may cost one redundant ACT.
 * The scan ports stay at 0. Scan is covered by the shift simulation on the
   netlist.

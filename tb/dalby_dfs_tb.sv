@@ -17,6 +17,11 @@ module dalby_dfs_tb;
   localparam real LINE_NS = H_TOTAL * PIX_NS;
   localparam real RING_NS = 10.0;
 
+  // The largest window (48 entries of up to 32 bursts) and the six commands
+  // between pick and transfer hold at most this many unread bursts. With
+  // more than that still to read, some descriptor is in a ring.
+  localparam int RING_FREE_BURSTS = 48 * 32 + 6;
+
   // Ring nodes
   localparam logic [3:0] NODE_ID = 4'h9;
   localparam logic [3:0] OTHER_NODE = 4'h3;
@@ -129,10 +134,13 @@ module dalby_dfs_tb;
   int activates = 0;
   int precharges = 0;
   int fixups = 0;
+  int urgent_commands = 0;
   int events = 0;
   int foreign_events = 0;
   int last_read_cycle = -1000;
   int last_transfer_cycle = -1000;
+  int transfer_history [4] = '{-1000000, -1000000, -1000000, -1000000};
+  int quiet_bank = -1;
   real core_assert_ns = -1.0e9;
   real core_release_ns = -1.0e9;
 
@@ -144,6 +152,7 @@ module dalby_dfs_tb;
   int measure_start_cycle = 0;
   int measure_end_cycle = -1;
   int measured_commands = 0;
+  int measure_unread = 0;
   int missed_lines = 0;
   int checked_lines = 0;
 
@@ -177,6 +186,7 @@ module dalby_dfs_tb;
   logic [31:0] register_value [0:1023];
   logic [31:0] register_mask [0:1023];
   logic [31:0] register_reset [0:1023];
+  logic [31:0] register_before_reset [0:1023];
   bit          register_known [0:1023];
   bit          register_writable [0:1023];
 
@@ -189,6 +199,7 @@ module dalby_dfs_tb;
 
   function automatic void reset_registers();
     for (int index = 0; index < 1024; index++) begin
+      register_before_reset[index] = register_value[index];
       register_value[index] = register_reset[index];
     end
   endfunction
@@ -300,6 +311,8 @@ module dalby_dfs_tb;
   int  jump_line = 0;
   int  jump_hpos = 0;
   int  restart_cycle = -1;
+  int  position_change_cycle = 0;
+  real display_edge_ns = 0.0;
   int  buffer_bursts [4];
   int  plane_credit [4];
   logic [3:0] enabled = 4'h0;
@@ -438,6 +451,7 @@ module dalby_dfs_tb;
     for (int plane = 0; plane < 4; plane++) begin
       fill[8 * plane +: 8] = 8'(fill_level(plane));
     end
+    display_edge_ns = $realtime;
     dp_line <= 12'(display_line);
     dp_hpos <= 13'(display_hpos);
     dp_hblank <= (display_hpos >= H_ACTIVE);
@@ -470,6 +484,8 @@ module dalby_dfs_tb;
   int            line_segment [4][2][32];
   int            line_count [4][2][32];
   int            line_deadline_cycle [4][2][32];
+  int            line_created [4][2][32];
+  logic [18:0]   line_block_deadline [4][2][32];
   logic [1023:0] line_map [4][2][32];
 
   initial begin
@@ -536,6 +552,7 @@ module dalby_dfs_tb;
   endfunction
 
   function automatic void restart_enabled_planes(input int snapshot_low, input int snapshot_high);
+    position_change_cycle = cycle;
     for (int plane = 0; plane < 4; plane++) begin
       buffer_bursts[plane] = 0;
       if (enabled[plane]) begin
@@ -555,6 +572,7 @@ module dalby_dfs_tb;
     enabled = value;
     if (value != previous) begin
       split_credit();
+      position_change_cycle = cycle;
     end
     if (display_running && pix_rst_n) begin
       for (int plane = 0; plane < 4; plane++) begin
@@ -596,6 +614,7 @@ module dalby_dfs_tb;
           leads = {leads, $sformatf(" %0d", ahead)};
         end
       end
+      $display("INFO %s: at the start of line %0d the enabled planes had read%s lines ahead", test_name, line, leads);
       if (sum < credit_total()) begin
         fail($sformatf("at the start of line %0d the enabled planes had read%s lines ahead, together less than the credit total of %0d",
                        line, leads, credit_total()));
@@ -715,6 +734,8 @@ module dalby_dfs_tb;
       line_number[plane][parity][slot] = line;
       line_count[plane][parity][slot] = 0;
       line_deadline_cycle[plane][parity][slot] = -1;
+      line_created[plane][parity][slot] = cycle;
+      line_block_deadline[plane][parity][slot] = command[20:2];
       line_map[plane][parity][slot] = '0;
     end
     if (line_map[plane][parity][slot][offset[9:0]]) begin
@@ -736,13 +757,14 @@ module dalby_dfs_tb;
     end
   endfunction
 
-  // Some line within credit still has a burst to read
-  function automatic bit read_in_credit();
+  // Bursts still to read in the lines within credit
+  function automatic int bursts_in_credit();
     int id;
     int parity;
     int line;
     int distance;
     int slot;
+    int count = 0;
     for (int plane = 0; plane < 4; plane++) begin
       id = segment_current[plane];
       if (id < 0 || !enabled[plane]) begin
@@ -760,15 +782,127 @@ module dalby_dfs_tb;
         end
         slot = line % 32;
         if (line_valid[plane][parity][slot] && line_segment[plane][parity][slot] == id && line_number[plane][parity][slot] == line) begin
-          if (line_count[plane][parity][slot] < segment_width[plane][parity]) begin
-            return 1'b1;
-          end
+          count += segment_width[plane][parity] - line_count[plane][parity][slot];
         end else if (distance >= segment_sure[plane][parity]) begin
-          return 1'b1;
+          count += segment_width[plane][parity];
         end
       end
     end
-    return 1'b0;
+    return count;
+  endfunction
+
+  // Urgent bit of a command at its first offer. The block's class rests on
+  // inputs up to 21 cycles old, and the pick came after the fourth-last
+  // transfer (the port and the pick register hold at most four commands),
+  // so the bit is judged only where every pick and evaluation time in that
+  // span gives the same answer. DEADLINE_TOLERANCE covers the block's own
+  // estimate of the deadline.
+  localparam real DEADLINE_TOLERANCE = 32.0;
+  localparam int  CLASS_AGE = 24;
+  localparam int  UNDER_WAY = 6;
+
+  int urgent_required = 0;
+  int urgent_excluded = 0;
+  bit urgency_hold = 1'b0;
+
+  // Reads of a plane's line in its current restart that count towards the
+  // urgency of a line with the given deadline field. A line the bench has
+  // seen a RD of counts when its own deadline field is not later, and
+  // only if it was seen by the given cycle. Any other line of the restart
+  // counts in full when unseen is set, because its deadline is unknown.
+  function automatic int reads_due(input int plane, input int line, input logic [18:0] deadline, input int seen_by, input bit unseen);
+    int id = segment_current[plane];
+    int parity;
+    int distance;
+    int slot;
+    logic [18:0] later;
+    if (id < 0) begin
+      return 0;
+    end
+    parity = id & 1;
+    if (segment_state[plane][parity] == SEGMENT_ENDED || segment_width[plane][parity] == 0) begin
+      return 0;
+    end
+    distance = wrap_line(line - segment_origin[plane][parity]);
+    if (line >= V_ACTIVE || distance == 0 || distance > V_TOTAL / 2) begin
+      return 0;
+    end
+    if (segment_state[plane][parity] == SEGMENT_DISABLED && distance > segment_limit[plane][parity]) begin
+      return 0;
+    end
+    slot = line % 32;
+    if (line_valid[plane][parity][slot] && line_segment[plane][parity][slot] == id && line_number[plane][parity][slot] == line) begin
+      later = line_block_deadline[plane][parity][slot] - deadline;
+      if ((later != 19'd0 && !later[18]) || line_created[plane][parity][slot] > seen_by) begin
+        return 0;
+      end
+      return segment_width[plane][parity] - line_count[plane][parity][slot];
+    end
+    return unseen ? segment_width[plane][parity] : 0;
+  endfunction
+
+  function automatic void check_urgency(input logic [63:0] command);
+    int  plane = int'(command[34:33]);
+    int  line = int'(command[32:21]);
+    int  epoch = int'(command[0]);
+    int  id = segment_current[plane];
+    int  ahead;
+    int  own;
+    int  lower = 0;
+    int  upper = 0;
+    int  earliest_pick = transfer_history[3];
+    int  earliest_class;
+    int  interval = int'((register(REG_SCHED) >> 16) & 32'hF);
+    int  margin = int'(register(REG_SCHED) & 32'hFFFF);
+    real slack;
+    bit  required;
+    bit  excluded;
+
+    if (urgency_hold || !display_running || !pix_rst_n || pix_released_edges < 3 || cycle - position_change_cycle < 400) begin
+      return;
+    end
+    if (id < 0 || segment_state[plane][id & 1] != SEGMENT_ACTIVE || segment_epoch[plane][id & 1] != epoch) begin
+      return;
+    end
+    ahead = wrap_line(line - display_line);
+    if (ahead > V_TOTAL / 2 || line >= V_ACTIVE) begin
+      return;
+    end
+    earliest_class = earliest_pick - CLASS_AGE;
+
+    // Cycles from this offer to the deadline as the block estimates it
+    slack = ((real'(ahead) * H_TOTAL - display_hpos) * PIX_NS - ($realtime - display_edge_ns)) / core_ns
+            - real'(register(REG_GUARD) & 32'hFFFF);
+
+    // Reads of every line whose deadline is not later: at least those of
+    // lines that the block surely held when it judged this one, at most
+    // those of every line it may hold
+    for (int other = 0; other <= ahead; other++) begin
+      for (int plane_index = 0; plane_index < 4; plane_index++) begin
+        lower += reads_due(plane_index, wrap_line(display_line + other), command[20:2], earliest_class, 1'b0);
+        upper += reads_due(plane_index, wrap_line(display_line + other), command[20:2], cycle, 1'b1);
+      end
+    end
+    lower -= UNDER_WAY;
+    upper += cycle - earliest_class;
+    own = reads_due(plane, line, command[20:2], earliest_class, 1'b0);
+
+    required = own > 0 && slack + real'(cycle - earliest_class) + DEADLINE_TOLERANCE < real'(interval * lower + margin);
+    excluded = slack + 2.0 - DEADLINE_TOLERANCE > real'(interval * upper + margin);
+    if (required) begin
+      urgent_required++;
+      if (!command[1]) begin
+        fail($sformatf("command 0x%016h of plane %0d line %0d is not marked urgent, with %0.0f cycles to its deadline and at least %0d reads due by then",
+                       command, plane, line, slack, lower));
+      end
+    end
+    if (excluded) begin
+      urgent_excluded++;
+      if (command[1]) begin
+        fail($sformatf("command 0x%016h of plane %0d line %0d is marked urgent, with %0.0f cycles to its deadline and at most %0d reads due by then",
+                       command, plane, line, slack, upper));
+      end
+    end
   endfunction
 
   // Memory controller: bank state, timing checks, readiness and events
@@ -782,6 +916,9 @@ module dalby_dfs_tb;
   int          bank_quiet [32];
   int          bank_event [32];
   logic [1:0]  bank_event_kind [32];
+  // Transfers since the bank's latest event reached the picks, 1000 when
+  // no event may excuse a command
+  int          bank_late_transfers [32];
 
   // Events waiting to be presented, fix-ups first
   logic [23:0] fixup_queue [$];
@@ -808,50 +945,47 @@ module dalby_dfs_tb;
       bank_quiet[bank] = 0;
       bank_event[bank] = -100000;
       bank_event_kind[bank] = EVENT_CLOSE;
+      bank_late_transfers[bank] = 1000;
     end
   end
+
+  // The block takes an event only out of reset. An event that it ignored
+  // excuses none of its later commands.
+  function automatic void event_reaches_block(input int bank, input logic [1:0] kind);
+    bank_event_kind[bank] = kind;
+    if (core_rst_n && core_released_edges >= 3) begin
+      bank_event[bank] = cycle;
+      bank_late_transfers[bank] = 0;
+      bank_unknown[bank] = 1'b0;
+    end
+  endfunction
 
   // An event as the controller presents it: the bank's resulting state
   function automatic void apply_event(input logic [1:0] kind, input logic rank, input logic [3:0] group_bank, input logic [16:0] row);
     int bank = int'({rank, group_bank});
-    bit accepted = core_rst_n && core_released_edges >= 3;
     events++;
-    bank_event_kind[bank] = kind;
     case (kind)
       EVENT_CLOSE: begin
         bank_open[bank] = 1'b0;
         bank_precharged[bank] = cycle;
-        bank_event[bank] = cycle;
-        if (accepted) begin
-          bank_unknown[bank] = 1'b0;
-        end
+        event_reaches_block(bank, kind);
       end
       EVENT_OPEN: begin
         bank_open[bank] = 1'b1;
         bank_row[bank] = row;
         bank_activated[bank] = cycle;
-        bank_event[bank] = cycle;
-        if (accepted) begin
-          bank_unknown[bank] = 1'b0;
-        end
+        event_reaches_block(bank, kind);
       end
       EVENT_REFRESH: begin
         bank_open[bank] = 1'b0;
         bank_busy[bank] = cycle + t_rfc_pb();
-        bank_event[bank] = cycle;
-        if (accepted) begin
-          bank_unknown[bank] = 1'b0;
-        end
+        event_reaches_block(bank, kind);
       end
       default: begin
         for (int other = 16 * int'(rank); other < 16 * int'(rank) + 16; other++) begin
           bank_open[other] = 1'b0;
           bank_busy[other] = cycle + t_rfc_ab();
-          bank_event[other] = cycle;
-          bank_event_kind[other] = kind;
-          if (accepted) begin
-            bank_unknown[other] = 1'b0;
-          end
+          event_reaches_block(other, kind);
         end
       end
     endcase
@@ -862,17 +996,27 @@ module dalby_dfs_tb;
   endfunction
 
   // A command at its transfer, checked against the bank as the block must
-  // see it. Commands first offered within four cycles after an event for
-  // their bank may be out of date; the controller fixes those up.
+  // see it. An event at edge n reaches every pick from edge n+3, so a
+  // command transferred up to edge n+3, or one of the first four transfers
+  // of any bank after that edge, may be out of date and is fixed up by the
+  // controller. The latest event of the bank covers every earlier one.
   function automatic void execute_command(input logic [63:0] command, input int first_seen);
     logic [1:0]  kind = command[63:62];
     int          bank = int'(command[61:57]);
     logic [16:0] row = command[56:40];
-    bit          excused = (first_seen <= bank_event[bank] + 4);
+    bit          excused;
     string       fault = "";
     string       name;
 
+    for (int other = 0; other < 32; other++) begin
+      if (cycle > bank_event[other] + 3 && bank_late_transfers[other] < 1000) begin
+        bank_late_transfers[other]++;
+      end
+    end
+    excused = (cycle <= bank_event[bank] + 3) || bank_late_transfers[bank] <= 4;
+
     commands++;
+    urgent_commands += int'(command[1]);
     if (measure_commands) begin
       measured_commands++;
     end
@@ -886,6 +1030,10 @@ module dalby_dfs_tb;
     if (kind == 2'd0) begin
       fail($sformatf("command code 0 sent to bank %0d", bank));
       return;
+    end
+    if (kind == CMD_ACT && bank == quiet_bank) begin
+      fail($sformatf("ACT of bank %0d row 0x%05h for plane %0d line %0d, beyond the plane's credit, of a row activated within RECENT_CYCLES",
+                     bank, row, command[34:33], command[32:21]));
     end
     if (cycle < bank_quiet[bank]) begin
       fault = $sformatf("within tRC (%0d) of the core reset release", t_rc());
@@ -925,8 +1073,8 @@ module dalby_dfs_tb;
 
     if (fault != "") begin
       if (!excused) begin
-        fail($sformatf("%s to bank %0d row 0x%05h %s (offered from cycle %0d, previous transfer at cycle %0d; last event for the bank: kind %0d at cycle %0d)",
-                       name, bank, row, fault, first_seen, last_transfer_cycle, bank_event_kind[bank], bank_event[bank]));
+        fail($sformatf("%s to bank %0d row 0x%05h %s (offered from cycle %0d, previous transfer at cycle %0d; last event for the bank: kind %0d at cycle %0d, %0d transfers since it reached the picks)",
+                       name, bank, row, fault, first_seen, last_transfer_cycle, bank_event_kind[bank], bank_event[bank], bank_late_transfers[bank]));
       end else begin
         fixups++;
       end
@@ -936,14 +1084,12 @@ module dalby_dfs_tb;
             bank_open[bank] = 1'b1;
             bank_row[bank] = row;
             bank_activated[bank] = cycle;
-            queue_fixup(EVENT_OPEN, bank, row);
           end
         end
         default: begin
           if (bank_open[bank] || bank_unknown[bank]) begin
             bank_open[bank] = 1'b0;
             bank_precharged[bank] = cycle;
-            queue_fixup(EVENT_CLOSE, bank, row);
           end
         end
       endcase
@@ -965,7 +1111,17 @@ module dalby_dfs_tb;
       endcase
     end
 
+    // The state that a possibly stale command leaves is reported, fixed up
+    // or not
+    if (excused || fault != "") begin
+      queue_fixup(bank_open[bank] ? EVENT_OPEN : EVENT_CLOSE, bank, bank_open[bank] ? bank_row[bank] : row);
+    end
+
     last_transfer_cycle = cycle;
+    for (int index = 3; index > 0; index--) begin
+      transfer_history[index] = transfer_history[index - 1];
+    end
+    transfer_history[0] = cycle;
     case (kind)
       CMD_ACT: activates++;
       CMD_PRE: precharges++;
@@ -979,7 +1135,7 @@ module dalby_dfs_tb;
 
   // Sample the port and the presented event at each core edge
   always @(posedge core_clk) begin
-    bit pending;
+    int unread;
     bit read_now;
     read_now = 1'b0;
     cycle++;
@@ -993,6 +1149,7 @@ module dalby_dfs_tb;
         for (int bank = 0; bank < 32; bank++) begin
           bank_quiet[bank] = cycle + t_rc();
           bank_unknown[bank] = 1'b1;
+          bank_late_transfers[bank] = 1000;
         end
       end
     end
@@ -1024,6 +1181,7 @@ module dalby_dfs_tb;
       if (port_fresh) begin
         port_first_seen = cycle;
         port_held = mc_cmd_data;
+        check_urgency(mc_cmd_data);
       end
       if (mc_cmd_ready) begin
         read_now = (mc_cmd_data[63:62] == CMD_RD);
@@ -1051,13 +1209,14 @@ module dalby_dfs_tb;
 
     // Figures
     if (measure_reads || measure_commands) begin
-      pending = read_in_credit();
-      if (measure_reads && pending) begin
+      unread = bursts_in_credit();
+      if (measure_reads && unread > 0) begin
         credit_cycles++;
         credit_reads += int'(read_now);
       end
-      if (measure_commands && cycle >= measure_start_cycle && !pending && measure_end_cycle < 0) begin
+      if (measure_commands && cycle >= measure_start_cycle && unread <= RING_FREE_BURSTS && measure_end_cycle < 0) begin
         measure_end_cycle = cycle;
+        measure_unread = unread;
         measure_commands = 1'b0;
       end
     end
@@ -1208,6 +1367,7 @@ module dalby_dfs_tb;
   logic [15:0] op_addr [256];
   logic [31:0] op_data [256];
   logic [31:0] op_read [256];
+  logic [1:0]  op_read_kind [256];
   int          op_retries [256];
   int          op_wait [256];
   bit          op_pair [256];
@@ -1321,7 +1481,9 @@ module dalby_dfs_tb;
       end
       return;
     end
-    expected = register_value[index] & register_mask[index];
+    // A done answer to a request taken before a core reset comes from the
+    // registers as they were before it
+    expected = ((core_assert_ns > taken) ? register_before_reset[index] : register_value[index]) & register_mask[index];
     if (data !== expected) begin
       fail($sformatf("ring %s gave 0x%08h, expected 0x%08h", what, data, expected));
     end
@@ -1383,6 +1545,7 @@ module dalby_dfs_tb;
       end
       op_state[match] = OP_DONE;
       op_read[match] = seen[31:0];
+      op_read_kind[match] = seen[49:48];
       judge_response(match, seen[49:48], seen[31:0]);
     end
   endfunction
@@ -1603,9 +1766,13 @@ module dalby_dfs_tb;
     $display("INFO %s: %0d lines missed by the block's own estimate", test_name, missed & 32'hFFFF);
     $display("FIGURE missed_deadlines %0d", missed_lines);
     $display("FIGURE cycles_per_read %0.3f", (credit_reads == 0) ? 99.0 : real'(credit_cycles) / real'(credit_reads));
+    if (credit_reads == 0 || credit_cycles > 5 * credit_reads) begin
+      fail($sformatf("%0d RDs in %0d cycles with reads in credit, fewer than one in five cycles", credit_reads, credit_cycles));
+    end
   endtask
 
-  // Always ready, descriptors over all 32 banks, until the rings first run empty
+  // Always ready, descriptors over all 32 banks. The count stops while the
+  // rings must still hold descriptors, so the window's drain is left out.
   task automatic run_saturation();
     bring_up();
     ring_write(REG_CREDIT, 32'h0010_000F);
@@ -1619,13 +1786,17 @@ module dalby_dfs_tb;
     measure_start_cycle = restart_cycle + 200;
     wait_line_start(0);
     if (measure_end_cycle < 0) begin
+      fail("the lines within credit still had more bursts to read than the window holds at line 0");
       measure_end_cycle = cycle;
       measure_commands = 1'b0;
-      $display("INFO %s: the rings had not run empty by line 0", test_name);
     end
-    $display("INFO %s: %0d commands in cycles %0d to %0d after the restart", test_name, measured_commands,
-             measure_start_cycle - restart_cycle, measure_end_cycle - restart_cycle);
+    $display("INFO %s: %0d commands in cycles %0d to %0d after the restart, %0d bursts of lines within credit unread at the end",
+             test_name, measured_commands, measure_start_cycle - restart_cycle, measure_end_cycle - restart_cycle, measure_unread);
     $display("FIGURE commands_per_cycle %0.3f", real'(measured_commands) / real'(measure_end_cycle - measure_start_cycle + 1));
+    if (measured_commands < measure_end_cycle - measure_start_cycle + 1) begin
+      fail($sformatf("%0d commands in %0d cycles with work in the rings, fewer than one a cycle", measured_commands,
+                     measure_end_cycle - measure_start_cycle + 1));
+    end
   endtask
 
   // mc_cmd_ready low for long stretches, with other bank timing
@@ -1666,6 +1837,7 @@ module dalby_dfs_tb;
     foreign_permille = 3;
     refresh_permille = 1;
     bring_up();
+    reset_after_answer();
     standard_planes(27'h3_0000, 18'd240);
     ring_write(REG_CTRL, 32'hF);
     start_display(100, 0);
@@ -1716,6 +1888,45 @@ module dalby_dfs_tb;
     ring_write(REG_CTRL, 32'hF);
     wait_lines(1.6);
     read_counters();
+  endtask
+
+  // A read answered just before a core reset. The first read gives the
+  // node's latency, and the second is cut by a core reset two and a half
+  // ring cycles before its response is due, after the registers have
+  // answered. The node may then answer with an error or with the value from
+  // before the reset.
+  task automatic reset_after_answer();
+    int    slot;
+    int    taken_edge;
+    int    latency;
+    string answer;
+    ring_write(REG_GUARD, 32'h0000_0050);
+    slot = queue_access(SLOT_READ, REG_GUARD, 32'h0);
+    while (op_state[slot] != OP_TAKEN) begin
+      @(posedge ring_clk);
+    end
+    taken_edge = ring_edge;
+    wait_access(slot);
+    latency = ring_edge - taken_edge;
+
+    slot = queue_access(SLOT_READ, REG_GUARD, 32'h0);
+    while (op_state[slot] != OP_TAKEN) begin
+      @(posedge ring_clk);
+    end
+    taken_edge = ring_edge;
+    while (ring_edge < taken_edge + latency - 4) begin
+      @(posedge ring_clk);
+    end
+    #5.0;
+    core_assert_ns = $realtime;
+    core_rst_n = 1'b0;
+    wait_access(slot);
+    answer = (op_read_kind[slot] == SLOT_DONE) ? "done" : "with an error";
+    $display("INFO %s: read cut by a core reset answered %s", test_name, answer);
+    #(30.0 * RING_NS);
+    core_release_ns = $realtime;
+    core_rst_n = 1'b1;
+    #(40.0 * RING_NS);
   endtask
 
   // Pixel reset alone in mid-traffic, then a pulse shorter than a pixel clock
@@ -1816,6 +2027,55 @@ module dalby_dfs_tb;
     ring_write(REG_CTRL, 32'hF);
     start_display(0, 0);
     wait_line_start(3);
+
+    // Plane 3 moves to rank 1 and joins a line after the others, with no
+    // window quota. Its first line is then due before anything left in the
+    // rings of rank 0 and must enter the full window ahead of them.
+    ring_write(REG_CTRL, 32'h0);
+    ring_write(REG_CREDIT, 32'h0010_000F);
+    ring_write(REG_SCHED, 32'h0FF5_0100);
+    program_plane(3, (27'(37 * 4) << 10) + 27'd512, 18'd1024, 10'd240);
+    ring_write(REG_CTRL, 32'h7);
+    wait_line_start(4);
+    ring_write(REG_CTRL, 32'hF);
+    wait_line_start(6);
+  endtask
+
+  // Planes of four widths with the largest CREDIT total, so that credit
+  // moves at every blanking interval and fifteen line-table slots come into
+  // use, and urgency margins of more than a line, so that lines turn urgent
+  // while their reads are picked.
+  task automatic run_urgency();
+    rd_limit = 1'b1;
+    bring_up();
+    ring_write(REG_CREDIT, 32'h0004_000F);
+    ring_write(REG_SCHED, 32'h0055_2EE0);
+    program_plane(0, 27'h09_0000, 18'd240, 10'd160);
+    program_plane(1, 27'h0A_0040, 18'd240, 10'd80);
+    program_plane(2, 27'h0B_0080, 18'd240, 10'd16);
+    program_plane(3, 27'h0C_00C0, 18'd240, 10'd240);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(100, 0);
+    wait_line_start(102);
+    lead_sum_check = 1'b1;
+    wait_line_start(108);
+    lead_sum_check = 1'b0;
+
+    // Every plane starts again at full width, with the credit split evenly
+    // and a smaller margin, which grows again a line later
+    ring_write(REG_CTRL, 32'h0);
+    ring_write(REG_SCHED, 32'h0055_1388);
+    for (int plane = 0; plane < 4; plane++) begin
+      ring_write(REG_WIDTH + 12'(16 * plane), 32'd240);
+    end
+    ring_write(REG_CTRL, 32'hF);
+    wait_line_start(109);
+    urgency_hold = 1'b1;
+    ring_write(REG_SCHED, 32'h0055_1770);
+    #(100.0);
+    urgency_hold = 1'b0;
+    wait_line_start(110);
+    read_counters();
   endtask
 
   // Every register through the ring: reset values, masks, errors and retries
@@ -1891,6 +2151,44 @@ module dalby_dfs_tb;
     #(4.0 * RING_NS);
     ring_check(REG_COMMANDS);
     ring_check(REG_READS);
+    recent_rows();
+  endtask
+
+  // RECENT at work. Plane 0 reads one row a line, every line the same. Its
+  // row R shares a recent-row set with the row X that it read before, so the
+  // table holds both. A refresh of the bank starts just before a line, so
+  // that the new line's descriptor waits in the window, and plane 1 is then
+  // enabled, which halves the credit of plane 0 and leaves that line beyond
+  // it. When the refresh ends the bank is closed, and an ACT of R for that
+  // line would be a best-effort ACT of a row activated a few lines ago.
+  task automatic recent_rows();
+    logic [26:0] base_x = {17'h00123, 1'b0, 2'd2, 2'd1, 5'd0};
+    logic [26:0] base_r = {17'h00163, 1'b0, 2'd2, 2'd1, 5'd0};
+    int          bank = 6;
+    int          line;
+    ring_write(REG_CREDIT, 32'h0010_0004);
+    ring_write(REG_RECENT, 32'h0000_FFFF);
+    ring_write(REG_TIMING1, 32'h0000_FCFF);
+    program_plane(0, base_x, 18'd0, 10'd32);
+    program_plane(1, 27'h1A_0000, 18'd0, 10'd32);
+    ring_write(REG_CTRL, 32'h1);
+    wait_lines(0.2);
+    ring_write(REG_CTRL, 32'h0);
+    ring_write(REG_BASE, 32'(base_r));
+    ring_write(REG_CTRL, 32'h1);
+
+    // Refresh 40 pixel clocks before the next line
+    line = wrap_line(display_line + 1);
+    while (!(display_line == wrap_line(line - 1) && display_hpos == H_TOTAL - 40)) begin
+      @(posedge pix_clk);
+    end
+    script_queue.push_back({EVENT_REFRESH, 1'b0, 4'(bank), 17'h0});
+    wait_line_start(line);
+    ring_write(REG_CTRL, 32'h3);
+    quiet_bank = bank;
+    wait_line_start(wrap_line(line + 1));
+    quiet_bank = -1;
+    wait_lines(0.1);
   endtask
 
   // Sequence, watchdog and verdict
@@ -1903,10 +2201,12 @@ module dalby_dfs_tb;
     if (open_accesses > 0) begin
       fail($sformatf("%0d ring accesses still open at the end", open_accesses));
     end
-    $display("INFO %s: %0d commands (%0d ACT, %0d RD, %0d PRE), %0d fix-ups, %0d events (%0d from another requester)",
-             test_name, commands, activates, reads, precharges, fixups, events, foreign_events);
+    $display("INFO %s: %0d commands (%0d ACT, %0d RD, %0d PRE, %0d urgent), %0d fix-ups, %0d events (%0d from another requester)",
+             test_name, commands, activates, reads, precharges, urgent_commands, fixups, events, foreign_events);
     $display("INFO %s: %0d lines checked at their deadline, %0d missed; %0d ring accesses, %0d retries, %0d slots for another node",
              test_name, checked_lines, missed_lines, ring_accesses, ring_retries, foreign_slots);
+    $display("INFO %s: urgent bit judged on %0d commands that had to be urgent and %0d that could not be",
+             test_name, urgent_required, urgent_excluded);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1918,8 +2218,9 @@ module dalby_dfs_tb;
   initial begin
     #0.1;
     case (test_name)
-      "workload": run_limit_ns = 60000.0;
-      "registers": run_limit_ns = 40000.0;
+      "workload", "startup": run_limit_ns = 60000.0;
+      "urgency": run_limit_ns = 100000.0;
+      "registers": run_limit_ns = 60000.0;
       default: run_limit_ns = 45000.0;
     endcase
     case (test_name)
@@ -1934,6 +2235,7 @@ module dalby_dfs_tb;
       "disable": run_disable();
       "startup": run_startup();
       "registers": run_registers();
+      "urgency": run_urgency();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
