@@ -17,6 +17,11 @@ SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 # One word per run: the plusargs of an entry joined by commas
 SIM_RUNS ?= $(call sim_field," ".join(",".join(entry.split()) for entry in d["bench"]["plusargs"]))
 
+# SIM_SEED=N runs every entry with +seed=N in place of its own seed
+ifdef SIM_SEED
+SIM_RUNS := $(call sim_field," ".join(",".join([word for word in entry.split() if not word.startswith("+seed=")] + ["+seed=$(SIM_SEED)"]) for entry in d["bench"]["plusargs"]))
+endif
+
 # A run passes when it exits 0, prints no error or BENCH FAIL, and its last
 # line of its own (the simulators add lines starting with '- ') is BENCH PASS.
 define sim_judge
