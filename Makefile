@@ -31,7 +31,8 @@ signoff: all
 # Continuous integration: the sign-off command on the RTL and bench, then the
 # flow through global placement, its own checks and the equivalence proof
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci
+	$(MAKE) -C model test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) layout-check
 	$(MAKE) vt-mix
