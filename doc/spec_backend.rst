@@ -108,6 +108,28 @@ one ACT and its other entries go on with RDs. Hits go first within a level, so
 the group's reads finish before another row of the bank is opened, unless a
 higher level needs the bank.
 
+Two more rules apply only when the controller takes commands more slowly than
+we pick them, and they never bite while it keeps up, because the port then
+holds at most one command and nothing is refused.
+
+* While the port holds three or more commands, an entry of a line that is not
+  urgent may only be sent an ACT. Without this the port fills with hits of
+  later lines, the room that frees up every few cycles always goes to another
+  hit, and no ACT or PRE of level 1 is ever sent. A ring's quota then fills
+  with entries that wait for an ACT, and a descriptor of an earlier line queued
+  behind them in the ring never reaches the window. PRE is held as well,
+  because it would close a row whose hits are only held back.
+* Once the controller has refused a command while any entry is urgent, and
+  until no urgent entry is left, an entry of a line that is not urgent is not
+  sent a RD while an urgent command is ready, in the pick register or in the
+  port. The last descriptor of a line often has its 32 reads on one bank, and
+  that bank takes one command between pick and transfer. With the workload's
+  controller (one RD in four cycles) and a full port, each of those reads
+  waited behind three RDs of later lines, so the line got one read every 16
+  cycles against the five that its urgency allows for. With the hold, the
+  bank's RDs follow each other every four cycles (transfer, pick a cycle
+  later, push two cycles after that).
+
 The pick loop
 ~~~~~~~~~~~~~
 
@@ -293,9 +315,11 @@ meanwhile.
 
 The port keeps a copy of the offered command for one cycle and reports a
 transfer in the next cycle on ``cmd_transfer`` and, for a RD,
-``read_transfer``. ``missed_line`` marks the RD that took its line's reads
-left to zero when it was transferred in a cycle whose ``now`` is later than
-the line's deadline.
+``read_transfer``. The same copy tells the pick that the controller refused
+the offered command in the cycle before, and the port also reports whether any
+command it holds is urgent. ``missed_line`` marks the RD that took its line's
+reads left to zero when it was transferred in a cycle whose ``now`` is later
+than the line's deadline.
 
 ``mc_cmd_valid`` falls at the first ``core_clk`` edge at which the synchronised
 core reset is low. A command offered in the cycle in which ``core_rst_n``
@@ -339,6 +363,8 @@ Edges are ``core_clk`` rising edges and cycle c runs from edge c to edge c+1.
      - 16
    * - commands under way between pick and transfer
      - at most 4
+   * - port fill from which lines that are not urgent send only ACT
+     - 3 commands
 
 A bank takes one of our commands every four or five cycles at most, so one
 command per cycle needs ready work in at least five banks.

@@ -14,6 +14,8 @@ module dfs_cmd_port
   input  logic [63:0]          push_data,
   input  logic                 push_last,
   output logic [2:0]           fill,
+  output logic                 urgent_held,
+  output logic                 refused,
 
   output logic                 mc_cmd_valid,
   output logic [63:0]          mc_cmd_data,
@@ -68,6 +70,14 @@ module dfs_cmd_port
   assign mc_cmd_data = held_data[0];
   assign fill = 3'($countones(held));
 
+  // Bit 1 of a command is its urgent bit
+  always_comb begin
+    urgent_held = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      urgent_held = urgent_held || (held[k] && held_data[k][1]);
+    end
+  end
+
   // Offered command of the cycle before, and whether it was taken
   logic                 offered_valid;
   logic                 offered_last;
@@ -98,6 +108,7 @@ module dfs_cmd_port
   end
 
   assign sent_valid = offered_valid && taken;
+  assign refused = offered_valid && !taken;
   assign sent_cmd = offered_cmd;
   assign sent_bank = offered_bank;
   assign sent_row = offered_row;

@@ -88,6 +88,8 @@ module dfs_sequencer
   logic [63:0]          push_data;
   logic                 push_last;
   logic [2:0]           port_fill;
+  logic                 port_urgent;
+  logic                 port_refused;
   logic                 sent_valid;
   logic [1:0]           sent_cmd;
   logic [4:0]           sent_bank;
@@ -102,6 +104,8 @@ module dfs_sequencer
     .push_data     (push_data),
     .push_last     (push_last),
     .fill          (port_fill),
+    .urgent_held   (port_urgent),
+    .refused       (port_refused),
     .mc_cmd_valid  (mc_cmd_valid),
     .mc_cmd_data   (mc_cmd_data),
     .mc_cmd_ready  (mc_cmd_ready),
@@ -655,8 +659,41 @@ module dfs_sequencer
   logic [DEPTH-1:0] ready_next;
   logic [DEPTH-1:0] entry_ready;
 
+  // Lines that are not urgent are held back in two cases, both only when the
+  // controller is slower than the pick, so a controller that keeps up never
+  // sees them. With three or more commands in the port they may only send an
+  // ACT. Otherwise a full port of later lines' hits starves every ACT, a ring's
+  // quota fills with entries waiting for one, and an earlier line's descriptor
+  // behind them never reaches the window. Their PRE waits as well, because it
+  // would close a row whose held hits are still to be read.
+  //
+  // Once the controller has refused a command while a line is urgent, they also
+  // send no RD while an urgent command is ready, picked or in the port. A line's
+  // last entry often has all its reads on one bank, which takes one command
+  // between pick and transfer, so each later RD let into the port meanwhile
+  // costs the urgent line one of the controller's read slots.
+  logic port_backed;
+  logic urgent_waiting;
+  logic urgent_under_way;
+  logic read_throttle;
+  logic read_hold;
+
+  assign port_backed = port_fill >= 3'd3;
+  assign urgent_waiting = |(entry_valid & entry_urgent);
+  assign urgent_under_way = |(entry_ready & entry_urgent) || (p_valid && p_urgent) || port_urgent;
+  assign read_hold = read_throttle && urgent_under_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_throttle <= 1'b0;
+    end else begin
+      read_throttle <= urgent_waiting && (read_throttle || port_refused);
+    end
+  end
+
   assign ins_ready = ins_hit ? rd_ready[ins_bank] : turn_ready[ins_bank];
-  assign ins_allowed = ins_urgent || ins_credit || !look_open;
+  assign ins_allowed = (ins_urgent || ins_credit || !look_open)
+                       && !(!ins_urgent && ((read_hold && ins_hit) || (port_backed && look_open)));
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -666,6 +703,7 @@ module dfs_sequencer
       end else begin
         ready_next[i] = room_next && valid_next[i] && !same_bank[i]
                         && (urgent_next[i] || credit_next[i] || (!open_next[i] && !recent_next[i]))
+                        && !(!urgent_next[i] && ((read_hold && hit_next[i]) || (port_backed && open_next[i])))
                         && (hit_next[i] ? rd_ready[entry_bank[i]] : turn_ready[entry_bank[i]]);
       end
     end
