@@ -11,9 +11,14 @@ export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/dalby_dfs.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/dalby_dfs_func.sdc
 
-# Libraries, slow corner
+# Libraries
+# Setup is repaired at the slow corner and hold at both. The SRAMs have a
+# typical view only, which stands in at both corners.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -47,7 +52,33 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_saved.tcl
+
+# Clock tree
+# Timing repair waits until the hook after the tree has read the constraints
+# again. The flow drops SDC_FILE after synthesis, so they go under a name of
+# their own.
+export TIMING_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Hold is padded to 15 ps before routing, because estimated wires were kind to
+# the SRAM inputs. The repair on routed wires keeps 10 ps.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_saved.tcl
+export POST_FILLCELL_TCL = $(FLOW_DIR)/route_saved.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_saved.tcl
+
+# Decap cells placed after routing can come too close to the wires, so the
+# rows are filled with plain fillers, in the Vt of the cells beside each gap.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R \
+                             FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # Runs
 export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1

@@ -3,8 +3,11 @@ Runs
 
 One line for each run that decided something. Timing is at SS with 5% OCV
 and 33 ps of setup uncertainty, in ps, with ideal clocks before the clock
-tree. Overflow is that of global routing, a trial one before routing. Area
-is that of the standard cells, taps left out.
+tree. From the tree on, hold is the worse of SS and FF, and routed figures
+are those of the sign-off command on extracted wires. Overflow is that of
+global routing, a trial one before routing. DRC counts the router's markers
+on the routed design. Area is that of the standard cells, taps and fill left
+out.
 
 .. list-table::
    :header-rows: 1
@@ -45,3 +48,30 @@ is that of the standard cells, taps left out.
      - not run
      - 8,108
      - place-1.rst
+   * - SRAMs with pins off the M4 tracks, pairs 20 nm apart
+     - detailed routing, 2 violations left
+     - +33.3
+     - 0
+     - +15.0
+     - 0
+     - 442
+     - not taken
+     - grt-sram-pins.rst
+   * - first routed pass, SRAMs on register leaves
+     - GDS, sign-off clock slew failed
+     - +39.0
+     - 0
+     - +10.7
+     - 2 edges by 1 track
+     - 0
+     - 8,105
+     - route-1.rst
+   * - first routed pass, SRAM leaf buffers, repair on routed wires
+     - GDS
+     - +40.5
+     - 0
+     - +14.1
+     - 2 edges by 1 track
+     - 0
+     - 8,162
+     - route-1.rst

@@ -14,10 +14,13 @@ ASPECT_TOLERANCE = 0.01
 HALO = 2.0
 LEAST_ROW = 14.0
 CHANNEL = (18.0, 18.5)
+BACK_GAP = 0.024
 STRAP_SHARE = {"M6": 0.15, "M7": 0.30}
 ROUTING_LAYERS = ("M2", "M7")
 REMOVED_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 SCAN_CHAINS = 16
+CHAIN_CLOCKS = ["core_clk"] * 14 + ["pix_clk", "ring_clk"]
+FIRST_STAGE = re.compile(r"^(.+_sync)\.stage\\?\[0\\?\]")
 
 PIN_SIDES = [
     (r"dp_|pix_clk$|pix_rst_n$", "west"),
@@ -67,14 +70,22 @@ def read_lef(paths):
             if words[0] in ("MACRO", "SITE", "LAYER") and len(words) == 2 and name is None:
                 kind, name = words[0], words[1]
                 if kind == "MACRO":
-                    masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set()}
-                    pin = None
+                    masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set(), "m4_pins": []}
+                    pin = pin_layer = None
                 elif kind == "LAYER":
                     layers[name] = {}
             elif words[0] == "END" and len(words) == 2 and words[1] == name:
                 name = kind = None
+            elif kind == "MACRO" and words[0] == "END" and len(words) == 2 and words[1] == pin:
+                pin = pin_layer = None
             elif kind == "MACRO" and words[0] == "PIN":
                 pin = words[1]
+            elif kind == "MACRO" and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pin = None
+            elif kind == "MACRO" and pin and words[0] == "LAYER":
+                pin_layer = words[1]
+            elif kind == "MACRO" and pin and pin_layer == "M4" and words[0] == "RECT":
+                masters[name]["m4_pins"].append((float(words[2]) + float(words[4])) / 2)
             elif kind == "MACRO" and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                 masters[name]["outputs"].add(pin)
             elif kind == "MACRO" and words[0] == "CLASS":
@@ -195,6 +206,11 @@ def is_tap(component, masters):
     return masters[component["master"]]["class"].startswith(("CORE WELLTAP", "ENDCAP"))
 
 
+def is_filler(component, masters):
+    return masters[component["master"]]["class"].startswith("CORE SPACER") \
+        or component["master"].startswith("FILLER")
+
+
 def core_of(design):
     rows = design["rows"]
     return (min(r["x"] for r in rows), min(r["y"] for r in rows),
@@ -252,7 +268,7 @@ def utilisation(design, masters, leave_out=()):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for name, component in design["components"].items():
-        if is_tap(component, masters) or name in leave_out:
+        if is_tap(component, masters) or is_filler(component, masters) or name in leave_out:
             continue
         width, height = masters[component["master"]]["size"]
         used += width * height
@@ -266,7 +282,7 @@ def check_utilisation(report, floorplan, placed, masters):
                  f"{100 * start:.1f}% of the {core_area:.0f} um2 core at the floorplan "
                  f"(cells after the scan swap and macros; taps and {len(ties)} scan-input ties left out)")
     end, _ = utilisation(placed, masters)
-    report.note("outline.placed", f"{100 * end:.1f}% after placement and repair, ties included")
+    report.note("outline.placed", f"{100 * end:.1f}% after placement and repair, ties included, fill left out")
 
 
 def check_macros(report, design, masters):
@@ -276,19 +292,26 @@ def check_macros(report, design, masters):
     macros = {n: c for n, c in design["components"].items() if is_macro(c, masters)}
     for name, macro in sorted(macros.items()):
         box = box_of(macro, masters)
-        on_grid = all(abs(v - round(v)) < 1e-3 for v in
-                      ((box[0] - core[0]) / site, (box[1] - core[1]) / row_height))
+        # x on the site grid, y where every M4 pin meets a track, or the
+        # router finds no way into the pins
+        tracks = {round(t, 4) for t in design["tracks"].get(("M4", "Y"), [])}
+        height = masters[macro["master"]]["size"][1]
+        pins_y = [macro["y"] + (y if macro["orient"] in ("N", "FN") else height - y)
+                  for y in masters[macro["master"]]["m4_pins"]]
+        off_track = [y for y in pins_y if round(y, 4) not in tracks]
+        on_grid = abs((box[0] - core[0]) / site - round((box[0] - core[0]) / site)) < 1e-3 and not off_track
         inside = core[0] - 1e-6 <= box[0] and box[2] <= core[2] + 1e-6 \
             and core[1] - 1e-6 <= box[1] and box[3] <= core[3] + 1e-6
         report.check(f"macro.{name}", macro["status"] == "FIXED" and macro["orient"] in ("N", "FN")
                      and on_grid and inside,
                      f"{macro['master']} {macro['status']} {macro['orient']} at ({box[0]:.3f}, {box[1]:.3f})"
-                     f"{'' if on_grid else ', off the site grid'}{'' if inside else ', outside the core'}")
+                     f"{'' if on_grid else ', off the site grid or with M4 pins off the tracks'}"
+                     f"{'' if inside else ', outside the core'}")
 
     # Ring SRAM column: two rows against the north and south edges, face-to-face pairs
     ring = [c for c in macros.values() if c["master"] == "fakeram_256x64"]
     upper = sorted((c for c in ring if box_of(c, masters)[3] > core[3] - row_height), key=lambda c: c["x"])
-    lower = sorted((c for c in ring if abs(box_of(c, masters)[1] - core[1]) < 1e-6), key=lambda c: c["x"])
+    lower = sorted((c for c in ring if box_of(c, masters)[1] < core[1] + row_height), key=lambda c: c["x"])
     report.check("column.rows", len(upper) == 4 and len(lower) == 4 and len(ring) == 8,
                  f"{len(upper)} SRAMs flush with the north edge, {len(lower)} with the south edge, "
                  f"{len(ring)} in all")
@@ -301,7 +324,7 @@ def check_macros(report, design, masters):
         backs = boxes[2][0] - boxes[1][2]
         report.check(f"column.{label}",
                      abs(boxes[0][0] - core[0]) < 1e-6 and orients == ["FN", "N", "FN", "N"]
-                     and all(CHANNEL[0] <= c <= CHANNEL[1] for c in channels) and 0 <= backs < site,
+                     and all(CHANNEL[0] <= c <= CHANNEL[1] for c in channels) and BACK_GAP <= backs < BACK_GAP + site,
                      f"orientations {' '.join(orients)}, channels {channels[0]:.3f} and {channels[1]:.3f} um, "
                      f"pairs {backs:.3f} um apart, west edge at {boxes[0][0] - core[0]:.3f} um from the core")
     column_right = max((box_of(c, masters)[2] for c in ring), default=core[0])
@@ -441,7 +464,7 @@ def check_scan(report, design, masters):
         report.check("scan.chains", tied == scan,
                      "not stitched yet, every SI tied" if tied == scan
                      else f"{len(scan - tied)} SI pins neither tied nor stitched")
-        return
+        return []
 
     # Stitched: each scan_in[k] runs through its flops to scan_out[k]
     next_of = {}
@@ -449,21 +472,67 @@ def check_scan(report, design, masters):
         head = source(net)
         for inst, pin in loads:
             if pin == "SI" or (inst == "PIN" and pin.startswith("scan_out")):
-                next_of.setdefault((head[0], head[1]), []).append(inst if inst != "PIN" else pin)
-    chains, visited, broken = 0, set(), []
+                next_of.setdefault((head[0], head[1]), []).append((inst if inst != "PIN" else pin, head[3]))
+
+    def clock_root(inst):
+        net = pin_of.get((inst, "CLK"))
+        for _ in range(100):
+            if net not in driver_of:
+                return None
+            driver, pin, master = driver_of[net]
+            if driver == "PIN":
+                return pin
+            if master.startswith("ICG"):
+                net = pin_of.get((driver, "CLK"))
+            elif master.startswith(("BUF", "HB", "INV")):
+                net = pin_of.get((driver, "A"))
+            else:
+                return None
+        return None
+
+    chains, visited, broken, crossed, unsafe = [], set(), [], [], []
     for k in range(SCAN_CHAINS):
-        step, length = next_of.get(("PIN", f"scan_in[{k}]"), [None])[0], 0
+        step, inverted = next_of.get(("PIN", f"scan_in[{k}]"), [(None, False)])[0]
+        flops, inversions = [], int(inverted)
         while step and step in scan and step not in visited:
             visited.add(step)
-            length += 1
-            step = next_of.get((step, "QN"), [None])[0]
-        if step == f"scan_out[{k}]" and length:
-            chains += 1
-        else:
-            broken.append(f"scan_in[{k}] ends at {step} after {length} flops")
-    report.check("scan.chains", chains == SCAN_CHAINS and visited == scan,
-                 f"{chains} chains, {len(visited)} of {len(scan)} scan flops on them"
+            flops.append(step)
+            step, inverted = next_of.get((step, "QN"), [(None, False)])[0]
+            inversions += 1 + int(inverted)
+        if step != f"scan_out[{k}]" or not flops:
+            broken.append(f"scan_in[{k}] ends at {step} after {len(flops)} flops")
+            continue
+        clocks = {clock_root(flop) for flop in flops}
+        if clocks != {CHAIN_CLOCKS[k]}:
+            crossed.append(f"chain {k} on {' '.join(sorted(str(c) for c in clocks))}")
+        for place, flop in enumerate(flops):
+            first = FIRST_STAGE.match(flop)
+            second = re.escape(first.group(1)) + r"\.stage\\?\[1\\?\]" if first else None
+            if first and (place + 1 == len(flops) or not re.match(second, flops[place + 1])):
+                unsafe.append(f"{flop} in chain {k}")
+        chains.append({"chain": k, "clock": CHAIN_CLOCKS[k], "length": len(flops),
+                       "inverting": inversions % 2 == 1, "first": flops[0], "last": flops[-1]})
+    report.check("scan.chains", len(chains) == SCAN_CHAINS and visited == scan,
+                 f"{len(chains)} chains, {len(visited)} of {len(scan)} scan flops on them, "
+                 f"{min((c['length'] for c in chains), default=0)} to "
+                 f"{max((c['length'] for c in chains), default=0)} long"
                  + (f"; {'; '.join(broken[:3])}" if broken else ""))
+    report.check("scan.domains", chains and not crossed,
+                 "chains 0 to 13 on core_clk, 14 on pix_clk, 15 on ring_clk" if not crossed
+                 else f"{len(crossed)} chains off their clock: {'; '.join(crossed[:3])}")
+    report.check("scan.synchronisers", chains and not unsafe,
+                 "every synchroniser's first stage feeds only its second stage" if not unsafe
+                 else f"{len(unsafe)} first stages feed another flop or a scan output, such as {unsafe[0]}")
+    return chains
+
+
+def write_chains(path, chains):
+    """Chain table for the shift simulation: one row a chain."""
+    lines = ["chain\tclock\tlength\tinverting\tfirst\tlast"]
+    for c in chains:
+        lines.append(f"{c['chain']}\t{c['clock']}\t{c['length']}\t{int(c['inverting'])}\t"
+                     f"{c['first'].replace(chr(92), '')}\t{c['last'].replace(chr(92), '')}")
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def check_layers(report, design):
@@ -504,6 +573,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--chains", help="write the traced scan chains to this file")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -532,7 +602,9 @@ def main():
     macros = check_macros(report, placed, masters)
     check_keepouts(report, placed, masters, macros)
     check_pins(report, placed, masters, macros)
-    check_scan(report, placed, masters)
+    chains = check_scan(report, placed, masters)
+    if args.chains:
+        write_chains(args.chains, chains)
     check_layers(report, placed)
     check_straps(report, placed, layers)
 

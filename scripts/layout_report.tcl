@@ -57,10 +57,10 @@ report_checks -path_delay max -from [all_registers -clock_pins] -to $tracker -pa
 # Every input toggles at 0.1 and the SRAMs draw their Liberty power, at the
 # corner's supply. Sign-off judges the workload's activity at the typical corner.
 set_power_activity -input -activity 0.1
-report_power
+report_power -corner slow
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr { $net == "VDD" ? $::env(VOLTAGE) : 0.0 }]
-  analyze_power_grid -net $net -source_type STRAPS
+  analyze_power_grid -net $net -corner slow -source_type STRAPS
 }
 
 # Congestion after a trial global route, which is not kept
