@@ -12,6 +12,16 @@ LAYOUT_PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= /usr/local/bin/laypnr
 
+# laypnr's own settings
+# Its tree builder spends skew on timing unless -max_skew bounds it, and the
+# port registers then drift from their mean arrival. A 55 ps slew aim at the
+# slow corner keeps register clock pins well under the 60 ps limit at the
+# typical corner. After detailed routing its own repair works on extracted
+# wires.
+LAYOUT_CTS_ARGS = -max_skew 25 -max_slew 55 \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+LAYOUT_ROUTE_REPAIR = tools/route_repair.tcl
+
 layout_results := $(abspath $(LAYOUT_DIR))
 layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -23,7 +33,9 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(layout_results) \
 	LOG_DIR=$(layout_results)/logs \
 	REPORTS_DIR=$(layout_results)/reports \
-	OBJECTS_DIR=$(layout_results)/objects
+	OBJECTS_DIR=$(layout_results)/objects \
+	CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
+	POST_DETAIL_ROUTE_TCL=$(abspath $(LAYOUT_ROUTE_REPAIR))
 
 floorplan_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM)/lef/asap7_tech_7m.lef \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
@@ -31,7 +43,7 @@ floorplan_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM)/lef/asap7_
 place_inputs = $(LAYOUT_DIR)/floorplan.digest flow/scan_stitch.tcl flow/place_saved.tcl
 cts_inputs = $(LAYOUT_DIR)/place.digest flow/clock_tree.tcl flow/cts_repair.tcl flow/stage_summary.tcl
 grt_inputs = $(LAYOUT_DIR)/cts.digest flow/global_route_saved.tcl
-route_inputs = $(LAYOUT_DIR)/grt.digest flow/route_saved.tcl
+route_inputs = $(LAYOUT_DIR)/grt.digest $(LAYOUT_ROUTE_REPAIR) flow/route_saved.tcl
 final_inputs = $(LAYOUT_DIR)/route.digest flow/final_saved.tcl
 
 # A digest file is rewritten only when the contents it covers change. The
@@ -42,11 +54,12 @@ define layout_digest
 	@md5sum $(1) > $@.new
 	@awk '/^# (Design|Libraries|Floorplan|Routing layers|Placement|Clock tree|Routing|Runs)$$/ \
 	  { section = substr($$0, 3) } section !~ /^($(or $(2),-))$$/' flow/config.mk | md5sum >> $@.new
+	@echo '$(3)' | md5sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 .PHONY: floorplan place cts groute route finish gds place-report layout-check layout-check-cases \
-	gds-check gds-check-cases picture FORCE
+	gds-check-cases layout-check-final picture picture-final FORCE
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.def
 
@@ -69,7 +82,7 @@ $(LAYOUT_DIR)/place.digest: FORCE $(LAYOUT_DIR)/2_floorplan.def
 	$(call layout_digest,$(place_inputs),Clock tree|Routing)
 
 $(LAYOUT_DIR)/cts.digest: FORCE $(LAYOUT_DIR)/3_place.def
-	$(call layout_digest,$(cts_inputs),Routing)
+	$(call layout_digest,$(cts_inputs),Routing,$(LAYOUT_CTS_ARGS))
 
 $(LAYOUT_DIR)/grt.digest: FORCE $(LAYOUT_DIR)/4_cts.def
 	$(call layout_digest,$(grt_inputs),)
@@ -77,7 +90,7 @@ $(LAYOUT_DIR)/grt.digest: FORCE $(LAYOUT_DIR)/4_cts.def
 $(LAYOUT_DIR)/route.digest: FORCE $(LAYOUT_DIR)/5_1_grt.def
 	$(call layout_digest,$(route_inputs),)
 
-$(LAYOUT_DIR)/final.digest: FORCE $(LAYOUT_DIR)/5_route.def
+$(LAYOUT_DIR)/finish.digest: FORCE $(LAYOUT_DIR)/5_route.def
 	$(call layout_digest,$(final_inputs),)
 
 $(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/floorplan.digest
@@ -118,7 +131,7 @@ $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/route.digest $(LAYOUT_DIR)/5_1_grt.def
 	test -s $@
 
 # Extraction and the final views
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.digest $(LAYOUT_DIR)/5_route.def
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/finish.digest $(LAYOUT_DIR)/5_route.def
 	rm -f $(LAYOUT_DIR)/6_* $(LAYOUT_DIR)/logs/6_* $(LAYOUT_DIR)/final.*
 	$(layout_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(LAYOUT_DIR)/6_final.def $@
@@ -138,7 +151,7 @@ $(LAYOUT_DIR)/logs/3_report.log: $(LAYOUT_DIR)/3_place.def scripts/layout_report
 	  > /dev/null
 	grep -E '^(area|utilisation|wns|tns|worst slack)' $@
 
-layout-check: $(LAYOUT_DIR)/3_place.def layout-check-cases
+layout-check: $(LAYOUT_DIR)/3_place.def layout-check-cases gds-check-cases
 	$(LAYOUT_PYTHON) scripts/check_layout.py --config flow/config.mk \
 	  --platform $(LAYOUT_PLATFORM) --floorplan $(LAYOUT_DIR)/2_floorplan.def \
 	  --placed $(LAYOUT_DIR)/3_place.def
@@ -153,6 +166,22 @@ layout-check-cases:
 	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(LAYOUT_DIR)/layout_bad.log | diff - tests/cases/layout_bad.expected
 	@echo "The layout check fails the bad case as expected."
 
+# The GDS check on a text GDS with shapes on every removed layer and on one
+# that the layer map lacks
+gds-check-cases:
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_PYTHON) scripts/check_gds_layers.py --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	  tests/cases/layout_gds_bad.txt > $(LAYOUT_DIR)/layout_gds_bad.log; test $$? -eq 1
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(LAYOUT_DIR)/layout_gds_bad.log | diff - tests/cases/layout_gds_bad.expected
+	@echo "The GDS check fails the bad case as expected."
+
+# The routed layout against the same targets, and the chains that the shift
+# simulation runs through, traced from the final DEF
+layout-check-final: $(LAYOUT_DIR)/final.gds layout-check-cases
+	$(LAYOUT_PYTHON) scripts/check_layout.py --config flow/config.mk \
+	  --platform $(LAYOUT_PLATFORM) --floorplan $(LAYOUT_DIR)/2_floorplan.def \
+	  --placed $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.tsv
+
 # Two small pictures for the run records: the placement, and the routing
 # congestion estimated from it
 picture: $(LAYOUT_DIR)/3_place.def
@@ -162,3 +191,11 @@ picture: $(LAYOUT_DIR)/3_place.def
 	  openroad -no_splash -exit $(CURDIR)/scripts/layout_picture.tcl > $(layout_results)/logs/picture.log 2>&1
 	convert $(LAYOUT_DIR)/place.png -resize 640x -colors 64 runs/place.png
 	convert $(LAYOUT_DIR)/congestion.png -resize 640x -colors 64 runs/place_congestion.png
+
+# The routed design, for the README and the run records
+picture-final: $(LAYOUT_DIR)/final.def
+	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(layout_results)/objects \
+	  LAYOUT_PLATFORM=$(abspath $(LAYOUT_PLATFORM)) LAYOUT_DEF=$(layout_results)/final.def \
+	  LAYOUT_IMAGE=$(layout_results)/final.png LAYOUT_ROUTED=1 \
+	  openroad -no_splash -exit $(CURDIR)/scripts/layout_picture.tcl > $(layout_results)/logs/picture_final.log 2>&1
+	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 64 runs/final.png
