@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/dft.mk
 
 SIGNOFF_CONFIG := signoff/dalby_dfs.toml
 
@@ -25,7 +26,11 @@ early: $(LAYOUT_DIR)/3_place.def
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out build/signoff/early-synth
 
-signoff: all
+# Everything from the checkout to GDS, the project's own checks, then the
+# whole sign-off
+signoff: all gds
+	$(MAKE) layout-check-final
+	$(MAKE) scan-shift reset-x
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # Continuous integration: the sign-off command on the RTL and bench, then the

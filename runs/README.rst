@@ -48,6 +48,15 @@ out.
      - not run
      - 8,108
      - place-1.rst
+   * - placement after the RTL fixes
+     - placement
+     - +11.6
+     - 0
+     - not judged (ideal clocks)
+     - 1 edge by 1 track
+     - not run
+     - 7,811
+     - place-2.rst
    * - SRAMs with pins off the M4 tracks, pairs 20 nm apart
      - detailed routing, 2 violations left
      - +33.3
