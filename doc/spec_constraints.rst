@@ -254,21 +254,22 @@ instantiates is kept, also one whose enable is constant.
 
 The instance counts of trial syntheses at the four window depths are below.
 Instances include the ten macros, and the area is that of the standard cells
-alone, before scan. The trials ran on the RTL before freeze, and one round of
-RTL edits moved them by about 1,000 instances. They rank the depths rather
-than fix the final size.
+alone, before scan. The counts come from the RTL at the end of the trial
+netlist (the trial synthesis record in the runs gives the first full
+synthesis as well, about 1,000 instances fewer at each depth). They rank the
+depths rather than fix the final size.
 
 ============ =========== ========= ============ ========= ==========
 depth        instances   flops     clock gates  SLVT      area
 ============ =========== ========= ============ ========= ==========
-24           42,893      8,555     154          4.7%      6,086 um2
-32           48,265      9,168     170          5.0%      6,786 um2
-40           53,645      9,838     186          4.7%      7,513 um2
-48           59,522      10,570    202          4.7%      8,291 um2
+24           43,161      8,557     154          6.0%      5,984 um2
+32           49,462      9,170     170          6.0%      6,738 um2
+40           54,416      9,840     186          4.9%      7,442 um2
+48           60,766      10,572    202          4.6%      8,259 um2
 ============ =========== ========= ============ ========= ==========
 
 Depth 32 comes nearest the planned 50,000 instances. Each step of eight
-entries adds about 5,500 instances and 700 flops. SLVT stays well under its
+entries adds about 5,600 instances and 650 flops. SLVT stays well under its
 limit of 28% of instances, which ``scripts/vt_mix.py`` checks on every
 netlist that synthesis writes. At depth 32 the standard cells take
-6,786 um2, close to the plan's first estimate of 6,600 um2.
+6,738 um2, close to the plan's first estimate of 6,600 um2.

@@ -21,6 +21,15 @@ out.
      - DRC
      - area (um2)
      - record
+   * - trial synthesis at four window depths
+     - synthesis, depth 32 chosen
+     -
+     -
+     -
+     -
+     -
+     - 6,738
+     - synth-1.rst
    * - grid with M6 straps over the rails
      - floorplan, grid step stopped
      -
