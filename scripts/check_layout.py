@@ -447,9 +447,9 @@ def check_scan(report, design, masters):
             if net not in driver_of:
                 break
             inst, pin, master = driver_of[net]
-            if not master.startswith(("BUF", "HB", "INV")):
+            if not master.startswith(("BUF", "HB", "INV", "CKINV")):
                 return inst, pin, master, inverted
-            inverted ^= master.startswith("INV")
+            inverted ^= master.startswith(("INV", "CKINV"))
             net = pin_of.get((inst, "A"))
         return "", None, "", inverted
 
@@ -484,7 +484,7 @@ def check_scan(report, design, masters):
                 return pin
             if master.startswith("ICG"):
                 net = pin_of.get((driver, "CLK"))
-            elif master.startswith(("BUF", "HB", "INV")):
+            elif master.startswith(("BUF", "HB", "INV", "CKINV", "CKBUF")):
                 net = pin_of.get((driver, "A"))
             else:
                 return None
