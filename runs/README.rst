@@ -93,3 +93,12 @@ out.
      - 0
      - 8,162
      - route-1.rst
+   * - first full sign-off on the first routed pass
+     - sign-off: drc and record failed
+     - +29.9
+     - 0
+     - +12.5
+     - 3 edges by 1 track
+     - 79 (sampled windows)
+     - 8,210
+     - signoff-1.rst
