@@ -37,7 +37,7 @@ signoff: all gds
 # flow through global placement, its own checks and the equivalence proof
 ci:
 	$(MAKE) -C model test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) layout-check
 	$(MAKE) vt-mix

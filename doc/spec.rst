@@ -254,6 +254,16 @@ close to our estimate of 85 um2 an entry, on which the fill of the east part
 of the floorplan below rests (40% at 32 entries, 54% at 48). The pick loop
 keeps its margin at 32 (section Pick loop under Timing budgets).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9913462, with ``WINDOW_DEPTH`` at 32, after the
+first full pass through sign-off called for no further RTL change. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and is made as an ECO. The outline is fixed with it: a die of 198.18 x
+123.66 um (24,507 um2) around a core of 196.02 x 121.50 um (23,816 um2),
+sized for 56% starting utilisation.
+
 Floorplan
 ---------
 
