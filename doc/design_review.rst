@@ -120,8 +120,10 @@ sections that follow the table.
        halo leaves 14 um rows in a channel.
      - serious
      - Face-to-face pairs, 102.9 um per row, against the west core edge.
-     - The floorplan script and the floorplan check in CI. The tap rule of
-       the early sign-off on the trial placement.
+     - The floorplan script and the layout check in CI. The tap rule of the
+       early sign-off on the placed design, and the placement check of the
+       first full sign-off (run records "First placement of the full
+       netlist" and "First full sign-off").
    * - R13
      - With the SRAM column in the middle, the east strip (39.6 x 117.6 um)
        held window, picker and tracker at 85% before growth and 115% at depth
@@ -129,8 +131,8 @@ sections that follow the table.
      - serious
      - Generators and register file in the band between the SRAM rows, which
        leaves an east part about 85 um wide.
-     - The trial placement, with its utilisation and congestion map in
-       ``runs/``.
+     - The run records "First placement of the full netlist" and "Placement
+       after the RTL fixes", with their utilisation and congestion map.
    * - R14
      - The one-cycle pick loop at depth 32 left about 37 ps at SS, failed at
        depth 48, and failed at 32 once it ended at clock-gate enables (about
@@ -138,10 +140,11 @@ sections that follow the table.
      - serious
      - Ready bits are computed a cycle ahead and registered, then masked by
        the registered last pick. Tracker counters are not clock gated.
-     - The trial placement at the chosen depth, at SS with scan flops, clock
-       gates, OCV and uncertainty, with at least 5% of the period left, and
-       the loop's worst path in ``runs/``. Routed timing in the first full
-       pass.
+     - The placements at depth 32, at SS with scan flops, clock gates, OCV
+       and uncertainty, within 5% of the period (the loop's worst path had
+       +70.4 ps and then +45.7 ps, in the run records "First placement of the
+       full netlist" and "Placement after the RTL fixes"). Routed timing in
+       the run record "First full sign-off" (setup +29.9 ps at SS).
 
 Review of the implementation's changes
 --------------------------------------
