@@ -62,7 +62,7 @@ little current, since the block is fed along every M7 strap, but they tie the
 M7 straps together and hold no rail's stack back. On the placed design the
 check ``check_power_grid`` finds every shape of both nets joined, the SRAM
 pins included, and the M6 straps take 2.3% of the M6 tracks. The M7 pitch was
-changed afterwards for IR drop (``grid-m7-pitch.rst``).
+changed afterwards for IR drop (run record "Grid: M7 strap pitch and the SRAM channels").
 
 Not checked yet: the DRC deck on the grid's vias. The tool spaces the V6 cuts
 of the M6 to M7 vias and of the stacks 0.322 by 0.078 um, which gives one cut
