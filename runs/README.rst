@@ -102,3 +102,12 @@ out.
      - 79 (sampled windows)
      - 8,210
      - signoff-1.rst
+   * - supply grid against V1.S.3 and V6.M6.EN.1, M6 strap ends
+     - GDS, V1.S.3 still open
+     - +42.4 (flow)
+     - 0
+     - +12.5 (flow)
+     - not read
+     - 0 (router)
+     - not read
+     - drc-1.rst
