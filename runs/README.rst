@@ -103,11 +103,11 @@ out.
      - 8,210
      - signoff-1.rst
    * - supply grid against V1.S.3 and V6.M6.EN.1, M6 strap ends
-     - GDS, V1.S.3 still open
-     - +42.4 (flow)
+     - GDS, sign-off drc: V1.S.3 still open
+     - +53.4
      - 0
-     - +12.5 (flow)
+     - +12.2
      - not read
-     - 0 (router)
+     - 62 (sampled windows)
      - not read
      - drc-1.rst

@@ -104,3 +104,25 @@ The deck ran on the default draw of 52 of the 260 windows, and no other seed
 was tried. On the last layout, routing passed and drc was still running when
 this was written. The slack, clocks and grid groups passed only on the 8 nm
 layout.
+
+Sign-off on the layout with the strap-end fix
+---------------------------------------------
+
+``signoff run --only drc,routing,grid,slack`` on the layout that the flow now
+builds (commit a37938c) confirms the V6 fix and leaves V1.S.3 as the only
+DRC rule beyond a stock block's:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  drc          3 of 5 items passed
+           fail pending/rule/V6.M6.EN.1: nothing fails under the pending row ...: remove the row
+           fail rule/V1.S.3: 62 of 'Min. corner-to-corner spacing between two V1 instances ...: 30nm'
+   figures: setup_slack_ns=0.053384 hold_slack_ns=0.012194
+
+The V6 row is gone from the pending list. Setup slack moved from +29.9 ps to
++53.4 ps with the new placement and routing of the rebuilt layout, more than
+the 2% of the period that the record check allows, so the recorded figures
+must be renewed with the next whole sign-off run.
