@@ -1,7 +1,7 @@
 # Dalby-DFS sign-off limits: the specification's targets, clocks and modes
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000 standard cells
+cells = 50000                       # planned standard cells
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -81,3 +81,8 @@ max = 5.0
 [[goal]]
 figure = "bench_commands_per_cycle" # ACT, RD or PRE, sustained
 min = 1.0
+
+# Outline frozen at the RTL freeze: 198.18 x 123.66 um, 1.6:1, 56% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 24507
