@@ -1,10 +1,11 @@
 // Descriptor generator for the four planes. Each plane walks its lines from
 // base + line x stride, cuts every line at 2 KB row boundaries and writes one
-// descriptor a cycle, round robin between planes, into the ring of the row's
-// rank and bank group. A plane begins a line only while the line is within its
-// credit of the scanout line. The line offset grows by the stride from line to
-// line, and it is multiplied out, one bit a cycle, only after a restart or a
-// new STRIDE.
+// descriptor a cycle into the ring of the row's rank and bank group. A plane
+// begins a line only while the line is within its credit of the scanout line,
+// and lines are begun and written in line order across the planes, round robin
+// between planes on the same line, so that every ring holds its descriptors in
+// deadline order. The line offset grows by the stride from line to line, and
+// it is multiplied out, one bit a cycle, only after a restart or a new STRIDE.
 module dfs_fetch_addr_gen
   import dfs_pkg::*;
 (
@@ -87,6 +88,9 @@ module dfs_fetch_addr_gen
   logic [3:0]       want_emit;
   logic [3:0]       in_line;
   logic [3:0]       may_begin;
+  logic [3:0]       order_live;
+  logic [3:0][13:0] order_key;
+  logic [3:0]       order_first;
   logic [3:0]       start_grant;
   logic [3:0]       emit_grant;
 
@@ -294,10 +298,18 @@ module dfs_fetch_addr_gen
     // Requests to the arbiters. A plane disabled mid-line still finishes the
     // line, because its line start has already announced the burst count.
     assign address_wait[p] = state == PLANE_ADDRESS;
-    assign want_start[p] = can_begin && !skip;
-    assign want_emit[p] = state == PLANE_LINE && !ring_full[ring] && !restart[p];
+    assign want_start[p] = can_begin && !skip && order_first[p];
+    assign want_emit[p] = state == PLANE_LINE && !ring_full[ring] && !restart[p] && order_first[p];
     assign in_line[p] = state == PLANE_LINE;
     assign may_begin[p] = can_begin;
+
+    // Line order. A plane that is writing a line, or could begin one now or
+    // once its offset is ready, holds back every plane that is further ahead.
+    // A plane out of credit or waiting for a restart holds back none.
+    assign order_live[p] = state == PLANE_LINE
+                           || ((state == PLANE_READY || state == PLANE_ADDRESS)
+                               && cfg.plane_enable[p] && !plane_hold[p] && in_credit);
+    assign order_key[p] = {ahead[12], ahead} - ((state == PLANE_LINE) ? 14'd1 : 14'd0);
 
     assign next_line_of[p] = next_line;
     assign begin_deadline_of[p] = begin_deadline;
@@ -310,6 +322,17 @@ module dfs_fetch_addr_gen
     assign desc_of[p].line = line;
     assign desc_of[p].epoch = epoch[p];
     assign desc_of[p].deadline = deadline;
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      order_first[plane] = 1'b1;
+      for (int other = 0; other < PLANES; other++) begin
+        if (other != plane && order_live[other] && $signed(order_key[other]) < $signed(order_key[plane])) begin
+          order_first[plane] = 1'b0;
+        end
+      end
+    end
   end
 
   // Round robin between planes, separately for line starts and descriptors
