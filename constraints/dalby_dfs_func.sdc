@@ -8,13 +8,8 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test inputs
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Functional use holds scan_en and test_mode low. Synthesis and layout read
-    # this file without these two lines, so that the scan shift paths are timed
-    # there and get hold repair.
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
-}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -2,10 +2,11 @@ Constraints, technology and synthesis
 -------------------------------------
 
 Dalby-DFS runs on three clocks that have no fixed phase to each other, and it
-is timed in two modes: functional use and scan shift. The constraints are
-``constraints/dalby_dfs_func.sdc`` and ``constraints/dalby_dfs_shift.sdc``,
-written in ps and fF. The functional file is also the one that synthesis and
-the layout flow read, and it is written to serve all three.
+is timed in two modes: functional use and scan shift. The sign-off constraints
+are ``constraints/dalby_dfs_func.sdc`` and ``constraints/dalby_dfs_shift.sdc``,
+written in ps and fF. Synthesis and the layout flow read
+``constraints/dalby_dfs_layout.sdc``, which sources the functional file with
+its case analysis left out (below).
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -19,12 +20,13 @@ clock        port         ``func``       ``shift``       uncertainty
 ============ ============ ============== =============== ======================
 
 In ``func`` the sign-off holds ``scan_en`` and ``test_mode`` at 0 by case
-analysis. Synthesis and layout read the same file without these two lines
-(they are only applied when the sign-off's mode variable is set). We leave
-both inputs free there on purpose. With ``scan_en`` free the path from one
-scan flop's QN to the next scan input is timed at the core period, and the
-layout repairs hold on every chain, and with ``test_mode`` free the reset
-bypass gets a buffer tree that meets the core period.
+analysis. The layout variant reads the functional file with
+``set_case_analysis`` turned into a no-operation, so both inputs stay free in
+synthesis and layout. We want that on purpose. With ``scan_en`` free the path
+from one scan flop's QN to the next scan input is timed at the core period,
+and the layout repairs hold on every chain, and with ``test_mode`` free the
+reset bypass gets a buffer tree that meets the core period. Everything else
+in the two files is the same, so a budget or exception is written once.
 
 In ``shift`` every clock runs at 10 ns, ``scan_en`` and ``test_mode`` are held
 at 1, every clock gate is open, the SRAM chip enables are low, and each

@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = dalby_dfs
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/dalby_dfs.v
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/dalby_dfs_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/dalby_dfs_layout.sdc
 
 # Libraries
 # Setup is repaired at the slow corner and hold at both. The SRAMs have a
