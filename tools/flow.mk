@@ -27,6 +27,7 @@ $(TECH_LEF): flow/setup_platform.py
 # depth given on the command line goes to a trial folder of its own.
 SYNTH_TOP ?= $(DESIGN_TOP)
 FUNC_SDC := constraints/dalby_dfs_func.sdc
+LAYOUT_SDC ?= constraints/dalby_dfs_layout.sdc
 ifeq ($(SYNTH_TOP)$(filter command line,$(origin WINDOW_DEPTH)),$(DESIGN_TOP))
 SYNTH_DIR := build/synth
 else
@@ -36,14 +37,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_FILES := $(if $(filter $(DESIGN_TOP),$(SYNTH_TOP)),$(RTL_FILES),$(wildcard $(RTL_FILES)))
 SYNTH_ENV = SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
             SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(SYNTH_FILES)" WINDOW_DEPTH=$(WINDOW_DEPTH) \
-            SYNTH_SDC=$(if $(filter $(DESIGN_TOP),$(SYNTH_TOP)),$(FUNC_SDC)) \
+            SYNTH_SDC=$(if $(filter $(DESIGN_TOP),$(SYNTH_TOP)),$(LAYOUT_SDC)) \
             SYNTH_RESETS="$(if $(filter $(DESIGN_TOP),$(SYNTH_TOP)),$(RESET_PORTS))"
 
 .PHONY: synth synth-depths
 synth: $(SYNTH_NETLIST)
 
 # A netlist over the SLVT share is removed, so that nothing builds on it
-$(SYNTH_NETLIST): $(SYNTH_FILES) $(FUNC_SDC) tools/synth.tcl scripts/vt_mix.py $(TECH_LEF)
+$(SYNTH_NETLIST): $(SYNTH_FILES) $(LAYOUT_SDC) $(FUNC_SDC) tools/synth.tcl scripts/vt_mix.py $(TECH_LEF)
 	rm -rf $@ $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2> $(SYNTH_DIR)/synth.log || \

@@ -6,7 +6,7 @@
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/dalby_dfs.v
-LAYOUT_SDC ?= constraints/dalby_dfs_func.sdc
+LAYOUT_SDC ?= constraints/dalby_dfs_layout.sdc
 LAYOUT_PLATFORM ?= build/platform/asap7
 LAYOUT_PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow

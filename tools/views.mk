@@ -42,7 +42,7 @@ views: views-check-cases $(views_files)
 # With the slow and fast libraries in one session, the fast model took the
 # slow corner's minimum period, and such a mix can hide hold misses at the top.
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(LAYOUT_DIR)/final.def flow/views.tcl \
-		$(VIEWS_SDC) $(FUNC_SDC)
+		$(VIEWS_SDC) $(LAYOUT_SDC) $(FUNC_SDC)
 	@test -n "$(views_kit_$*)" || { echo "No libraries for the corner $*"; exit 1; }
 	$(call views_session,$*)
 	grep -E '^worst slack' $(LAYOUT_DIR)/logs/views_$*.log
