@@ -317,7 +317,7 @@ module dfs_regs
 
   always_ff @(posedge group_clk[GROUP_SCHED]) begin
     if (!rst_n) begin
-      urgent_margin <= 16'd256;
+      urgent_margin <= 16'd384;
       read_interval <= 4'd5;
       window_quota <= 8'd5;
     end else begin
