@@ -253,7 +253,7 @@ module dalby_dfs_tb;
     define_register(REG_READS, 32'h0, 32'hFFFF_FFFF, 1'b0);
     define_register(REG_TIMING0, 32'h3711_2611, 32'h7F7F_7F7F, 1'b1);
     define_register(REG_TIMING1, 32'h0000_FC7E, 32'h0000_FFFF, 1'b1);
-    define_register(REG_SCHED, 32'h0055_0100, 32'h0FFF_FFFF, 1'b1);
+    define_register(REG_SCHED, 32'h0055_0180, 32'h0FFF_FFFF, 1'b1);
     define_register(REG_RECENT, 32'h0000_0800, 32'h0000_FFFF, 1'b1);
     define_register(REG_CREDIT, 32'h0010_0008, 32'h00FF_000F, 1'b1);
     define_register(REG_PIXEL, 32'h1A0A_0184, 32'hFFFF_FFFF, 1'b1);
