@@ -389,7 +389,7 @@ values serve a 4K60 scanout on LPDDR5 at 900 MHz; the planes start disabled.
    * - 0x028
      - SCHED
      - RW
-     - 0x0055_0100
+     - 0x0055_0180
      - [15:0] urgency margin in core cycles, [19:16] planned read interval
        in core cycles, [27:20] window quota per ring (entries)
    * - 0x02C
@@ -442,7 +442,7 @@ tRCD 17, tRAS 38, tRP 17 and tRC 55 cycles, tRFCpb 126
 and tRFCab 252 cycles, a line period of 6,666 cycles, 1.516 core cycles per
 pixel clock, 2,160 active of 2,250 total lines, eight lines of credit, a
 rebalance threshold of one line, a read interval of five cycles, an urgency
-margin of 256 cycles and a window quota of five entries per ring.
+margin of 384 cycles and a window quota of five entries per ring.
 
 A register written while the block uses it takes effect as follows: a plane's
 BASE, STRIDE and WIDTH at the next line that its generator starts; TIMING0 and

@@ -229,10 +229,47 @@ Starting from empty line buffers is the hard case. The first line of four
 planes takes 960 reads, 4,800 of the at most 6,667 cycles before its deadline,
 so reads must go out in deadline order across all planes from the start. That
 is why urgency counts the reads of every line with an earlier deadline. With
-the reset values (interval 5, margin 256) one line of 240 reads alone turns
-urgent 5 x 240 + 256 = 1,456 cycles before its deadline, and the lines of four
-planes that share a deadline turn urgent together 5 x 960 + 256 = 5,056 cycles
-before it.
+the reset values (interval 5, margin 384) one line of 240 reads alone turns
+urgent 5 x 240 + 384 = 1,584 cycles before its deadline, and the lines of four
+planes that share a deadline turn urgent together 5 x 960 + 384 = 5,184 cycles
+before it. The rings hold their descriptors in line order (section Descriptor
+generation), so every descriptor that waits ahead of a line's own, in a ring or
+in the window, belongs to a line that its urgency counts.
+
+The end of a line is the worst case for the margin. Once a line is urgent, its
+R reads and those of every line with an earlier deadline must be transferred
+in 5R + margin cycles, while the controller takes at most one RD in four
+cycles. Spread over banks, the reads of one bank overlap the row changes and
+refreshes of others. The worst case has all R reads in one bank, as when a
+line's last descriptor of 32 bursts is all that is left. The bank then takes
+its RDs every four cycles (the hold rule in section Classes), and nothing
+else hides a delay. Counted from the cycle in which the line crosses the
+urgency limit, with the reset bank timing (tRCD 17, tRAS 38, tRP 17, tRC 55,
+tRFCab 252):
+
+==================================================== ==================
+step                                                 cycles (worst)
+==================================================== ==================
+class taken from inputs up to 21 cycles old          21
+bank open on another row, activated in that cycle:   75
+PRE after tRAS (39), ACT after tRP and tRC (57),
+first RD after tRCD
+the other R - 1 RDs, one in four cycles              4(R - 1)
+an all-bank refresh after one of them: busy for      275
+tRFCab, the event's latency, ACT, and tRCD again
+total                                                367 + 4R
+==================================================== ==================
+
+The total stays within 5R + margin for every R of 1 or more when the margin is
+at least 367 - R, so at most 366 cycles. The reset margin of 384 leaves 17
+cycles for a line with one read left and 48 for a tail of 32, which also
+covers a RD of a line that is not urgent slipping into the port before the
+hold rule applies (four cycles). A per-bank refresh (tRFCpb 126) costs less
+than the all-bank one. The table allows no change of the bank by another
+requester in that stretch. Each such change can cost a row change again (75
+cycles), so a host that expects one should raise the margin by that much. The
+margin of 256 that the block had before covered the row change but not the
+refresh on top of it.
 
 Deadlines are compared modulo 2^19. A signed difference reaches 2^18 = 262,144
 cycles, 39 line times, and a plane is never more than 15 lines ahead, so a

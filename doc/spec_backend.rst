@@ -80,8 +80,8 @@ so a slot's class rests on inputs up to 21 cycles old. Reads left only fall,
 which makes a stale sum err towards urgency, but a stale ``now`` or a newly
 started line with an earlier deadline makes a line urgent up to 21 cycles
 late. The urgency margin covers that, and SCHED's margin must therefore be
-more than 21 cycles (its reset value is 256). A new slot starts in credit and
-not urgent.
+more than 21 cycles. Its reset value of 384 is derived in section Throughput.
+A new slot starts in credit and not urgent.
 
 An entry takes its line's class. Together with its hit bit and its bank state
 the class gives the entry a level, and the level limits what the entry may be

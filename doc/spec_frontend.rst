@@ -154,11 +154,33 @@ begins.
 A descriptor covers the bursts from the current address to the end of its 2 KB
 row or of the line, whichever comes first, so its count is the smaller of
 32 - column and the bursts left. It goes to ring {rank, bank group} of its
-address. One descriptor is written per cycle, and the planes take turns in
-round robin, as they do separately for line starts. A plane whose next
-descriptor's ring is full waits, and the other planes go on. A plane that is
-disabled in the middle of a line still writes the rest of that line, because
-its line start has already told the sequencer the line's burst count.
+address. One descriptor is written per cycle. A plane that is disabled in the
+middle of a line still writes the rest of that line, because its line start
+has already told the sequencer the line's burst count.
+
+Lines are begun and written in line order across the planes. A plane may
+begin a line, or write a descriptor of the line it is on, only while no other
+plane is on an earlier line or could begin one. Such a plane is one that is
+writing a line, or is enabled, not held for a restart and within its credit,
+whether its offset is ready or still being multiplied. A plane that is out of
+credit or waits for a restart holds back no other plane. Planes on the same
+line take turns in round robin, separately for line starts and descriptors.
+Lines are compared by their distance ahead of ``scan_line``, which all planes
+count alike, so equal distances mean equal deadlines.
+
+The rings are first-in first-out, and line order makes every ring hold its
+descriptors in deadline order. The ring heads that compete for the window are
+then the earliest work of each ring, and everything queued ahead of a line's
+descriptor belongs to a line whose deadline is not later, which the line's
+urgency counts. Without the order, plane 0 could begin its next line while
+plane 3 still wrote its current one. The entries of the later line then held
+a ring's window quota, and a descriptor of plane 3 behind them waited in the
+ring while the reads went to urgent lines elsewhere. In the workload run that
+left a whole 32-burst descriptor unread at the deadline. A plane whose next
+descriptor's ring is full waits, and so do the planes on later lines. A ring
+never fills, because a line is begun only with a free line-table slot, and the
+16 lines of the table put at most 80 descriptors into one ring (a line of
+1,023 bursts spans up to 33 rows, five of them in one ring).
 
 As an example, take a plane whose line begins at byte address 0x80_0500
 (column 20 of bank 0, bank group 0, rank 0, row 0x80) with WIDTH 240. The line
