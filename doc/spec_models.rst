@@ -285,6 +285,15 @@ truncated to whole cycles, and the first snapshot after a reset never moves
 credit. ``python3 model/dfs_model.py examples`` prints the examples below, and
 ``python3 model/dfs_model.py line`` prints the descriptors of any line.
 
+The model also writes several planes' lines into the rings in the generator's
+order and finds every descriptor that lands in a ring behind one of a later
+line. With the workload's four planes (BASE 0x40000 x p + 85 x p, STRIDE and
+WIDTH 240) the old round robin puts line 1 of plane 0 into ring 3 ahead of
+line 0 of plane 3, and line order leaves every ring in deadline order, as it
+does for 200 random sets of planes. The end-of-line case of section
+Throughput is computed there as well, and its tests check the 367 + 4R cycles
+and that the reset margin of 384 covers it for every R where 256 does not.
+
 A 4K60 plane at BASE 0x40000 (byte address 0x100_0000), STRIDE 240 and WIDTH
 240 reads 240 bursts a line. Line 0 falls into eight descriptors on rings 0 to
 3, and line 1 starts in the middle of the row where line 0 ends:

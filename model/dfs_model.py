@@ -163,6 +163,62 @@ def in_credit(line, scan_line, credit, total_lines=TOTAL_LINES):
     return (line - scan_line) % total_lines <= credit
 
 
+# Ring order
+
+def ring_streams(plane_lines, ordered=True):
+    """Ring contents, in write order, as the generator fills them.
+
+    plane_lines[p] lists plane p's lines as (distance ahead of scan_line,
+    descriptors), in the order the plane begins them. One descriptor is written
+    per step. With ordered, a plane goes only while no other plane has a line
+    at a smaller distance left to write, and planes on the same line take
+    turns. Without it, every plane with work takes its turn.
+    """
+    queues = [[(distance, d) for distance, descriptors in lines for d in descriptors]
+              for lines in plane_lines]
+    rings = {}
+    last = PLANES - 1
+    while any(queues):
+        waiting = [plane for plane in range(PLANES) if queues[plane]]
+        if ordered:
+            nearest = min(queues[plane][0][0] for plane in waiting)
+            waiting = [plane for plane in waiting if queues[plane][0][0] == nearest]
+        plane = min(waiting, key=lambda candidate: (candidate - last - 1) % PLANES)
+        distance, descriptor = queues[plane].pop(0)
+        rings.setdefault(descriptor.ring, []).append((distance, descriptor))
+        last = plane
+    return rings
+
+
+def ring_order_faults(rings):
+    """Descriptors written into a ring behind one of a later line."""
+    faults = []
+    for ring, entries in sorted(rings.items()):
+        furthest = None
+        for distance, descriptor in entries:
+            if furthest is not None and distance < furthest[0]:
+                faults.append((ring, descriptor, furthest[1]))
+            if furthest is None or distance > furthest[0]:
+                furthest = (distance, descriptor)
+    return faults
+
+
+# End of a line: all R reads left in one bank, counted from the cycle in
+# which the line crosses the urgency limit (specification, Throughput)
+
+def end_of_line_cycles(reads, t_rcd=17, t_ras=38, t_rp=17, t_rc=55, t_rfc_ab=252,
+                       class_age=21, event_latency=4):
+    activate = max(t_ras + 1 + t_rp + 1, t_rc + 1)
+    row_change = activate + t_rcd + 1
+    refresh = t_rfc_ab + 1 + event_latency + t_rcd + 1
+    return class_age + row_change + 4 * (reads - 1) + refresh
+
+
+def end_of_line_margin(reads, read_interval=5, **timing):
+    """Least urgency margin that covers the end-of-line worst case."""
+    return end_of_line_cycles(reads, **timing) - read_interval * reads
+
+
 # Examples printed by the command line
 
 def print_table(header, rows):

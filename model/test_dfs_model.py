@@ -172,3 +172,51 @@ def test_in_credit():
     assert model.in_credit(102, 100, 2)
     assert not model.in_credit(103, 100, 2)
     assert model.in_credit(0, 2249, 1)
+
+
+# Ring order
+
+def workload_planes(lines=(0, 1)):
+    """The workload's four planes: BASE 0x40000 x p + 85 x p, STRIDE and WIDTH 240."""
+    return [[(line + 1, model.line_descriptors(plane, line, 0x4_0000 * plane + 85 * plane, 240, 240))
+             for line in lines] for plane in range(model.PLANES)]
+
+
+def test_round_robin_puts_a_later_line_ahead_in_a_ring():
+    faults = model.ring_order_faults(model.ring_streams(workload_planes(), ordered=False))
+    assert faults
+    ring, behind, ahead = faults[0]
+    assert behind.line == 0 and ahead.line == 1
+
+
+def test_line_order_keeps_every_ring_in_deadline_order():
+    rings = model.ring_streams(workload_planes((0, 1, 2)))
+    assert model.ring_order_faults(rings) == []
+    assert sum(len(entries) for entries in rings.values()) == sum(
+        len(descriptors) for plane in workload_planes((0, 1, 2)) for _, descriptors in plane)
+
+
+def test_line_order_with_random_planes():
+    generator = random.Random(7)
+    for _ in range(200):
+        plane_lines = []
+        for plane in range(model.PLANES):
+            base = generator.randrange(1 << 20)
+            stride = generator.choice((240, 256, 1024, 2048))
+            width = generator.randrange(1, 1024)
+            first = generator.randrange(1, 4)
+            count = generator.randrange(0, 4)
+            plane_lines.append([(first + k, model.line_descriptors(plane, k, base, stride, width))
+                                for k in range(count)])
+        assert model.ring_order_faults(model.ring_streams(plane_lines)) == []
+
+
+def test_end_of_line_worst_case_matches_the_specification():
+    assert model.end_of_line_cycles(1) == 367 + 4
+    assert model.end_of_line_cycles(32) == 367 + 128
+    assert max(model.end_of_line_margin(reads) for reads in range(1, 2000)) == 366
+
+
+def test_reset_margin_covers_the_end_of_a_line():
+    assert all(model.end_of_line_margin(reads) <= 384 for reads in range(1, 2000))
+    assert model.end_of_line_margin(1) > 256
