@@ -485,6 +485,46 @@ the output from the second cleared flop and so restores the asynchronous
 assertion. That target fails unless both runs fail and both report the
 output changing between clock edges.
 
+Ring-head latency
+-----------------
+
+``tb/ring_latency_tb.sv`` checks the latency given in the Dalby-DFS
+specification (section Units and pipeline): a descriptor taken from a ring
+head in cycle 0 is offered to the controller in cycle 4 when nothing competes
+with it. The top-level bench can't see when a descriptor leaves its ring, so
+the test places ``dfs_request_ring`` and ``dfs_sequencer`` (``WINDOW_DEPTH``
+32) alone, with the registers at their reset values, the SRAM and clock-gate
+models and a controller that is always ready. Each case starts from a core
+reset. One event sets the bank's state, a line of two bursts is started, and
+after 80 cycles, when the bank's timers (tRC from the reset included) have run
+out, one descriptor of that line is written into an empty ring. We count from
+the cycle in which the ring's head buffer gives up the descriptor to the first
+cycle with ``mc_cmd_valid`` high. Counting from ``ins_valid`` instead would
+miss a stage between the ring and the window. The test also checks that the
+window, pick register and port are empty before the write, that no other ring
+is popped and no other entry or command appears while it counts, and that the
+offered command carries the descriptor's bank, row, column, line and deadline.
+
+============ ================================= ======= ========= ======
+case         bank state (set by)               command in credit urgent
+============ ================================= ======= ========= ======
+read         open on the row (open event)      RD      4         4
+activate     closed (close event)              ACT     4         4
+precharge    open on another row (open event)  PRE     4         4
+============ ================================= ======= ========= ======
+
+The table gives the cycles measured on the current RTL, the same in Verilator
+and in the four-state simulator. The descriptor is on ``ins_*`` in cycle 1,
+picked in cycle 2 and pushed into the port in cycle 3. A case above 4 cycles
+fails, and the run ends with ``RING-LATENCY PASS`` or with ``RING-LATENCY
+FAIL`` and a nonzero exit. The make target ``ring-latency`` runs the test in
+both simulators and prints each case. ``ring-latency-cases`` runs it on a copy
+of the RTL with ``tests/cases/ring_latency_bad.patch`` applied, which adds a
+second register stage to the insertion bus, and fails unless both runs fail
+on a case over the limit (every case then takes 5 cycles). The latency with
+other entries in the window, a backed-up port or an event on the bank is not
+checked here.
+
 Figures
 -------
 
