@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/layout.mk
 include tools/views.mk
 include tools/sim.mk
+include tools/latency.mk
 include tools/dft.mk
 
 SIGNOFF_CONFIG := signoff/dalby_dfs.toml
@@ -35,13 +36,14 @@ signoff: all gds
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-# Continuous integration: the sign-off command on the RTL and bench, the reset
-# synchroniser's unit test, then the flow through global placement, its own
-# checks and the equivalence proof
+# Continuous integration: the sign-off command on the RTL and bench, the unit
+# tests of the reset synchroniser and of the ring-head latency, then the flow
+# through global placement, its own checks and the equivalence proof
 ci:
 	$(MAKE) -C model test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) reset-sync reset-sync-cases
+	$(MAKE) ring-latency ring-latency-cases
 	$(MAKE) place
 	$(MAKE) layout-check
 	$(MAKE) vt-mix
