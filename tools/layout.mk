@@ -37,7 +37,7 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
 	POST_DETAIL_ROUTE_TCL=$(abspath $(LAYOUT_ROUTE_REPAIR))
 
-floorplan_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PLATFORM)/lef/asap7_tech_7m.lef \
+floorplan_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FUNC_SDC) $(LAYOUT_PLATFORM)/lef/asap7_tech_7m.lef \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/floorplan_saved.tcl $(LAYOUT_PLATFORM)/config.mk
 place_inputs = $(LAYOUT_DIR)/floorplan.digest flow/scan_stitch.tcl flow/place_saved.tcl
@@ -98,6 +98,7 @@ $(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/floorplan.digest
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/objects
 	cp $(LAYOUT_NETLIST) $(LAYOUT_DIR)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_DIR)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(LAYOUT_DIR)/$(notdir $(FUNC_SDC))
 	$(layout_orfs) do-1_synth
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(LAYOUT_DIR)/logs/1_synth.log; then \
 	  echo "The constraints name objects that the netlist lacks."; exit 1; fi
