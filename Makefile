@@ -29,12 +29,15 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out build/signoff/early-synth
 
 # Everything from the checkout to GDS, the project's own checks and the
-# hand-off views, then the whole sign-off
+# hand-off views, then the whole sign-off (SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, SIGNOFF_ARGS=--release applies the release bars)
+SIGNOFF_ARGS ?=
+
 signoff: all gds
 	$(MAKE) layout-check-final
 	$(MAKE) scan-shift reset-x reset-x-routed
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Continuous integration: the sign-off command on the RTL and bench, the unit
 # tests of the reset synchroniser and of the ring-head latency, then the flow

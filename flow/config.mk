@@ -75,9 +75,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
-# Hold is padded to 15 ps before routing, because estimated wires were kind to
-# the SRAM inputs. The repair on routed wires keeps 10 ps.
-export SETUP_SLACK_MARGIN = 5
+# Setup is repaired to 40 ps. At 5 ps the slack left at sign-off followed where
+# the tree put the urgency adder's two ends (+27 ps on one layout), and 40 ps
+# gave +68 ps on the same netlist for no more area. Hold is padded to 15 ps
+# before routing, because estimated wires were kind to the SRAM inputs. The
+# repair on routed wires keeps 40 ps of setup and 10 ps of hold.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
