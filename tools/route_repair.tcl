@@ -3,5 +3,5 @@
 # Estimates before routing were up to 15 ps kind to hold into the SRAM write
 # data, which the fast corner then met by 0.4 ps. laypnr's own repair works on
 # the extracted wires and keeps the routing clean.
-repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 10 \
+repair_routed_timing -setup_margin 40 -hold_margin 10 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
