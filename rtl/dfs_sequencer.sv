@@ -206,6 +206,8 @@ module dfs_sequencer
   logic [LINE_PAIRS-1:0] first_earlier;
   logic [LINE_PAIRS-1:0] second_earlier;
   logic [LINES-1:0]     line_ahead [LINES];
+  logic [LINE_PAIRS-1:0] first_older;
+  logic [LINES-1:0]     line_before [LINES];
 
   // Deadline order of the lines. line_ahead[a][b] is set when a's deadline comes
   // strictly before b's. Planes often share line deadlines, and such lines are
@@ -219,6 +221,21 @@ module dfs_sequencer
           line_ahead[a][b] = second_earlier[pair_of(b, a, LINES)];
         end else begin
           line_ahead[a][b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Start order of the lines. line_before[a][b] is set when a began before b.
+  always_comb begin
+    for (int a = 0; a < LINES; a++) begin
+      for (int b = 0; b < LINES; b++) begin
+        if (a < b) begin
+          line_before[a][b] = first_older[pair_of(a, b, LINES)];
+        end else if (a > b) begin
+          line_before[a][b] = !first_older[pair_of(b, a, LINES)];
+        end else begin
+          line_before[a][b] = 1'b0;
         end
       end
     end
@@ -256,12 +273,21 @@ module dfs_sequencer
   end
 
   // Urgency, one line a cycle in five stages. Stage A takes the line under test
-  // and every line whose deadline is not later, stage B adds up their reads left
-  // in two halves and takes the line's slack and credit, stage C adds the halves
-  // and takes the margin off the slack, stage D turns reads into cycles, and
-  // stage E compares the two and sends the class record.
+  // and every line whose deadline is not later or that began before it, stage B
+  // adds up their reads left in two halves and takes the line's slack and
+  // credit, stage C adds the halves and takes the margin off the slack, stage D
+  // turns reads into cycles, and stage E compares the two and sends the class
+  // record. Lines that began earlier count because their descriptors can sit
+  // ahead of the line's own in a ring even with a later deadline (a plane
+  // enabled or restarted while others run ahead, or the same line's deadlines
+  // a cycle apart across planes). For the same reason a line is also urgent
+  // while a later-begun line with a deadline not later is urgent.
   logic [3:0]           eval_index;
   logic                 eval_a_valid;
+  logic                 eval_a_inherit;
+  logic                 eval_b_inherit;
+  logic                 eval_c_inherit;
+  logic                 eval_d_inherit;
   logic [3:0]           eval_a_slot;
   logic [LINES-1:0]     eval_a_mask;
   logic [1:0]           eval_a_plane;
@@ -316,6 +342,10 @@ module dfs_sequencer
     if (!rst_n) begin
       eval_index <= '0;
       eval_a_valid <= 1'b0;
+      eval_a_inherit <= 1'b0;
+      eval_b_inherit <= 1'b0;
+      eval_c_inherit <= 1'b0;
+      eval_d_inherit <= 1'b0;
       eval_a_slot <= '0;
       eval_a_mask <= '0;
       eval_a_plane <= '0;
@@ -347,8 +377,9 @@ module dfs_sequencer
       eval_a_valid <= slot_valid[eval_index];
       eval_a_slot <= eval_index;
       for (int s = 0; s < LINES; s++) begin
-        eval_a_mask[s] <= slot_valid[s] && !line_ahead[eval_index][s];
+        eval_a_mask[s] <= slot_valid[s] && (!line_ahead[eval_index][s] || line_before[s][eval_index]);
       end
+      eval_a_inherit <= |(slot_valid & slot_urgent & line_before[eval_index] & ~line_ahead[eval_index]);
       eval_a_plane <= slot_plane[eval_index];
       eval_a_line <= slot_line[eval_index];
       eval_a_deadline <= slot_deadline[eval_index];
@@ -356,6 +387,7 @@ module dfs_sequencer
       // A line that begins in the slot under test drops the old line's result
       eval_b_valid <= eval_a_valid && !(start_accept && start_slot == eval_a_slot);
       eval_b_slot <= eval_a_slot;
+      eval_b_inherit <= eval_a_inherit;
       eval_b_low <= eval_low;
       eval_b_high <= eval_high;
       eval_b_slack <= eval_a_deadline - now;
@@ -363,19 +395,21 @@ module dfs_sequencer
 
       eval_c_valid <= eval_b_valid && !(start_accept && start_slot == eval_b_slot);
       eval_c_slot <= eval_b_slot;
+      eval_c_inherit <= eval_b_inherit;
       eval_c_reads <= 15'(eval_b_low) + 15'(eval_b_high);
       eval_c_spare <= {{2{eval_b_slack[TIME_BITS-1]}}, eval_b_slack} - 21'(cfg.urgent_margin);
       eval_c_credit <= eval_b_credit;
 
       eval_d_valid <= eval_c_valid && !(start_accept && start_slot == eval_c_slot);
       eval_d_slot <= eval_c_slot;
+      eval_d_inherit <= eval_c_inherit;
       eval_d_budget <= eval_budget;
       eval_d_spare <= eval_c_spare;
       eval_d_credit <= eval_c_credit;
 
       class_valid <= eval_d_valid && !(start_accept && start_slot == eval_d_slot);
       class_slot <= eval_d_slot;
-      class_urgent <= eval_urgent;
+      class_urgent <= eval_urgent || eval_d_inherit;
       class_credit <= eval_d_credit;
     end
   end
@@ -435,12 +469,15 @@ module dfs_sequencer
         if (!rst_n) begin
           first_earlier[pair_of(a, b, LINES)] <= 1'b0;
           second_earlier[pair_of(a, b, LINES)] <= 1'b0;
+          first_older[pair_of(a, b, LINES)] <= 1'b0;
         end else if (start_accept && start_onehot[a]) begin
           first_earlier[pair_of(a, b, LINES)] <= start_earlier[b];
           second_earlier[pair_of(a, b, LINES)] <= start_later[b];
+          first_older[pair_of(a, b, LINES)] <= 1'b0;
         end else if (start_accept && start_onehot[b]) begin
           first_earlier[pair_of(a, b, LINES)] <= start_later[a];
           second_earlier[pair_of(a, b, LINES)] <= start_earlier[a];
+          first_older[pair_of(a, b, LINES)] <= 1'b1;
         end
       end
     end
