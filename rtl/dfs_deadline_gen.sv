@@ -251,6 +251,8 @@ module dfs_deadline_gen
     end
   end
 
-  assign plane_hold = need | armed;
+  // A plane that is enabled again still holds its old line position, so it is
+  // held in the enable cycle too, before need is set
+  assign plane_hold = need | armed | enable_rise;
 
 endmodule
