@@ -444,6 +444,13 @@ pixel clock, 2,160 active of 2,250 total lines, eight lines of credit, a
 rebalance threshold of one line, a read interval of five cycles, an urgency
 margin of 384 cycles and a window quota of five entries per ring.
 
+The reset urgency margin allows, in the last few hundred cycles before a
+line's deadline, one row change and one all-bank refresh on the bank that
+holds the line's last reads. A controller that may change that bank more
+often for another requester, or planes placed so that several lines end on
+one bank, need about 75 cycles more margin for each further change or row
+(the Dalby-DFS specification, section Throughput).
+
 A register written while the block uses it takes effect as follows: a plane's
 BASE, STRIDE and WIDTH at the next line that its generator starts; TIMING0 and
 TIMING1 for counters started after the write; SCHED, RECENT and GUARD from the

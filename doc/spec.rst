@@ -233,8 +233,9 @@ the reset values (interval 5, margin 384) one line of 240 reads alone turns
 urgent 5 x 240 + 384 = 1,584 cycles before its deadline, and the lines of four
 planes that share a deadline turn urgent together 5 x 960 + 384 = 5,184 cycles
 before it. The rings hold their descriptors in line order (section Descriptor
-generation), so every descriptor that waits ahead of a line's own, in a ring or
-in the window, belongs to a line that its urgency counts.
+generation), and urgency also counts every line that began earlier (section
+Classes), so every descriptor that waits ahead of a line's own, in a ring or in
+the window, belongs to a line that its urgency counts.
 
 The end of a line is the worst case for the margin. Once a line is urgent, its
 R reads and those of every line with an earlier deadline must be transferred
@@ -261,15 +262,20 @@ total                                                367 + 4R
 ==================================================== ==================
 
 The total stays within 5R + margin for every R of 1 or more when the margin is
-at least 367 - R, so at most 366 cycles. The reset margin of 384 leaves 17
-cycles for a line with one read left and 48 for a tail of 32, which also
+at least 367 - R, so at most 366 cycles. The reset margin of 384 leaves R + 17
+cycles, 18 for a line with one read left and 49 for a tail of 32, which also
 covers a RD of a line that is not urgent slipping into the port before the
-hold rule applies (four cycles). A per-bank refresh (tRFCpb 126) costs less
-than the all-bank one. The table allows no change of the bank by another
-requester in that stretch. Each such change can cost a row change again (75
-cycles), so a host that expects one should raise the margin by that much. The
-margin of 256 that the block had before covered the row change but not the
-refresh on top of it.
+hold rule applies (up to 16 cycles). A per-bank refresh (tRFCpb 126) costs
+less than the all-bank one. The margin of 256 that the block had before
+covered the row change but not the refresh on top of it.
+
+The table allows one row change and one refresh in that stretch, and nothing
+more. Each further change of the bank by another requester can cost a row
+change again (75 cycles), and so can each further row of the same bank among
+the last reads, for example when two planes' lines end on one bank (57 cycles
+from one ACT to the next against five a read). A controller or a plane layout
+that brings such cases needs a margin raised by that much, which SCHED allows
+up to 65,535 cycles. The interface states this under the SCHED register.
 
 Deadlines are compared modulo 2^19. A signed difference reaches 2^18 = 262,144
 cycles, 39 line times, and a plane is never more than 15 lines ahead, so a

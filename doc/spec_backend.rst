@@ -48,8 +48,9 @@ Line table
 ~~~~~~~~~~
 
 The line table has 16 slots. A slot holds a line's plane, line number, epoch,
-deadline and reads left, its class, and two bits for every pair of slots that
-say whether either deadline is strictly earlier. A ``line_start_valid`` pulse
+deadline and reads left, its class, two bits for every pair of slots that say
+whether either deadline is strictly earlier, and one bit for every pair that
+says which of the two lines began first. A ``line_start_valid`` pulse
 takes the lowest free slot with ``line_start_bursts`` reads left. A pulse of
 an old epoch or with no bursts is ignored. Every RD pushed to the port takes
 one read off its line, and the slot is freed by the line's last RD or by a
@@ -70,10 +71,28 @@ A line is urgent when ::
     deadline(i) - now  <=  read_interval x reads(i) + urgent_margin
 
 where reads(i) adds the reads left of every line in the table whose deadline is
-not later than line i's, line i included. The difference ``deadline - now`` is
-taken as a signed 19-bit number, so a line past its deadline is urgent. A line
-is in credit when ``(line - scan_line) mod total_lines`` is no more than its
-plane's credit.
+not later than line i's or that began before line i, line i included. The
+difference ``deadline - now`` is taken as a signed 19-bit number, so a line
+past its deadline is urgent. A line is also urgent while a line that began
+after it, with a deadline not later than its own, is urgent. A line is in
+credit when ``(line - scan_line) mod total_lines`` is no more than its plane's
+credit.
+
+The lines that began earlier count because their descriptors sit ahead of line
+i's in the rings. Line order (section Descriptor generation) makes them lines
+with a deadline not later, as long as the planes run from one position. A
+plane that is enabled or restarted while the others run ahead, or that gains
+credit at a blanking interval while it is behind, begins its line behind later
+lines of the other planes. The same line can also have deadlines a cycle apart
+on two planes when a snapshot correction falls between their line starts.
+Without the two rules, those earlier entries could hold a ring's window quota
+while urgent reads went elsewhere, or get nothing at all once a credit cut left
+them neither urgent nor in credit, and the descriptor behind them would miss
+its deadline. As an example, take CREDIT 12 with planes 0 to 2 running at four
+lines of credit each and plane 3 enabled at line 104. The credit splits to
+three a plane, the entries of line 108 lose their credit with their banks
+open, and plane 3's line 105 is written behind them. It missed its deadline by
+32 bursts before these rules and now meets it.
 
 The table evaluates one slot per cycle in turn and takes five cycles to do it,
 so a slot's class rests on inputs up to 21 cycles old. Reads left only fall,

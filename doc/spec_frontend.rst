@@ -180,7 +180,9 @@ left a whole 32-burst descriptor unread at the deadline. A plane whose next
 descriptor's ring is full waits, and so do the planes on later lines. A ring
 never fills, because a line is begun only with a free line-table slot, and the
 16 lines of the table put at most 80 descriptors into one ring (a line of
-1,023 bursts spans up to 33 rows, five of them in one ring).
+1,023 bursts spans up to 33 rows, five of them in one ring). After a restart
+the old epoch's descriptors stay in the rings until they are popped and
+dropped, so at most 160 can be present, still below 253.
 
 As an example, take a plane whose line begins at byte address 0x80_0500
 (column 20 of bank 0, bank group 0, rank 0, row 0x80) with WIDTH 240. The line
