@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/layout.mk
 include tools/views.mk
+include tools/abstract.mk
 include tools/sim.mk
 include tools/latency.mk
 include tools/dft.mk

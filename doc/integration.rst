@@ -7,6 +7,12 @@ the top level has to provide and what it gets. Ports and registers are
 defined in the Dalby-DFS interface, and sizes and budgets are derived in the
 Dalby-DFS specification.
 
+The tables of pins, supply straps, clock latencies and model accuracy are
+measured on the routed layout, and the layout is being rebuilt. The first
+three are written by ``make integration-tables`` from the hand-off views
+into include files next to these notes. Section Figures to refresh lists
+every figure that must be taken again from the new layout.
+
 Outline and pins
 ----------------
 
@@ -26,6 +32,21 @@ south    ``core_clk`` and ``core_rst_n`` in the middle, ``scan_en``,
          ``test_mode``, ``scan_in``, ``scan_out``
 ======== ==================================================================
 
+Each signal pin is a 24 nm wide rectangle on the outline, 84 nm deep, on M4
+at the west and east edges and on M5 at the north and south edges. The pins
+of the routed layout are listed below, with the centre of the first and the
+last pin of each port along its edge, measured from the block's lower left
+corner.
+
+.. include:: integration_pins.rst
+
+The block's standard-cell rows stop four rows (1.08 um) inside the outline,
+and its SRAMs keep a 2 um halo inside the block. Nothing of the block's own
+placement therefore needs room outside the outline. The outline is the
+keep-out on M1 to M7. The top level must leave its own routing free in front
+of the pins on M4 and M5, where its nets enter. No DRC run has yet checked
+top-level cells or wires that abut the outline.
+
 Clocks and resets
 -----------------
 
@@ -43,21 +64,50 @@ delivered to its pin as it is. The reset margins of the register handshake
 need ``core_clk`` to run 7 to 30 times as fast as ``ring_clk`` (9 at the
 frequencies above).
 
+Clock latency
+~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the port registers,
+so the top level's tree has to allow for the latency inside the block. The
+table gives the clock arrival at the port registers of each group, from the
+clock pin with a slew of 0, early to late with the block's derates, on the
+flat netlist with the corner's parasitics. The last rows give the models'
+clock tree delays over every register at the smallest input slew. The table
+comes from the hand-off views of the layout built from commit fd4c58a.
+
+.. include:: integration_latency.rst
+
+Resets
+~~~~~~
+
 ``core_rst_n``, ``pix_rst_n`` and ``ring_rst_n`` are active low and may be
 asserted at any time. Each is synchronised inside the block in both
-directions, and the flops behind it use a synchronous reset. A domain's flops
-therefore clear at the third edge of its clock after the pin falls, and the
-clock must run during the reset. The domain works normally from the fifth
-edge after the pin rises.
-Each reset acts on its own domain only. The ring node also sees
-``core_rst_n``, and it answers register requests with an error response
-during a core reset and until 20 or 21 ``ring_clk`` cycles after the pin
-rises. A host should program the block only after that.
+directions, and the flops behind it use a synchronous reset. The clock must
+run during the reset. In the table, edge k is the last rising edge of the
+domain's clock before the pin rises.
 
-``ring_rst_n`` must be shared by every node on the register ring. If this
-block's ring reset were asserted alone, the node would empty its outgoing slot
-and drop slots addressed to other nodes, and a host waiting for a response
-would hang.
+============== ============ ========================= =========================
+pin            clock        flops clear at            domain works from
+============== ============ ========================= =========================
+``core_rst_n`` ``core_clk`` third edge after the fall edge k + 5
+``pix_rst_n``  ``pix_clk``  third edge after the fall edge k + 5
+``ring_rst_n`` ``ring_clk`` third edge after the fall edge k + 5
+============== ============ ========================= =========================
+
+Each reset acts on its own domain only, and the three can be released in
+any order. The ring node also sees ``core_rst_n``, and it answers register
+requests with an error response during a core reset and until 20 or 21
+``ring_clk`` cycles after the pin rises (about 210 ns at 100 MHz). The
+register block ignores requests for 128 core cycles after a core reset. A
+host should program the block only after both.
+
+At power-up the top level starts the three clocks, asserts the three resets
+and holds each low at least until its domain has cleared, three edges of its
+clock (30 ns for ``ring_clk``). The four-state reset bench holds each for
+eight cycles of its clock. ``ring_rst_n`` must be shared by every node on the
+register ring. If this block's ring reset were asserted alone, the node
+would empty its outgoing slot and drop slots addressed to other nodes, and a
+host waiting for a response would hang.
 
 Register ring
 -------------
@@ -66,10 +116,14 @@ Register ring
 node in one ``ring_clk`` cycle, so the block adds one cycle to the ring's
 round trip.
 
-``strap_node_id[3:0]`` is tied to a constant at the top level and selects the
-block's address range. The node serves requests whose ``rr_in_addr[15:12]``
-equals it, at register byte addresses 0x000 to 0xFFF. The two copies must get
-different numbers, and no other node on the ring may use either.
+``strap_node_id[3:0]`` selects the block's address range. The node serves
+requests whose ``rr_in_addr[15:12]`` equals it, at register byte addresses
+0x000 to 0xFFF. Each of the two instances has its four pins tied at the top
+level, with tie cells near the north edge, to a number from the SoC's ring
+address map. The two instances must get different numbers, and no other node
+on the ring may use either. The pins reach only the ring node. They are
+constrained as static, bounded to one ``ring_clk`` period
+without a hold check, so the ties need no timing of their own.
 
 Memory controller
 -----------------
@@ -92,8 +146,7 @@ registers through a select and reaches no other logic. The block assumes
 that each input is driven by a BUFx2_ASAP7_75t_L and each output sees 5 fF,
 and its port registers lie within 30 ps of their clock's mean arrival. The
 budgets below are the time left to the top level, counted from that mean
-arrival. The Liberty model will give the block's own setup and
-clock-to-output figures.
+arrival.
 
 =========================== ============ ========================================
 port                        clock        top level's share of the cycle
@@ -108,25 +161,107 @@ port                        clock        top level's share of the cycle
 
 ``strap_node_id`` is static. The reset pins are asynchronous.
 
+The top level must meet these budgets with its own drivers, wires and clock
+skew, and with the minimum delay at 0 it must also meet hold at our pins.
+The Liberty models give the block's side of each arc, and timing the models
+at the top level checks both at once. As an example, at SS the model asks
+for ``mc_evt_*`` setup of at most 27.1 ps after the ``core_clk`` edge at our
+pin, so a bank event launched at that edge may take 1111 - 33 - 27.1 =
+1050.9 ps to reach our pin, less the top level's clock skew. At FF its hold
+arc asks that the event arrive no earlier than 71.1 ps after the edge at our
+pin, more than a flop next to our pin gives without hold buffers.
+
+Timing model accuracy
+~~~~~~~~~~~~~~~~~~~~~
+
+``make abstract-check`` compares the model's port arcs with flat timing of
+the routed netlist at each corner, as set out in the Dalby-DFS
+specification, section "Timing model". The setup and hold arcs agree
+within 0.4 ps. The clock-to-output arcs do not. They leave out the block's
+5% derate, so the maximum comes out about 5% short and the minimum about 5%
+long. The worst gap over the ports of each group, on the present layout:
+
+============ ===================== ===================== ======================
+corner       setup and hold,       clock to output,      clock to output, with
+             ``mc_evt_*``,         model as written      the instance derated
+             ``mc_cmd_ready``,
+             ``dp_*``
+============ ===================== ===================== ======================
+slow         0.4 ps                -24.7 ps, +23.1 ps    0.9 ps
+typical      0.3 ps                -16.9 ps, +16.1 ps    0.5 ps
+fast         0.1 ps                -12.8 ps, +12.1 ps    0.3 ps
+============ ===================== ===================== ======================
+
+Until the views are written with derated output arcs, the top level must
+derate the delay arcs of each instance as the block's own cells, and leave
+its checks alone:
+
+.. code-block:: tcl
+
+   set dfs [get_cells -hierarchical -filter "ref_name == dalby_dfs"]
+   set_timing_derate -early 0.95 -cell_delay $dfs
+   set_timing_derate -late 1.05 -cell_delay $dfs
+
+With that on the models, as ``make abstract-check`` times them, every
+clock-to-output arc comes within
+0.9 ps of flat timing (last column). The setup and hold arcs
+already hold the derates, and a top-level derate of ``-cell_check`` would
+count them twice. The models' clock tree delays hold the derates as well
+(they match the flat latencies in the table under Clock latency). The check
+runs the models with propagated clocks, and the top level should too. With
+ideal clocks, sta takes the edge to be at the registers inside and moves the
+model's clock pin earlier by its clock tree delay.
+
+``make abstract-check-cases``, which ``make abstract-check`` runs first,
+gives the check a typical model with the ``mc_evt_valid`` setup arc 20 ps
+larger and the ``dp_hblank`` hold arc removed. It passes only if it finds
+exactly the faults listed in ``tests/cases/abstract_bad.expected``:
+
+.. code-block:: text
+
+   FAIL typical.mc_evt_valid.setup: model 0.6 ps, flat -19.4 ps, widest gap +20.0 ps at mc_evt_valid
+   FAIL typical.dp_hblank.hold: no arc for dp_hblank in the model
+
 Power
 -----
 
 The supply nets are VDD and VSS. Their pins are the block's vertical M7
-straps, 0.288 um wide, in VDD and VSS pairs every 5.376 um across the width
-and over the full height. Supplies enter there from the top-level grid.
+straps, over nearly the full height, in VDD and VSS pairs across the width.
+The table gives the straps of the routed layout.
+
+.. include:: integration_supply.rst
+
+Inside the block every M7 strap has a via stack down to each M1 rail it
+crosses, and V6 arrays to the M6 straps. The V6 arrays use a cut pitch of
+0.078 um, because the stock arrays put cuts 34 nm apart where the DRC deck
+asks for 45 nm. A top-level grid that joins M6 to M7 around the block should
+use the same cut pitch for the same reason. The kit's copy without M8 and M9
+has no V7, so no via can land on the straps from above.
 
 The static IR limit is 3% of 0.7 V at the typical corner, 21 mV on each rail,
 from the top-level supply to the cells. Drops of the two levels add, so the
-limit is split. The block keeps its own drop, from its M7 pins to the cells,
-within 1% (7 mV). The top level has 2% (14 mV) for its grid up to those pins
-and along them. Along a strap the drop depends on where the top level feeds
-it. Fed every 39 um or closer, our straps drop about 6 mV under the SRAM rows.
-Fed only at the north and south edges they would drop about 31 mV, more than
-the whole limit.
+limit is split. The specification gives the block 1% (7 mV) from its M7 pins
+to the cells and the top level 2% (14 mV) up to and along those pins. The
+sign-off (run record "Sign-off with retimed resets") fed the grid over every
+M7 strap pin and found 0.96% on VDD and 1.17% on VSS (6.7 and 8.2 mV), so
+VSS is 1.2 mV over the block's own share. The block's 3% therefore assumes that the top level keeps its own drop, along the
+straps included, within 2.04% on VDD and 1.83% on VSS (14.3 and 12.8 mV).
+
+Along a strap the drop depends on where the top level feeds it. Fed every
+39 um or closer, our straps drop about 6 mV under the SRAM rows. Fed only at
+the north and south ends they would drop about 31 mV, more than the whole
+limit. With the product stack ending at M7, the straps can be reached only
+at their ends on M7, so how the top level feeds them within 12.8 mV is still
+open.
 
 By estimate the block draws 36 mW at the typical corner (52 mA), of which
-21.2 mW is the ten SRAM macros at one read per cycle. The power check on the
-workload run will replace the estimate.
+21.2 mW is the ten SRAM macros at one read per cycle. The sign-off's power
+check on the workload run gave 55.1 mW, 46.7 mW of it in the macros.
+
+The SRAMs have a typical view only. The power figures, the IR drop, and
+every slack and model figure on a path through an SRAM rest on it, with the
+SRAMs' delays and checks derated by 10% instead of 5% at every corner. The
+port arcs do not, because every port register is a flop.
 
 Scan and test
 -------------
@@ -142,22 +277,50 @@ pin           width use
 ============= ===== ===================================================
 
 Chains 0 to 13 are clocked by ``core_clk``, chain 14 by ``pix_clk`` and chain
-15 by ``ring_clk``. Shift runs with ``scan_en`` and ``test_mode`` high and
-every clock at up to 100 MHz. The clock gates are then open and the SRAMs
-idle. The eight flops with an asynchronous reset, two in each of the four
-reset synchronisers, are the only flops outside the chains. No chain crosses a clock domain, so the block has no
-lockup latches. A
-top level that joins chains of different clocks must add its own. Each chain
-inverts once per flop, so its polarity at ``scan_out`` depends on its length.
-The lengths and polarities of the stitched chains come with the hand-off
-views.
+15 by ``ring_clk``. No chain crosses a clock domain, so the block has no
+lockup latches. A top level that joins chains of different clocks must add
+its own. Each chain inverts once per flop, so its polarity at ``scan_out``
+depends on its length. The lengths and polarities of the stitched chains come
+with the hand-off views (637 or 638 flops on ``core_clk``, 123 on ``pix_clk``
+and 119 on ``ring_clk`` in the signed-off layout). The eight flops with an
+asynchronous reset, two in each of the four reset synchronisers, are the only
+flops outside the chains.
+
+The top level ties ``scan_en`` and ``test_mode`` low in functional use.
+For shift it drives both high and runs every clock at up to 100 MHz. The
+clock gates are then open and the SRAMs idle. The shift constraints time
+every clock at 10 ns, give each ``scan_in`` and ``scan_out`` half the period
+(5 ns) from the mean arrival of its chain's clock, and keep the functional
+budgets on the other ports. The tester changes the resets only while the
+clocks stand still, because in test mode each reset pin drives its domain's
+flops directly.
+
+Technology setup
+----------------
+
+The block was built on a copy of the kit's ASAP7 platform without M8, M9,
+their vias and the Pad layer, and the top level must use the same copy.
+``flow/setup_platform.py`` makes it, and is shipped with the views as
+``setup_platform.py``::
+
+    python3 setup_platform.py --kit $FLOW_HOME/platforms/asap7 --out build/platform/asap7
+
+``--kit`` defaults to the platform under ``$FLOW_HOME`` (``/opt/orfs/flow``
+if unset), and ``--openroad`` names the OpenROAD binary. Inside this
+repository ``make platform`` runs it. The script only removes from the copy,
+stops with an error if anything to remove is not where it expects it, and
+ends by reading the reduced technology in OpenROAD and requiring M7 to be
+the top routing layer. What it removes is listed in the Dalby-DFS
+specification, section "Technology setup".
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the routed database into
 ``build/layout/views`` (``$(LAYOUT_DIR)/views``) and checks them before it
-ends. On four threads it takes about two minutes.
+ends. On four threads it takes about two minutes. ``make handoff`` collects
+the views into one folder with a manifest, together with the stand-alone SDC
+files of each mode.
 
 ================================= ==============================================
 file                              content
@@ -194,33 +357,16 @@ SRAMs have a typical view only, which serves at all three corners.
 
 A session extracts the routed block with the platform's rules, writes the
 SPEF, reads it back and then reads the constraints. The rules hold a single
-model, so the three SPEF files carry the same parasitics (58.76 pF on 58,580
-nets, as in the flow's own ``6_final.spef``) and the corners differ in the
-cells alone. Each session reports the same worst slack as the flow's final
-report, 42.4 ps of setup at the slow corner and 12.5 ps of hold at the fast
-one. The models include the block's timing derates, 5% each way and 10% on
-the SRAMs, so the top level should not derate them again.
-
-The models give these clock insertion delays at the smallest input slew, from
-the earliest to the latest register. The top level's tree must allow for
-them.
-
-======== ============== ============= ==============
-corner   ``core_clk``   ``pix_clk``   ``ring_clk``
-======== ============== ============= ==============
-slow     169 to 225 ps  62 to 75 ps   82 to 100 ps
-typical  126 to 171 ps  45 to 54 ps   61 to 69 ps
-fast     103 to 140 ps  36 to 42 ps   49 to 56 ps
-======== ============== ============= ==============
+model, so the three SPEF files carry the same parasitics and the corners
+differ in the cells alone. Each session reports its worst slack in its log.
 
 The models are written from ``constraints/dalby_dfs_views.sdc``, which reads
 the functional constraints with ``set_driving_cell`` turned off. A driving
 cell on a clock port can be counted into every arc of a model, about 25 ps,
 and hold at the top level then looks better than flat timing shows. The
-present models came out the same with and without it, but the views SDC keeps
-them free of it whatever the tool version. The top level times its own
-drivers. The functional file itself stays as it is, because synthesis, the
-layout flow and sign-off read it.
+views SDC keeps the models free of it whatever the tool version. The top
+level times its own drivers. The functional file itself stays as it is,
+because synthesis, the layout flow and sign-off read it.
 
 The two SDC files are copies of the project's constraints. They count the
 port budgets from the mean clock arrival of the port registers, and take
@@ -245,3 +391,18 @@ when a view is missing or empty. It also requires the following:
 ``make views-check-cases``, which ``make views`` runs first, gives the check a
 set of bad views from ``tests/cases/views_bad`` and passes only if it finds
 exactly the faults listed in ``tests/cases/views_bad.expected``.
+
+Figures to refresh
+------------------
+
+These figures come from the layout in the build folder or from the last
+sign-off, and must be taken again once the rebuilt layout has its views and
+sign-off:
+
+* the pin, strap and latency tables (``make integration-tables``, which
+  rewrites ``integration_pins.rst``, ``integration_supply.rst`` and
+  ``integration_latency.rst``),
+* the accuracy table and the SS example under Port timing
+  (``make abstract-check``, and the same with ``--block-derate``),
+* the IR drop and the top level's share under Power, and the chain lengths
+  under Scan and test (run record of the next sign-off).

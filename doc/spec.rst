@@ -525,6 +525,46 @@ is one bus for all eight SRAMs, so its delay is added once before the fan-out,
 and the eight sets of address, write enable and chip enable are fixed one by
 one, about 580 hold buffers in all.
 
+Timing model
+~~~~~~~~~~~~
+
+The top level times the block from its Liberty model, so the model's port
+arcs must give what flat timing of the routed netlist gives. We compare them
+at each corner, with the corner's cell libraries, the SRAM views and the
+parasitics that the model was written from. Both sides get the same clocks,
+zero port delays, no uncertainty, a slew of 0 at every input and clock pin
+and 5 fF on every output. The flat side also gets the block's derates. The
+model is read as the one cell of a small wrapper, with propagated clocks so
+that the edge stands at its clock pin. The model's setup and hold arcs carry
+the block's derates, but its clock-to-output arcs do not (they were about 5%,
+11.7 to 24.7 ps, off flat timing without it). The wrapper therefore derates
+the block instance's cell delays by 0.95 early and 1.05 late, as the
+integration notes ask of the top level.
+
+========================================= ============ ======================
+ports                                     clock        arcs
+========================================= ============ ======================
+``mc_evt_*``, ``mc_cmd_ready``            ``core_clk`` setup, hold
+``mc_cmd_valid``, ``mc_cmd_data``         ``core_clk`` clock to output, max
+                                                       and min
+``dp_*``                                  ``pix_clk``  setup, hold
+========================================= ============ ======================
+
+Every arc of every port bit must agree within 2 ps, and an arc that one side
+has and the other lacks fails. A bit without an arc on either side passes
+only if nothing in the netlist loads it (``dp_vblank``, which drives nothing
+in the routed netlist).
+
+The tolerance comes from the model's tables. A slew of 0 is the first index
+of every table, so the slews add no interpolation. The output load of
+5.15 fF (5 fF and the pin) falls between the load points 2.88 and 5.76 or
+11.52 fF, where the model interpolates along a straight line. A parabola
+through the neighbouring points departs from that line by at most 0.9 ps at
+SS, 0.6 ps at TT and 0.4 ps at FF, over all 412 output tables of each model.
+The values are written to 0.01 ps. We allow about twice the largest
+interpolation error, 2 ps, which is a tenth of the 20 ps error that the bad
+case puts into one arc.
+
 .. include:: spec_constraints.rst
 
 Power grid and IR drop
