@@ -68,9 +68,12 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.tsv: $(LAYOUT_DIR)/final.def scripts/chec
 	  --placed $< --chains $@ > $(LAYOUT_DIR)/logs/views_chains.log || \
 	  { grep '^FAIL' $(LAYOUT_DIR)/logs/views_chains.log; rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/README.rst: doc/integration.rst
+# The notes with their generated tables written in place of the includes
+$(VIEWS_DIR)/README.rst: doc/integration.rst $(wildcard doc/integration_*.rst)
 	@mkdir -p $(@D)
-	cp $< $@
+	awk '/^\.\. include:: / { file = "doc/" $$3; while ((status = (getline line < file)) > 0) print line; \
+	  if (status < 0) { print "No file " file > "/dev/stderr"; exit 1 } close(file); next } { print }' $< > $@.new
+	mv $@.new $@
 
 $(VIEWS_DIR)/setup_platform.py: flow/setup_platform.py
 	@mkdir -p $(@D)
