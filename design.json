@@ -66,15 +66,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=saturation",
+      "+test=saturation:workload_seeds",
       "+test=backpressure +seed=2",
-      "+test=conflict +seed=3",
+      "+test=conflict:late_events +seed=3",
       "+test=core_reset:short_core_reset:long_core_reset",
       "+test=pixel_reset:double_restart",
       "+test=ring_reset:ring_reset_sweep",
       "+test=jump:frame_wrap",
       "+test=disable",
-      "+test=startup",
+      "+test=startup:tail_bank",
       "+test=registers",
       "+test=urgency"
     ],

@@ -231,9 +231,11 @@ in the RTL as built.
        queue such a report. The message model found the same hole.
      - The message model, in which an event can reach the tracker after our
        later commands have executed. The ``conflict`` run checks every command
-       after the controller's events and fix-ups. Its controller changes a bank
-       in the cycle in which it presents the event, so the bench cannot build
-       this order, which is left open.
+       after the controller's events and fix-ups. In the ``late_events`` run
+       the controller presents another requester's events after the change,
+       with our commands executed in between, and builds this very order five
+       times. Without the report of the state after our ACT the run fails on
+       the next ACT of the bank.
    * - R16
      - C4 with C7 and C8. A pixel reset in mid-traffic restarts every plane
        while 8 lines (two a plane at the reset credit) hold slots with 240
@@ -416,7 +418,7 @@ back.
      - The controller reports the state after every possibly stale command of
        ours and holds ``mc_cmd_ready`` low while it cannot queue the report
        (as for R15).
-     - The message model. The bench cannot build the case (R15).
+     - The message model. The ``late_events`` run (R15).
    * - Fix-up window: a stale command in the port at edge n + 3 was
        transferred at n + 4, outside the three cycles the contract allowed.
      - A fix-up is legal for every command picked before the event reached

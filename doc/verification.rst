@@ -16,10 +16,25 @@ wrong.
 bench stops the display with a pixel reset, clears the block with a core
 reset of 30 ns and waits out the ring node's stretch, so B starts as it does
 alone, from registers at their reset values. Sign-off allows twelve runs, so
-the four runs added after the second review, and ``ring_reset_sweep``, follow
-related runs in the list: ``core_reset:short_core_reset:long_core_reset``,
-``pixel_reset:double_restart``, ``ring_reset:ring_reset_sweep`` and
-``jump:frame_wrap``. Each can also be run alone.
+the four runs added after the second review, ``ring_reset_sweep``,
+``workload_seeds``, ``late_events`` and ``tail_bank`` follow related runs in
+the list: ``core_reset:short_core_reset:long_core_reset``,
+``pixel_reset:double_restart``, ``ring_reset:ring_reset_sweep``,
+``jump:frame_wrap``, ``saturation:workload_seeds``,
+``conflict:late_events`` and ``startup:tail_bank``. Each can also be run
+alone.
+
+The ``workload_seeds`` run goes further than a fresh start. Before each of
+its seeds it holds all three resets low, stops the three clocks low and puts
+every model and counter of the bench back as it is at time 0. The clocks
+then start again with their phases of time 0, and the workload runs with
+the new seed. The block then sees the same traffic as in a simulation of
+``+test=workload +seed=N`` alone. Only its flops without a reset keep their
+old values, and they must not matter. On the RTL before
+the generator wrote lines in line order across the planes, the run fails
+seeds 42, 46, 127 and 242 with the same lines and burst counts as the
+separate simulations, and every seed gives the same smallest margin as its
+separate simulation on the current RTL.
 
 Sign-off builds the bench in Verilator and runs it once for each entry of
 the design's plusargs list, with ``+period_ns=1.111`` added for
@@ -112,6 +127,35 @@ state. In the conflict run it also aims at the command just offered: it
 opens another row in the bank of an ACT, or closes or refreshes the bank of
 an RD, in the cycle before the transfer. Idle event and ring fields carry
 random values that the block must ignore.
+
+In all of the above the model changes a bank in the cycle in which it
+presents the event. With late events on (the ``late_events`` run) it
+presents the event of another requester's change 1 to 24 cycles after the
+change instead, and our commands transferred in between execute against the
+changed bank. Every event then waits in one queue in execution order, the
+reports of our own commands included, so a report never overtakes the event
+of an earlier change. A command to a bank with an event still in that queue
+was picked before the event reached the picks. It may be out of date and
+is fixed up if it breaks a rule, and the state it leaves is reported in
+either case. From the event's presentation on, the window above applies.
+This is the order that the message model found (R15). The controller takes
+another requester's ACT Z and PRE of bank B, our ACT R of B then executes
+as issued, and the events for Z come after it. Without the report of the
+state that our ACT left, the block ends with B closed while it is open on
+R. Its next ACT R then reaches an open bank, outside every window.
+
+The bench switch ``+omit_stale_reports`` makes the controller report only
+the commands that it fixed up, as the contract was first planned. It is
+used only by the make target ``late-events-cases``, which runs
+``late_events`` with the arguments in
+``tests/cases/stale_report_missing.args`` and passes only if the run fails
+on such an ACT (the pattern in ``tests/cases/stale_report_missing.expected``).
+It does, on the first order built::
+
+    late_events: ACT to bank 20 row 0x00124 while the bank is open on row
+    0x00124 (offered from cycle 2162, previous transfer at cycle 2161; last
+    event for the bank: kind 0 at cycle 2031, 128 transfers since it reached
+    the picks)
 
 Display model
 -------------
@@ -256,8 +300,18 @@ Runs
      - Four 4K60 planes from empty line buffers over six lines (0 to 5),
        with another requester, per-bank and all-bank refreshes, and at most
        one RD in four cycles. Also the activity for power.
-     - ``missed_deadlines``, ``cycles_per_read``, COMMANDS and READS
+     - ``missed_deadlines``, ``cycles_per_read``, ``deadline_margin``,
+       COMMANDS and READS
      - R1, R2, R4
+   * - ``workload_seeds``
+     - After ``saturation``. The workload again with seeds 2, 6, 7, 24, 42,
+       46, 127 and 242, each from time 0 (above). Seeds 42, 46, 127 and 242
+       missed plane 3's line 0 before the generator wrote lines in line
+       order across the planes. Seeds 2, 6, 7 and 24 missed it on the bench
+       before the reset synchronisers gained two flops.
+     - every deadline of each seed, with its smallest margin and
+       ``cycles_per_read`` printed
+     - R1, R2
    * - ``saturation``
      - Controller always ready, CREDIT total 15, plane bases 16 KB apart
        and lines 64 KB apart, so that descriptors cover all 32 banks.
@@ -274,6 +328,14 @@ Runs
        times in TIMING1.
      - commands after each event; at least one fix-up
      - R3
+   * - ``late_events``
+     - After ``conflict``. Late events (above), with another requester,
+       per-bank and all-bank refreshes. Five times an offered ACT of ours is
+       held while another requester opens its bank on another row and closes
+       it, then executes as issued, and both events follow 24 cycles later.
+     - commands after each event, with the window of a queued event; the
+       five ACTs leave a state that the queued events alone would not give
+     - R3, R15
    * - ``core_reset``
      - First a read cut by a short core reset two and a half ring cycles
        before its response, after the registers have answered. Then a core
@@ -315,6 +377,15 @@ Runs
        of rank 0.
      - no missed deadline for lines 1 to 3, nor for plane 3's first line,
        which must enter the full window ahead of older descriptors
+     - R2
+   * - ``tail_bank``
+     - After ``startup``. Planes 1 to 3 start from empty line buffers with
+       CREDIT 12 in 24 banks, at most one RD in four cycles. Plane 0 reads
+       32 bursts a line from column 0 of bank 13, a line whose one
+       descriptor is all tail, and is enabled 300 pixel clocks before line
+       601, which is then urgent from its first read while the port is full
+       of the other planes' reads of later lines.
+     - ``tail_read_spacing``, line 601 of plane 0 in time
      - R2
    * - ``registers``
      - Every register read at reset, written with ones and a pattern and
@@ -540,12 +611,33 @@ cycles_per_read    workload   cycles in which some line within its      <= 5.0
                               plane's credit has a burst still to
                               read, divided by the RDs transferred in
                               those cycles (4.0 is the floor)
+deadline_margin    workload   the least number of cycles from the       >= 0
+                              transfer of a line's last RD to the
+                              line's deadline, over every line checked
+                              (a line completed late counts with the
+                              cycles it was late, as a negative number)
 commands_per_cycle saturation commands transferred from cycle 200 after >= 1.0
                               the restart up to the first cycle in
                               which the lines within credit have no
                               more than 1,542 bursts left to read,
                               divided by the cycles in that span
+tail_read_spacing  tail_bank  cycles from the first to the last urgent  <= 4.0
+                              RD of plane 0's line 601, divided by the
+                              RDs less one
 ================== ========== ========================================= ======
+
+A negative ``deadline_margin`` belongs to a line that has already failed the
+run as a missed deadline. The bound of ``tail_read_spacing`` is the one
+that the specification gives for the hold of RDs of lines that are not
+urgent (Back end, section Classes). In the run all 32 RDs of the tail are 4
+cycles apart (4.00), after 29 RDs of other lines had drained from the port
+and 82 offers had been refused, with 665 bursts of other lines in credit
+still unread at the tail's first RD. The make target ``tail-bank-cases``
+runs ``tail_bank`` on a copy of the RTL with
+``tests/cases/read_hold_bad.patch`` applied, which takes that hold out, and
+passes only if the run fails. On that copy 107 RDs of other lines go in
+between, the tail's RDs come up to 16 cycles apart (13.94 on average) and
+the line misses its deadline with 24 of 32 bursts read.
 
 The Dalby-DFS design review (row R5) counts ``commands_per_cycle`` until the
 rings first run empty, and the bench cannot see the rings. It stops instead at the last cycle in which
@@ -560,6 +652,41 @@ count, and ends no later than the rings first run empty. In the run the
 span is cycles 200 to 2,275 after the restart, with 2,076 commands in 2,076
 cycles (1.000). The earlier count, which ran until every burst was read,
 gave 0.981.
+
+Seed sweep
+----------
+
+The controller's random traffic decides the order in which lines compete,
+so a single seed of ``workload`` says little about the worst case. The make
+target ``workload-sweep`` runs ``workload`` alone over seeds 1 to
+``SWEEP_SEEDS`` (400 by default), ``SWEEP_JOBS`` at a time, and writes
+``build/tb/sweep/rtl/result.txt``: the seeds run, the seeds that missed,
+the worst ``deadline_margin`` and ``cycles_per_read`` and their seeds. A
+seed misses when it misses a deadline, fails any other check, ends without
+its three figures, crashes or runs out of time, and any miss fails the
+target. It runs outside CI.
+
+The target ``workload-sweep-cases`` sweeps seeds 1 to 60 on a copy of the
+RTL with ``tests/cases/generator_order_bad.patch`` applied, which takes the
+line order across planes out of the generator. It passes only if that sweep
+fails with seeds 42 and 46 among its misses, and if ``workload_seeds`` fails
+on the same copy at seed 42.
+
+========================= ============ ========== ================ ===============
+RTL                       seeds        missed     worst margin     worst cycles
+                                                                   per read
+========================= ============ ========== ================ ===============
+commit 9173dab            1 to 400     none       274 (seed 396)   4.054 (seed 384)
+9173dab with the patch    1 to 60      42, 46     166 (seed 13)    4.045 (seed 11)
+========================= ============ ========== ================ ===============
+
+With the patch, seeds 42 and 46 miss plane 3's line 0 with 225 and 208 of
+240 bursts read. Without it the block meets every deadline of the 400
+seeds. This replaces the list of known misses that this plan kept before
+the generator was changed. Those seeds are now fixed cases in
+``workload_seeds``, and the case that seed 6 showed on the older bench, a
+line's last descriptor of 32 bursts in one bank waiting behind RDs of later
+lines, is the ``tail_bank`` run.
 
 Mutants
 -------
@@ -644,24 +771,6 @@ mutant       change                            why
 
 We found no input sequence that shows mutants 3, 10 and 11. The sign-off
 proof does not finish on this design, so they count as survivors.
-
-Known misses
-------------
-
-The ``workload`` run passes with its own seed. With other seeds of the
-controller's random traffic the block misses a deadline. On the current RTL
-and bench that happens with seeds 42 and 46 of the first 80 (plane 3, line
-0, 15 and 32 of 240 bursts short at the deadline). Before the reset
-synchronisers gained their two flops, which moves all traffic by two cycles,
-it happened with seeds 2, 6, 7 and 24 of the first 24. With seed 6 of that
-bench the last descriptor of the line, 32 bursts in one
-bank, turns urgent about 450 cycles before the deadline. Its bank stays
-pending from pick to transfer, and with one RD in four cycles at the
-controller the port fills with reads of other banks in between, so the line
-gets one RD every 16 cycles and is 5 bursts short. The urgency rule counts
-five cycles a read, which holds only while a line's reads are spread over
-banks. This is reported against the RTL. No seed of the list was changed to
-avoid it.
 
 What is not checked
 -------------------

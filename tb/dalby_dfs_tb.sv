@@ -115,6 +115,11 @@ module dalby_dfs_tb;
 
   dalby_dfs dut (.*);
 
+  // Clocks stop low, each after its own falling edge, and start again with
+  // the phases they have at time 0
+  bit clocks_stopping = 1'b0;
+  int stopped_clocks = 0;
+
   // Run settings. A chain of runs (+test=a:b) goes run by run, and
   // test_name is the one under way.
   string test_name = "workload";
@@ -136,6 +141,8 @@ module dalby_dfs_tb;
   int conflict_permille = 0;
   bit refresh_hold = 1'b0;
   bit ready_hold = 1'b0;
+  bit late_events = 1'b0;
+  bit omit_stale_reports = 1'b0;
 
   // Core-side counters
   int cycle = 0;
@@ -180,6 +187,27 @@ module dalby_dfs_tb;
   int measure_unread = 0;
   int missed_lines = 0;
   int checked_lines = 0;
+  // Smallest number of cycles from a line's last RD to its deadline, over
+  // the lines checked; a line completed late counts with the cycles it was
+  // late, as a negative margin
+  int margin_low = 1000000;
+  int margin_plane = -1;
+  int margin_line = -1;
+
+  // RDs of one bank of one line, from the first that is marked urgent
+  int tail_plane = -1;
+  int tail_line = -1;
+  int tail_bank = -1;
+  int tail_reads = 0;
+  int tail_urgent_reads = 0;
+  int tail_first = -1;
+  int tail_last = -1;
+  int tail_widest = 0;
+  int tail_other_reads = 0;
+  int tail_other_urgent = 0;
+  int tail_others_unread = 0;
+  int tail_refusals = 0;
+  bit tail_watch = 1'b0;
 
   // Deadline fields of RDs against the display's own timing
   bit deadline_field_check = 1'b1;
@@ -301,6 +329,7 @@ module dalby_dfs_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_ns));
+    omit_stale_reports = $test$plusargs("omit_stale_reports");
     core_high_ns = $floor(core_ns * 500.0) / 1000.0;
     core_low_ns = core_ns - core_high_ns;
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
@@ -310,6 +339,10 @@ module dalby_dfs_tb;
     forever begin
       #(core_low_ns) core_clk = 1'b1;
       #(core_high_ns) core_clk = 1'b0;
+      if (clocks_stopping) begin
+        stopped_clocks++;
+        wait (!clocks_stopping);
+      end
     end
   end
 
@@ -318,6 +351,11 @@ module dalby_dfs_tb;
     forever begin
       #(PIX_LOW_NS) pix_clk = 1'b1;
       #(PIX_HIGH_NS) pix_clk = 1'b0;
+      if (clocks_stopping) begin
+        stopped_clocks++;
+        wait (!clocks_stopping);
+        #0.37;
+      end
     end
   end
 
@@ -326,6 +364,11 @@ module dalby_dfs_tb;
     forever begin
       #(RING_NS / 2.0) ring_clk = 1'b1;
       #(RING_NS / 2.0) ring_clk = 1'b0;
+      if (clocks_stopping) begin
+        stopped_clocks++;
+        wait (!clocks_stopping);
+        #2.9;
+      end
     end
   end
 
@@ -526,6 +569,7 @@ module dalby_dfs_tb;
   int            line_created [4][4][32];
   logic [18:0]   line_block_deadline [4][4][32];
   logic [1023:0] line_map [4][4][32];
+  int            line_last_read [4][4][32];
 
   initial begin
     for (int plane = 0; plane < 4; plane++) begin
@@ -691,9 +735,19 @@ module dalby_dfs_tb;
         missed_lines++;
         fail($sformatf("plane %0d line %0d: deadline passed with %0d of %0d bursts read", plane, line,
                        started ? line_count[plane][seg][slot] : 0, segment_width[plane][seg]));
+      end else begin
+        note_margin(plane, line, cycle - line_last_read[plane][seg][slot]);
       end
     end
   endtask
+
+  function automatic void note_margin(input int plane, input int line, input int margin);
+    if (margin < margin_low) begin
+      margin_low = margin;
+      margin_plane = plane;
+      margin_line = line;
+    end
+  endfunction
 
   // The deadline field of a RD is the block's estimate of its line's
   // deadline less GUARD, counted in the block's own cycles (now), which
@@ -872,6 +926,7 @@ module dalby_dfs_tb;
     end
     line_map[plane][seg][slot][offset[9:0]] = 1'b1;
     line_count[plane][seg][slot]++;
+    line_last_read[plane][seg][slot] = cycle;
     if (!segment_read[plane][seg]) begin
       segment_read[plane][seg] = 1'b1;
       if (report_restarts) begin
@@ -892,6 +947,7 @@ module dalby_dfs_tb;
         && cycle > line_deadline_cycle[plane][seg][slot]) begin
       $display("INFO %s: plane %0d line %0d completed %0d cycles after its deadline", test_name, plane, line,
                cycle - line_deadline_cycle[plane][seg][slot]);
+      note_margin(plane, line, line_deadline_cycle[plane][seg][slot] - cycle);
     end
   endfunction
 
@@ -1100,37 +1156,100 @@ module dalby_dfs_tb;
 
   // An event as the controller presents it: the bank's resulting state
   function automatic void apply_event(input logic [1:0] kind, input logic rank, input logic [3:0] group_bank, input logic [16:0] row);
+    change_bank(kind, rank, group_bank, row);
+    event_presented(kind, rank, group_bank);
+  endfunction
+
+  // A change of the channel's banks, as the controller executes it
+  function automatic void change_bank(input logic [1:0] kind, input logic rank, input logic [3:0] group_bank, input logic [16:0] row);
     int bank = int'({rank, group_bank});
-    events++;
     case (kind)
       EVENT_CLOSE: begin
         bank_open[bank] = 1'b0;
         bank_precharged[bank] = cycle;
-        event_reaches_block(bank, kind);
       end
       EVENT_OPEN: begin
         bank_open[bank] = 1'b1;
         bank_row[bank] = row;
         bank_activated[bank] = cycle;
-        event_reaches_block(bank, kind);
       end
       EVENT_REFRESH: begin
         bank_open[bank] = 1'b0;
         bank_busy[bank] = cycle + t_rfc_pb();
-        event_reaches_block(bank, kind);
       end
       default: begin
         for (int other = 16 * int'(rank); other < 16 * int'(rank) + 16; other++) begin
           bank_open[other] = 1'b0;
           bank_busy[other] = cycle + t_rfc_ab();
-          event_reaches_block(other, kind);
         end
       end
     endcase
   endfunction
 
+  function automatic void event_presented(input logic [1:0] kind, input logic rank, input logic [3:0] group_bank);
+    events++;
+    if (kind == EVENT_REFRESH_ALL) begin
+      for (int other = 16 * int'(rank); other < 16 * int'(rank) + 16; other++) begin
+        event_reaches_block(other, kind);
+      end
+    end else begin
+      event_reaches_block(int'({rank, group_bank}), kind);
+    end
+  endfunction
+
+  // Late events. With late_events set the controller presents the event of
+  // another requester's change a number of cycles after the change, and our
+  // commands transferred in between execute against the changed bank. Every
+  // event, the reports of our commands included, then waits in late_queue
+  // in the order of execution, so a report never overtakes the event of an
+  // earlier change. A command to a bank with an event still in the queue
+  // may be out of date. omit_stale_reports makes the controller report only
+  // the commands that it had to fix up, as a contract without the report of
+  // every possibly stale command would.
+  int          late_delay_limit = 24;
+  bit          late_hold = 1'b0;
+  logic [23:0] late_queue [$];
+  int          late_due [$];
+  logic [23:0] late_change [$];
+  bit          late_presenting = 1'b0;
+  int          late_commands = 0;
+  int          late_orders = 0;
+
+  function automatic bit event_touches(input logic [23:0] word, input int bank);
+    if (word[23:22] == EVENT_REFRESH_ALL) begin
+      return int'(word[21]) == bank / 16;
+    end
+    return int'(word[21:17]) == bank;
+  endfunction
+
+  function automatic bit event_waiting(input int bank);
+    foreach (late_queue[index]) begin
+      if (event_touches(late_queue[index], bank)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The state that the queued events alone would leave in the block
+  function automatic bit events_leave_open(input int bank, input bit open_now, output logic [16:0] row);
+    bit open = open_now;
+    foreach (late_queue[index]) begin
+      if (event_touches(late_queue[index], bank)) begin
+        open = late_queue[index][23:22] == EVENT_OPEN;
+        row = late_queue[index][16:0];
+      end
+    end
+    return open;
+  endfunction
+
   function automatic void queue_fixup(input logic [1:0] kind, input int bank, input logic [16:0] row);
-    fixup_queue.push_back({kind, 1'(bank >> 4), 4'(bank & 15), row});
+    if (late_events) begin
+      late_queue.push_back({kind, 1'(bank >> 4), 4'(bank & 15), row});
+      late_due.push_back(cycle);
+    end else begin
+      fixup_queue.push_back({kind, 1'(bank >> 4), 4'(bank & 15), row});
+    end
   endfunction
 
   // A command at its transfer, checked against the bank as the block must
@@ -1143,6 +1262,9 @@ module dalby_dfs_tb;
     int          bank = int'(command[61:57]);
     logic [16:0] row = command[56:40];
     bit          excused;
+    bit          waiting;
+    bit          left_open;
+    logic [16:0] left_row;
     string       fault = "";
     string       name;
 
@@ -1152,6 +1274,8 @@ module dalby_dfs_tb;
       end
     end
     excused = (cycle <= bank_event[bank] + 3) || bank_late_transfers[bank] <= 4;
+    waiting = late_events && event_waiting(bank);
+    excused = excused || waiting;
 
     commands++;
     urgent_commands += int'(command[1]);
@@ -1249,10 +1373,39 @@ module dalby_dfs_tb;
       endcase
     end
 
+    // The R15 order: a command of ours executed as issued behind a change
+    // whose event is still queued, and the queued events alone would leave
+    // the block with another state of the bank
+    if (waiting && fault == "") begin
+      late_commands++;
+      left_open = events_leave_open(bank, 1'b0, left_row);
+      if (left_open != bank_open[bank] || (left_open && left_row != bank_row[bank])) begin
+        late_orders++;
+      end
+    end
+
     // The state that a possibly stale command leaves is reported, fixed up
     // or not
-    if (excused || fault != "") begin
+    if ((excused && !omit_stale_reports) || fault != "") begin
       queue_fixup(bank_open[bank] ? EVENT_OPEN : EVENT_CLOSE, bank, bank_open[bank] ? bank_row[bank] : row);
+    end
+
+    if (kind == CMD_RD && tail_watch && tail_reads < 32 && bank != tail_bank) begin
+      tail_other_reads++;
+      tail_other_urgent += int'(command[1]);
+    end
+    if (kind == CMD_RD && bank == tail_bank && int'(command[34:33]) == tail_plane && int'(command[32:21]) == tail_line) begin
+      tail_reads++;
+      if (command[1]) begin
+        if (tail_urgent_reads == 0) begin
+          tail_first = cycle;
+          tail_others_unread = bursts_in_credit() - (32 - tail_reads + 1);
+        end else if (cycle - tail_last > tail_widest) begin
+          tail_widest = cycle - tail_last;
+        end
+        tail_urgent_reads++;
+        tail_last = cycle;
+      end
     end
 
     last_transfer_cycle = cycle;
@@ -1273,8 +1426,9 @@ module dalby_dfs_tb;
 
   // Sample the port and the presented event at each core edge
   always @(posedge core_clk) begin
-    int unread;
-    bit read_now;
+    int          unread;
+    bit          read_now;
+    logic [23:0] change;
     read_now = 1'b0;
     cycle++;
     if (core_pin_ns != $realtime) begin
@@ -1296,9 +1450,21 @@ module dalby_dfs_tb;
       end
     end
 
-    // Event first, then the command's effect over it
+    // Event first, then the command's effect over it. A late event's change
+    // was made when it executed, and a late change goes before our command
+    // of the same edge.
     if (mc_evt_valid === 1'b1) begin
-      apply_event(mc_evt_kind, mc_evt_rank, mc_evt_bank, mc_evt_row);
+      if (late_presenting) begin
+        event_presented(mc_evt_kind, mc_evt_rank, mc_evt_bank);
+      end else begin
+        apply_event(mc_evt_kind, mc_evt_rank, mc_evt_bank, mc_evt_row);
+      end
+    end
+    while (late_change.size() > 0) begin
+      change = late_change.pop_front();
+      change_bank(change[23:22], change[21], change[20:17], change[16:0]);
+      late_queue.push_back(change);
+      late_due.push_back(late_hold ? cycle : cycle + 1 + random_below(late_delay_limit));
     end
 
     // A command offered when the reset took effect may still go at that
@@ -1324,6 +1490,9 @@ module dalby_dfs_tb;
         port_first_seen = cycle;
         port_held = mc_cmd_data;
         check_urgency(mc_cmd_data);
+      end
+      if (!mc_cmd_ready && tail_watch && tail_reads < 32) begin
+        tail_refusals++;
       end
       if (mc_cmd_ready) begin
         read_now = (mc_cmd_data[63:62] == CMD_RD);
@@ -1386,6 +1555,7 @@ module dalby_dfs_tb;
   // Readiness and the next event are set half a cycle ahead
   always @(negedge core_clk) begin
     logic [23:0] event_word;
+    logic [23:0] event_word_late;
     bit          present;
     bit          ready_now;
     present = 1'b0;
@@ -1417,7 +1587,18 @@ module dalby_dfs_tb;
 
     // Event for the next edge. The events of a reset are presented from the
     // edge where it takes effect.
-    if (!core_rst_n) begin
+    late_presenting = 1'b0;
+    if (late_events && core_rst_n && core_released_edges >= RESET_DONE_EDGE - 1) begin
+      if (!late_hold && late_queue.size() > 0 && late_due[0] <= cycle + 1) begin
+        event_word = late_queue.pop_front();
+        void'(late_due.pop_front());
+        present = 1'b1;
+        late_presenting = 1'b1;
+      end
+      if (!late_hold && choose_foreign_event(event_word_late)) begin
+        late_change.push_back(event_word_late);
+      end
+    end else if (!core_rst_n) begin
       fixup_queue.delete();
       if (reset_queue.size() > 0 && core_fall_edges >= RESET_TAKES_EDGE - 1) begin
         event_word = reset_queue.pop_front();
@@ -1908,6 +2089,11 @@ module dalby_dfs_tb;
     measure_reads = 1'b0;
     measure_commands = 1'b0;
     quiet_bank = -1;
+    late_events = 1'b0;
+    late_hold = 1'b0;
+    late_queue.delete();
+    late_due.delete();
+    late_change.delete();
     refresh_hold = 1'b1;
     #(300.0);
     pix_rst_n = 1'b0;
@@ -1922,6 +2108,184 @@ module dalby_dfs_tb;
       @(posedge ring_clk);
     end
   endtask
+
+  // Every reset low, the clocks stopped and the bench as at time 0, with a
+  // new seed. The clocks then start again with their phases of time 0, so
+  // that a run from here sees the same traffic as a simulation of it alone.
+  // Only the block's flops without a reset keep their values.
+  task automatic restart_at_time_zero(input int run_seed);
+    refresh_hold = 1'b1;
+    pix_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(100.0);
+    stopped_clocks = 0;
+    clocks_stopping = 1'b1;
+    wait (stopped_clocks == 3);
+    #(RING_NS);
+    restore_time_zero_state();
+    seed = run_seed;
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 32'h0) begin
+      random_state = 32'h1;
+    end
+    clocks_stopping = 1'b0;
+    #0.1;
+  endtask
+
+  function automatic void restore_time_zero_state();
+    // Inputs
+    dp_line = 12'd1234;
+    dp_hpos = 13'd77;
+    dp_hblank = 1'b0;
+    dp_vblank = 1'b0;
+    dp_fill = 32'h0;
+    mc_cmd_ready = 1'b0;
+    mc_evt_valid = 1'b0;
+    {mc_evt_kind, mc_evt_rank, mc_evt_bank, mc_evt_row} = '0;
+    rr_in_valid = 1'b0;
+    rr_in_kind = 2'd0;
+    rr_in_addr = 16'd0;
+    rr_in_data = 32'd0;
+
+    // Controller settings and counters
+    ready_stretches = 1'b0;
+    rd_limit = 1'b0;
+    foreign_permille = 0;
+    refresh_permille = 0;
+    refresh_all_period = 0;
+    conflict_permille = 0;
+    refresh_hold = 1'b0;
+    ready_hold = 1'b0;
+    cycle = 0;
+    core_low_edges = 0;
+    core_released_edges = 0;
+    core_fall_edges = 1000;
+    core_pin_ns = -1.0;
+    pix_pin_ns = -1.0;
+    ring_pin_ns = -1.0;
+    core_now_base = 0;
+    commands = 0;
+    reads = 0;
+    activates = 0;
+    precharges = 0;
+    fixups = 0;
+    urgent_commands = 0;
+    events = 0;
+    foreign_events = 0;
+    last_read_cycle = -1000;
+    last_transfer_cycle = -1000;
+    transfer_history = '{-1000000, -1000000, -1000000, -1000000};
+    quiet_bank = -1;
+    core_assert_ns = -1.0e9;
+    core_release_ns = -1.0e9;
+
+    // Figures
+    measure_reads = 1'b0;
+    credit_cycles = 0;
+    credit_reads = 0;
+    measure_commands = 1'b0;
+    measure_start_cycle = 0;
+    measure_end_cycle = -1;
+    measured_commands = 0;
+    measure_unread = 0;
+    missed_lines = 0;
+    checked_lines = 0;
+    margin_low = 1000000;
+    margin_plane = -1;
+    margin_line = -1;
+    deadline_fields = 0;
+    deadline_low = 1000000;
+    deadline_high = -1000000;
+    urgent_required = 0;
+    urgent_excluded = 0;
+    urgency_hold = 1'b0;
+
+    // Display and scoreboard
+    display_line = 1234;
+    display_hpos = 77;
+    display_running = 1'b0;
+    pix_released_edges = 0;
+    restart_after_reset = 1'b0;
+    jump_request = 1'b0;
+    restart_cycle = -1;
+    position_change_cycle = 0;
+    display_edge_ns = 0.0;
+    enabled = 4'h0;
+    lead_sum_check = 1'b0;
+    report_restarts = 1'b0;
+    reset_registers();
+    for (int plane = 0; plane < 4; plane++) begin
+      segment_next[plane] = 0;
+      segment_first_valid[plane] = 0;
+      segment_current[plane] = -1;
+      plane_epoch[plane] = -1;
+      buffer_bursts[plane] = 0;
+      plane_credit[plane] = 0;
+      newest_read[plane] = -1;
+      for (int seg = 0; seg < 4; seg++) begin
+        segment_id[plane][seg] = -1;
+        segment_state[plane][seg] = SEGMENT_ENDED;
+        for (int slot = 0; slot < 32; slot++) begin
+          line_valid[plane][seg][slot] = 1'b0;
+        end
+      end
+    end
+
+    // Banks and events
+    for (int bank = 0; bank < 32; bank++) begin
+      bank_open[bank] = 1'b0;
+      bank_row[bank] = '0;
+      bank_unknown[bank] = 1'b1;
+      bank_activated[bank] = -100000;
+      bank_precharged[bank] = -100000;
+      bank_busy[bank] = -100000;
+      bank_quiet[bank] = 0;
+      bank_event[bank] = -100000;
+      bank_event_kind[bank] = EVENT_CLOSE;
+      bank_late_transfers[bank] = 1000;
+    end
+    fixup_queue.delete();
+    script_queue.delete();
+    reset_queue.delete();
+    release_event_pending = 1'b0;
+    late_events = 1'b0;
+    late_hold = 1'b0;
+    late_queue.delete();
+    late_due.delete();
+    late_change.delete();
+    late_presenting = 1'b0;
+    late_commands = 0;
+    late_orders = 0;
+    tail_bank = -1;
+    tail_watch = 1'b0;
+    port_fresh = 1'b1;
+    port_first_seen = 0;
+    ready_level = 1'b1;
+    ready_left = 0;
+    next_refresh_all = 0;
+
+    // Ring host
+    for (int index = 0; index < 256; index++) begin
+      op_state[index] = OP_DONE;
+      op_run_judged[index] = 1'b0;
+    end
+    for (int index = 0; index < 2; index++) begin
+      slot_sent[index] = '0;
+      slot_op[index] = -1;
+      slot_checked[index] = 1'b0;
+    end
+    ring_edge = 0;
+    ring_fall_edges = 1000;
+    ring_released_edges = 0;
+    foreign_to_send = 0;
+    edge_commands = 0;
+    edge_reads = 0;
+    lost_requests = 0;
+    ring_takes_ns = -1.0;
+    host_runs_to_reset_edge = 1'b0;
+    brought_up = 1'b0;
+  endfunction
 
   // The display starts at the given position in the first cycle after the
   // pixel reset, and every enabled plane restarts there.
@@ -1999,11 +2363,50 @@ module dalby_dfs_tb;
     ring_check(REG_READS);
     ring_read(REG_MISSED, missed);
     $display("INFO %s: %0d lines missed by the block's own estimate", test_name, missed & 32'hFFFF);
-    $display("FIGURE missed_deadlines %0d", missed_lines);
-    $display("FIGURE cycles_per_read %0.3f", (credit_reads == 0) ? 99.0 : real'(credit_cycles) / real'(credit_reads));
+    if (margin_plane < 0) begin
+      fail("no line was completed, so there is no deadline margin");
+    end else begin
+      $display("INFO %s: smallest deadline margin %0d cycles, plane %0d line %0d", test_name, margin_low, margin_plane, margin_line);
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE missed_deadlines %0d", missed_lines);
+      $display("FIGURE cycles_per_read %0.3f", (credit_reads == 0) ? 99.0 : real'(credit_cycles) / real'(credit_reads));
+      $display("FIGURE deadline_margin %0d", margin_low);
+    end
     if (credit_reads == 0 || credit_cycles > 5 * credit_reads) begin
       fail($sformatf("%0d RDs in %0d cycles with reads in credit, fewer than one in five cycles", credit_reads, credit_cycles));
     end
+  endtask
+
+  // The workload again for each listed seed, each from time 0 as when it
+  // runs alone with +seed=N. Seeds 42, 46, 127 and 242 missed plane 3's
+  // line 0 before the generator wrote lines in line order across the
+  // planes, and seeds 2, 6, 7 and 24 did so on the bench before the reset
+  // synchronisers gained two flops.
+  task automatic run_workload_seeds();
+    int    seeds [8] = '{2, 6, 7, 24, 42, 46, 127, 242};
+    int    errors_before;
+    int    worst_margin = 1000000;
+    int    worst_seed = 0;
+    string failed = "";
+    foreach (seeds[index]) begin
+      restart_at_time_zero(seeds[index]);
+      errors_before = errors;
+      test_name = $sformatf("workload_seeds %0d", seed);
+      run_workload();
+      $display("INFO %s: %0d of %0d lines missed, smallest margin %0d cycles, %0.3f cycles a read", test_name, missed_lines, checked_lines,
+               margin_low, (credit_reads == 0) ? 99.0 : real'(credit_cycles) / real'(credit_reads));
+      if (margin_low < worst_margin) begin
+        worst_margin = margin_low;
+        worst_seed = seed;
+      end
+      if (errors > errors_before) begin
+        failed = {failed, $sformatf(" %0d", seed)};
+      end
+    end
+    test_name = "workload_seeds";
+    $display("INFO %s: %0d seeds, smallest margin %0d cycles with seed %0d, failed:%s", test_name, $size(seeds), worst_margin, worst_seed,
+             (failed == "") ? " none" : failed);
   endtask
 
   // Always ready, descriptors over all 32 banks. The count stops while the
@@ -2063,6 +2466,94 @@ module dalby_dfs_tb;
     if (fixups == 0) begin
       fail("no command needed a fix-up, so no conflict was reached");
     end
+  endtask
+
+  // Events presented late, with another requester, refreshes and all-bank
+  // refreshes whose events come 1 to 24 cycles after the change. Five times
+  // the R15 order is built on an ACT of ours: the controller holds the ACT
+  // in the port, another requester opens the bank on another row and closes
+  // it again, and once tRP and tRC allow it the ACT executes as issued. Both
+  // events wait until 24 cycles after the ACT, so the block applies its ACT
+  // and its first RDs before them. Only the report of the state that the
+  // ACT left brings the block back into step.
+  task automatic run_late_events();
+    int built = 0;
+    bit done;
+    late_events = 1'b1;
+    foreign_permille = 3;
+    refresh_permille = 2;
+    refresh_all_period = 5000;
+    bring_up();
+    standard_planes(27'h1_0000, 18'd240);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(700, 0);
+    repeat (5) begin
+      #(200.0);
+      build_late_order(done);
+      built += int'(done);
+    end
+    wait_line_start(703);
+    $display("INFO %s: %0d ACTs held for the R15 order, %0d of our commands executed as issued behind a queued event, %0d of them leaving a state that the queued events alone would not give",
+             test_name, built, late_commands, late_orders);
+    if (built < 5) begin
+      fail($sformatf("the R15 order was built only %0d times of 5", built));
+    end
+    if (late_orders < built) begin
+      fail($sformatf("%0d commands left a state that the queued events would not give, fewer than the %0d ACTs held", late_orders, built));
+    end
+  endtask
+
+  task automatic build_late_order(output bit built);
+    int          bank = 0;
+    logic [16:0] row;
+    int          start = cycle;
+    built = 1'b0;
+
+    // An offered ACT whose bank another requester may open
+    do begin
+      @(posedge core_clk);
+      #(0.2);
+      bank = int'(mc_cmd_data[61:57]);
+    end while (cycle - start < 20000
+               && !(mc_cmd_valid === 1'b1 && mc_cmd_data[63:62] == CMD_ACT && !bank_open[bank] && !event_waiting(bank)
+                    && cycle + 1 - bank_precharged[bank] >= t_rp() && cycle + 1 - bank_activated[bank] >= t_rc()
+                    && cycle + 1 >= bank_busy[bank]));
+    if (cycle - start >= 20000) begin
+      return;
+    end
+    row = mc_cmd_data[56:40];
+    ready_hold = 1'b1;
+    late_hold = 1'b1;
+
+    // Another row opened and closed while the ACT waits
+    late_change.push_back({EVENT_OPEN, 1'(bank >> 4), 4'(bank & 15), row ^ 17'h00A5});
+    @(posedge core_clk);
+    #(0.2);
+    while (cycle + 1 - bank_activated[bank] < t_ras()) begin
+      @(posedge core_clk);
+      #(0.2);
+    end
+    late_change.push_back({EVENT_CLOSE, 1'(bank >> 4), 4'(bank & 15), 17'h0});
+    @(posedge core_clk);
+    #(0.2);
+    while (cycle + 1 - bank_precharged[bank] < t_rp() || cycle + 1 - bank_activated[bank] < t_rc() || cycle + 1 < bank_busy[bank]) begin
+      @(posedge core_clk);
+      #(0.2);
+    end
+    if (!(mc_cmd_valid === 1'b1 && mc_cmd_data[63:62] == CMD_ACT && int'(mc_cmd_data[61:57]) == bank && mc_cmd_data[56:40] == row)) begin
+      fail($sformatf("the ACT of bank %0d row 0x%05h held for the R15 order is no longer offered", bank, row));
+    end
+
+    // The ACT goes as issued, and the events follow 24 cycles later
+    ready_hold = 1'b0;
+    @(posedge core_clk);
+    repeat (24) begin
+      @(posedge core_clk);
+    end
+    late_hold = 1'b0;
+    $display("INFO %s: R15 order on ACT of bank %0d row 0x%05h, executed as issued at cycle %0d before the events of another row's open and close",
+             test_name, bank, row, cycle - 24);
+    built = 1'b1;
   endtask
 
   // Core reset alone in mid-traffic, with ring accesses during it and an
@@ -2525,6 +3016,67 @@ module dalby_dfs_tb;
     read_counters();
   endtask
 
+  // The tail of a line in one bank under a full command port. Planes 1 to 3
+  // start from empty line buffers with CREDIT 12 and read full lines in 24
+  // banks of their own at one RD in four cycles, which keeps the port full
+  // of their reads of later lines to the end of line 600. Plane 0 reads 32
+  // bursts a line from column 0 of bank 13 (rank 0, bank group 3, bank 1),
+  // a line of one descriptor that is all tail. It is enabled 300 pixel
+  // clocks before line 601, so that the line is urgent from its first read
+  // by the reset SCHED (5 cycles a read and a margin of 256) while the later
+  // lines of the other planes are not. The tail's RDs must then follow each
+  // other every four cycles, and the line must meet its deadline, which one
+  // RD in 16 cycles would miss.
+  localparam real TAIL_SPACING_BOUND = 4.0;
+
+  task automatic run_tail_bank();
+    real spacing;
+    rd_limit = 1'b1;
+    bring_up();
+    ring_write(REG_CREDIT, 32'h0010_000C);
+    program_plane(0, 27'h40_00E0, 18'd1024, 10'd32);
+    for (int plane = 1; plane < 4; plane++) begin
+      program_plane(plane, 27'h40_0000 + 27'(256 * plane), 18'd1024, 10'd240);
+    end
+    ring_write(REG_CTRL, 32'hE);
+    start_display(600, 0);
+    while (display_hpos != H_TOTAL - 300) begin
+      @(posedge pix_clk);
+    end
+    tail_plane = 0;
+    tail_line = wrap_line(display_line + 1);
+    tail_bank = 13;
+    tail_reads = 0;
+    tail_urgent_reads = 0;
+    tail_watch = 1'b1;
+    ring_write(REG_CTRL, 32'hF);
+    wait_line_start(wrap_line(tail_line + 1));
+    wait_lines(0.05);
+
+    if (tail_reads != 32) begin
+      fail($sformatf("%0d RDs of plane 0 line %0d to bank %0d, 32 were due", tail_reads, tail_line, tail_bank));
+    end
+    if (tail_urgent_reads < 2) begin
+      fail($sformatf("only %0d RDs of the tail in bank %0d were marked urgent", tail_urgent_reads, tail_bank));
+      spacing = 99.0;
+    end else begin
+      spacing = real'(tail_last - tail_first) / real'(tail_urgent_reads - 1);
+    end
+    $display("INFO %s: from the enable to the tail's last RD, %0d RDs of other lines (%0d urgent) and %0d refused offers; %0d bursts of other lines in credit unread at the tail's first urgent RD",
+             test_name, tail_other_reads, tail_other_urgent, tail_refusals, tail_others_unread);
+    $display("INFO %s: plane 0 line %0d: %0d urgent RDs in bank %0d from cycle %0d to %0d, at most %0d cycles apart",
+             test_name, tail_line, tail_urgent_reads, tail_bank, tail_first, tail_last, tail_widest);
+    $display("FIGURE tail_read_spacing %0.2f", spacing);
+    if (tail_refusals == 0 || tail_others_unread == 0) begin
+      fail("the port was never full of other lines' reads while the tail waited");
+    end
+    if (spacing > TAIL_SPACING_BOUND) begin
+      fail($sformatf("the tail's RDs in bank %0d came %0.2f cycles apart on average, more than %0.1f", tail_bank, spacing, TAIL_SPACING_BOUND));
+    end
+    tail_watch = 1'b0;
+    tail_bank = -1;
+  endtask
+
   // Every register through the ring: reset values, masks, errors and retries
   task automatic run_registers();
     logic [11:0] offset;
@@ -2933,6 +3485,9 @@ module dalby_dfs_tb;
       end
       case (test_name)
         "workload": run_workload();
+        "workload_seeds": run_workload_seeds();
+        "tail_bank": run_tail_bank();
+        "late_events": run_late_events();
         "saturation": run_saturation();
         "backpressure": run_backpressure();
         "conflict": run_conflict();
@@ -2959,6 +3514,8 @@ module dalby_dfs_tb;
   function automatic real run_limit(input string name);
     case (name)
       "workload", "startup", "registers", "frame_wrap", "long_core_reset", "ring_reset_sweep": return 60000.0;
+      "workload_seeds": return 8.0 * 60000.0;
+      "late_events": return 60000.0;
       "urgency", "double_restart", "short_core_reset": return 100000.0;
       default: return 45000.0;
     endcase
