@@ -144,3 +144,86 @@ reset-sync-cases: $(RESET_SYNC_RTL) $(RESET_SYNC_TB) $(RESET_SYNC_BAD_PATCH)
 	  echo "reset-sync passed the synchroniser with the asynchronous assertion (see $(RESET_SYNC_DIR)/bad)"; exit 1; \
 	fi; \
 	echo "reset-sync fails the synchroniser with the asynchronous assertion as expected"
+
+# The bench on a copy of the RTL with one patch from tests/cases applied
+CASES_DIR := $(SIM_DIR)/cases
+
+$(CASES_DIR)/%/verilator/$(SIM_TOP): tests/cases/%.patch $(SIM_SOURCES) design.json
+	rm -rf $(CASES_DIR)/$* && mkdir -p $(CASES_DIR)/$*/rtl $(CASES_DIR)/$*/verilator
+	cp $(SIM_RTL) $(CASES_DIR)/$*/rtl/
+	patch -s -d $(CASES_DIR)/$* -p1 < $<
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(SIM_JOBS) \
+	    --top-module $(SIM_TOP) -Mdir $(CASES_DIR)/$*/verilator/obj -o $(abspath $@) \
+	    $(addprefix $(CASES_DIR)/$*/,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH) > $(CASES_DIR)/$*/verilator/build.log 2>&1 || \
+	    { grep -E '^%Error' $(CASES_DIR)/$*/verilator/build.log | head -20; exit 1; }
+
+# One run of a patched copy that must fail with a given message: case,
+# plusargs, pattern
+define bench_case_fails
+log=$(CASES_DIR)/$(1)/run.log; \
+timeout $(SIM_TIMEOUT) $(CASES_DIR)/$(1)/verilator/$(SIM_TOP) $(2) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E '%Error|^ERROR|BENCH FAIL' $$log; then \
+  echo "$(2) passed the RTL with tests/cases/$(1).patch (see $$log)"; exit 1; \
+fi; \
+if ! grep -q -E '$(3)' $$log; then \
+  echo "$(2) failed the RTL with tests/cases/$(1).patch, but not as expected (see $$log)"; exit 1; \
+fi; \
+grep -m 1 -E '$(3)' $$log | sed 's/.*Assertion failed in [^:]*: //' | cut -c 1-200
+endef
+
+# The workload run over seeds 1 to SWEEP_SEEDS, outside CI. Any seed that
+# misses a deadline, fails, crashes or times out fails the sweep. The cases
+# target sweeps seeds 1 to 60 of a copy of the RTL with
+# tests/cases/generator_order_bad.patch applied (the generator's line order
+# across planes taken out) and passes only if that sweep fails with seeds 42
+# and 46 among its misses, and if workload_seeds fails on that copy too.
+SWEEP_SEEDS ?= 400
+SWEEP_JOBS ?= 6
+SWEEP_DIR := $(SIM_DIR)/sweep
+SWEEP_BAD := generator_order_bad
+SWEEP_BAD_SEEDS ?= 60
+
+.PHONY: workload-sweep workload-sweep-cases tail-bank-cases
+workload-sweep: $(VERILATOR_BIN)
+	$(SIM_PYTHON) scripts/workload_sweep.py --bench $(VERILATOR_BIN) --seeds $(SWEEP_SEEDS) --jobs $(SWEEP_JOBS) \
+	    --period $(SIM_PERIOD) --rtl "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl || echo ' with changes')" \
+	    --out $(SWEEP_DIR)/rtl
+
+workload-sweep-cases: $(CASES_DIR)/$(SWEEP_BAD)/verilator/$(SIM_TOP)
+	@if $(SIM_PYTHON) scripts/workload_sweep.py --bench $< --seeds $(SWEEP_BAD_SEEDS) --jobs $(SWEEP_JOBS) \
+	    --period $(SIM_PERIOD) --rtl "$$(git rev-parse --short HEAD) with tests/cases/$(SWEEP_BAD).patch" \
+	    --out $(SWEEP_DIR)/$(SWEEP_BAD); then \
+	  echo "workload-sweep passed the RTL with tests/cases/$(SWEEP_BAD).patch (see $(SWEEP_DIR)/$(SWEEP_BAD))"; exit 1; \
+	fi; \
+	for seed in 42 46; do \
+	  if ! grep -q "^  seed $$seed: missed deadline" $(SWEEP_DIR)/$(SWEEP_BAD)/result.txt; then \
+	    echo "workload-sweep did not report seed $$seed as a miss on the RTL with tests/cases/$(SWEEP_BAD).patch"; exit 1; \
+	  fi; \
+	done; \
+	$(call bench_case_fails,$(SWEEP_BAD),+test=workload_seeds,workload_seeds 42: plane 3 line 0: deadline passed); \
+	echo "workload-sweep and workload_seeds fail the RTL with tests/cases/$(SWEEP_BAD).patch as expected"
+
+# The tail_bank run on a copy of the RTL without the read hold of urgent
+# lines (tests/cases/read_hold_bad.patch) must fail on the tail's spacing
+tail-bank-cases: $(CASES_DIR)/read_hold_bad/verilator/$(SIM_TOP)
+	@$(call bench_case_fails,read_hold_bad,+test=tail_bank,tail_bank: (the tail.s RDs in bank 13 came|plane 0 line 601: deadline passed)); \
+	echo "tail_bank fails the RTL without the read hold as expected"
+
+# The late_events run with a controller that reports only the commands it
+# fixed up (tests/cases/stale_report_missing.args) must fail on the R15
+# fault, a command of ours outside every fix-up window that reaches a bank
+# in another state than the block's (tests/cases/stale_report_missing.expected)
+STALE_REPORT_CASE := tests/cases/stale_report_missing
+
+.PHONY: late-events-cases
+late-events-cases: $(VERILATOR_BIN) $(STALE_REPORT_CASE).args $(STALE_REPORT_CASE).expected
+	@mkdir -p $(SIM_DIR)/cases; log=$(SIM_DIR)/cases/stale_report_missing.log; \
+	timeout $(SIM_TIMEOUT) $(VERILATOR_BIN) $$(cat $(STALE_REPORT_CASE).args) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E '%Error|^ERROR|BENCH FAIL' $$log; then \
+	  echo "late_events passed without the reports of possibly stale commands (see $$log)"; exit 1; \
+	fi; \
+	if ! grep -q -E -f $(STALE_REPORT_CASE).expected $$log; then \
+	  echo "late_events failed without the reports, but not on the R15 fault (see $$log)"; exit 1; \
+	fi; \
+	grep -m 1 -o -E -f $(STALE_REPORT_CASE).expected $$log; \
+	echo "late_events fails without the reports of possibly stale commands as expected"
