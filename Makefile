@@ -35,9 +35,9 @@ early-synth: $(SYNTH_NETLIST)
 SIGNOFF_ARGS ?=
 
 signoff: all gds
-	$(MAKE) layout-check-final
+	$(MAKE) layout-check-final vt-mix-routed
 	$(MAKE) scan-shift reset-x reset-x-routed
-	$(MAKE) views
+	$(MAKE) views abstract-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Continuous integration: the sign-off command on the RTL and bench, the unit
