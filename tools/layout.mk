@@ -200,3 +200,8 @@ picture-final: $(LAYOUT_DIR)/final.def
 	  LAYOUT_IMAGE=$(layout_results)/final.png LAYOUT_ROUTED=1 \
 	  openroad -no_splash -exit $(CURDIR)/scripts/layout_picture.tcl > $(layout_results)/logs/picture_final.log 2>&1
 	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 64 runs/final.png
+
+# Vt share of the routed netlist, after the tree and the repairs on routed wires
+.PHONY: vt-mix-routed
+vt-mix-routed: $(LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/vt_mix.py $(LAYOUT_DIR)/6_final.v
