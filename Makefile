@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/layout.mk
 include tools/views.mk
 include tools/abstract.mk
+include tools/handoff.mk
 include tools/sim.mk
 include tools/latency.mk
 include tools/dft.mk

@@ -8,6 +8,9 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test inputs
+# Functional use holds scan_en and test_mode low. The layout constraints read
+# this file with set_case_analysis turned off, so that synthesis and layout
+# still time the scan shift paths and repair their hold.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -340,13 +340,18 @@ file                              content
                                   taps and fillers
 ``dalby_dfs_pg.v``                the same with VDD and VSS, and with every
                                   instance, taps and fillers included
-``dalby_dfs_func.sdc``            functional constraints
-``dalby_dfs_shift.sdc``           scan shift constraints
+``dalby_dfs_func_slow.sdc`` and   stand-alone constraints of the functional
+so on                             mode, one file a corner
+``dalby_dfs_shift_slow.sdc`` and  stand-alone constraints of scan shift, one
+so on                             file a corner
 ``dalby_dfs_scan_chains.tsv``     length, clock and polarity of each chain,
                                   traced from the final layout
 ``setup_platform.py``             the script that removes M8, M9, their vias
                                   and the Pad layer from the installed kit
+``setup_platform.txt``            how to run it
 ``README.rst``                    these notes
+``MANIFEST.tsv``                  size and SHA-256 of every file (hand-off
+                                  folder only)
 ================================= ==============================================
 
 Each corner is written in a session of its own, with only that corner's cell
@@ -361,17 +366,23 @@ model, so the three SPEF files carry the same parasitics and the corners
 differ in the cells alone. Each session reports its worst slack in its log.
 
 The models are written from ``constraints/dalby_dfs_views.sdc``, which reads
-the functional constraints with ``set_driving_cell`` turned off. A driving
-cell on a clock port can be counted into every arc of a model, about 25 ps,
-and hold at the top level then looks better than flat timing shows. The
-views SDC keeps the models free of it whatever the tool version. The top
-level times its own drivers. The functional file itself stays as it is,
-because synthesis, the layout flow and sign-off read it.
+the layout constraints (``scan_en`` and ``test_mode`` free, so the scan arcs
+stay in the model) with ``set_driving_cell`` turned off. A driving cell on a
+clock port can be counted into every arc of a model, about 25 ps, and hold at
+the top level then looks better than flat timing shows. The top level times
+its own drivers.
 
-The two SDC files are copies of the project's constraints. They count the
-port budgets from the mean clock arrival of the port registers, and take
-``at_mean_arrival`` for that from ``/opt/signoff/sdc.tcl``, which the top
-level needs as well to read them.
+The project's own constraints count the port budgets from the mean clock
+arrival of the port registers through a helper of the sign-off tool. The
+hand-off SDC files stand alone instead: ``make handoff`` writes them with
+``scripts/write_handoff_sdc.py`` from the delivered netlist and each corner's
+SPEF and Liberty, with every budget given against the port register clock
+pin whose arrival is the mean (``-reference_pin``). That pin differs by
+corner and mode, so there are six files. Each reads in OpenSTA with the
+delivered netlist, SPEF and Liberty without a warning, and gives every port
+the slack of the sign-off constraints within 1 ps
+(``scripts/check_handoff_sdc.py``, described in the Dalby-DFS specification,
+section "Hand-off constraints").
 
 The check at the end of ``make views`` (``scripts/check_views.py``) fails
 when a view is missing or empty. It also requires the following:

@@ -276,3 +276,75 @@ entries adds about 5,600 instances and 650 flops. SLVT stays well under its
 limit of 28% of instances, which ``scripts/vt_mix.py`` checks on every
 netlist that synthesis writes. At depth 32 the standard cells take
 6,738 um2, close to the plan's first estimate of 6,600 um2.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off constraints can't be given to the top level as they are. They
+source ``/opt/signoff/sdc.tcl`` and take the reference of every port budget
+from its ``at_mean_arrival``, which names the register clock pin nearest the
+clock's mean arrival once the tree is built. The top level has neither. We
+therefore deliver stand-alone files, one for each mode and corner
+(``dalby_dfs_func_slow.sdc``, ``dalby_dfs_shift_fast.sdc`` and so on).
+``make views`` writes them with ``scripts/write_handoff_sdc.py``, and
+``make handoff`` copies them with the other views into
+``build/handoff/dalby_dfs``.
+
+The generator runs in OpenROAD on the delivered netlist and the SPEF and
+Liberty files of one corner, with the cell and SRAM LEFs read so that the SRAM
+clock pins stay out of the mean, as they do in sign-off. It runs the sign-off
+file statement by statement. Comments and constraints are copied, Tcl
+variables are written out as the ports and pins they hold, and the sourced
+file becomes a plain ``set_propagated_clock [all_clocks]``. Every budget keeps
+its ``-reference_pin``, now naming the pin itself, for example
+``-reference_pin [get_pins {u_pix_capture.port_line[8]$_DFF_P_/CLK}]``, with
+the mean arrival in a comment above it. The pin nearest the mean is often a
+different one at each corner and in each mode, and it changes with every
+layout. This is why there is one file for each mode and corner, and why the
+files are regenerated for a new layout and never edited. Note that sign-off
+extracts the layout again and can pick other registers near the mean than the
+delivered SPEF gives. The files follow the delivered SPEF. The first lines of
+each file name the generator, the constraints and the routed DEF with their
+SHA-256, and the SPEF of the corner.
+
+``scripts/check_handoff_sdc.py``, which ``make handoff`` runs, checks each
+file in two steps. It reads the file alone in OpenSTA with the delivered
+netlist, SPEF and Liberty, and fails on any warning or error while reading.
+Only STA 1212, which the ASAP7 libraries give for a timing group on an output
+pin, is left out. It then times the same netlist and SPEF once with the
+hand-off file and once with the files that sign-off reads for the mode (from
+``signoff/dalby_dfs.toml``), with a built tree and propagated clocks, and it
+compares the worst setup and hold slack of every port, which is that of the
+worst path starting at an input or ending at an output. A clock port, and a
+port that case analysis holds constant, has no such path. Both runs have
+recovery, removal and clock-gating checks on, and each writes a table of port
+slacks beside its log.
+
+============================== ==============================================
+result                         the check fails when
+============================== ==============================================
+file                           the file is missing
+standalone                     the header is missing, or the file sources a
+                               file, names an arrival procedure or reads the
+                               environment
+read                           OpenSTA warns or stops while reading
+signoff                        the sign-off constraints can't be timed
+setup, hold                    a port's slacks differ by more than 1 ps, or
+                               a port has a slack in one run only
+============================== ==============================================
+
+Both runs time with OpenSTA, so a correct file matches to the last digit.
+The 1 ps tolerance only leaves room for rounding, while a lost budget,
+exception or case analysis moves some port by far more. The bad case
+(``make handoff-check-cases``) applies ``tests/cases/handoff_sdc_bad.sed`` to
+the functional file of the slow corner. It adds a stray ``source`` of the
+arrival procedures and moves the setup budget of ``mc_cmd_ready`` from 445 ps
+to 450 ps, and the check must fail exactly ``standalone`` and ``setup``, as
+listed in ``tests/cases/handoff_sdc_bad.expected``. The views check also
+requires every hand-off file to be present, to begin with the generated
+header, to source nothing and to name no arrival procedure or environment
+variable.
+
+The hand-off files keep the block's own boundary, a ``BUFx2_ASAP7_75t_L`` on
+every input and 5 fF on every output, so that they reproduce the slacks of
+sign-off. They belong to the netlist and SPEF of the same layout.
