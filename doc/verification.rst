@@ -667,8 +667,10 @@ its three figures, crashes or runs out of time, and any miss fails the
 target. It runs outside CI.
 
 The target ``workload-sweep-cases`` sweeps seeds 1 to 60 on a copy of the
-RTL with ``tests/cases/generator_order_bad.patch`` applied, which takes the
-line order across planes out of the generator. It passes only if that sweep
+RTL with ``tests/cases/deadline_fix_bad.patch`` applied, which puts back the
+generator and the sequencer of commit cb7c054: no line order across planes,
+and a line's urgency counts only lines whose deadline is not later. It passes
+only if that sweep
 fails with seeds 42 and 46 among its misses, and if ``workload_seeds`` fails
 on the same copy at seed 42.
 
