@@ -174,13 +174,14 @@ endef
 # The workload run over seeds 1 to SWEEP_SEEDS, outside CI. Any seed that
 # misses a deadline, fails, crashes or times out fails the sweep. The cases
 # target sweeps seeds 1 to 60 of a copy of the RTL with
-# tests/cases/generator_order_bad.patch applied (the generator's line order
-# across planes taken out) and passes only if that sweep fails with seeds 42
-# and 46 among its misses, and if workload_seeds fails on that copy too.
+# tests/cases/deadline_fix_bad.patch applied (the generator's line order and
+# the line table's count of earlier-begun lines taken out) and passes only if
+# that sweep fails with seeds 42 and 46 among its misses, and if
+# workload_seeds fails on that copy too.
 SWEEP_SEEDS ?= 400
 SWEEP_JOBS ?= 6
 SWEEP_DIR := $(SIM_DIR)/sweep
-SWEEP_BAD := generator_order_bad
+SWEEP_BAD := deadline_fix_bad
 SWEEP_BAD_SEEDS ?= 60
 
 .PHONY: workload-sweep workload-sweep-cases tail-bank-cases
