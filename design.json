@@ -73,10 +73,10 @@
       "+test=pixel_reset:double_restart",
       "+test=ring_reset:ring_reset_sweep",
       "+test=jump:frame_wrap",
-      "+test=disable",
-      "+test=startup:tail_bank",
+      "+test=disable:reenable",
+      "+test=startup:tail_bank:credit_cut",
       "+test=registers",
-      "+test=urgency"
+      "+test=urgency:late_enable"
     ],
     "timescale": "1ns/1ps"
   },

@@ -16,13 +16,15 @@ wrong.
 bench stops the display with a pixel reset, clears the block with a core
 reset of 30 ns and waits out the ring node's stretch, so B starts as it does
 alone, from registers at their reset values. Sign-off allows twelve runs, so
-the four runs added after the second review, ``ring_reset_sweep``,
-``workload_seeds``, ``late_events`` and ``tail_bank`` follow related runs in
-the list: ``core_reset:short_core_reset:long_core_reset``,
+the runs added since, ``ring_reset_sweep``, ``workload_seeds``,
+``late_events``, ``tail_bank`` and the three runs on planes enabled and
+disabled in mid-frame, follow related runs in the list:
+``core_reset:short_core_reset:long_core_reset``,
 ``pixel_reset:double_restart``, ``ring_reset:ring_reset_sweep``,
 ``jump:frame_wrap``, ``saturation:workload_seeds``,
-``conflict:late_events`` and ``startup:tail_bank``. Each can also be run
-alone.
+``conflict:late_events``, ``disable:reenable``,
+``startup:tail_bank:credit_cut`` and ``urgency:late_enable``. Each can also
+be run alone.
 
 The ``workload_seeds`` run goes further than a fresh start. Before each of
 its seeds it holds all three resets low, stops the three clocks low and puts
@@ -216,7 +218,11 @@ or counted one twice, is off by a whole line period.
 
 Two checks hold the fetch-ahead credit. No plane may read more lines ahead
 of the display than the CREDIT total less one line for every other enabled
-plane (one line more within the last 64 pixel clocks of a line). In the
+plane (one line more within the last 64 pixel clocks of a line). A change of
+the enabled planes can cut that bound while a plane still has lines to read
+that it began under the old one. The bench therefore keeps the largest bound
+of each of the last 32 scanout lines and also accepts a line up to one more
+than that bound ahead of an earlier scanout line. In the
 ``disable`` and ``urgency`` runs, at the start of every line in a steady stretch,
 the enabled planes together must have read at least the CREDIT total ahead
 of the line that just ended. This fails when a disabled plane keeps credit
@@ -224,15 +230,20 @@ of the line that just ended. This fails when a disabled plane keeps credit
 move takes credit from two planes at once.
 
 The bench also keeps its own copy of every plane's credit, split and moved
-as the interface describes, only to measure ``cycles_per_read``.
+as the interface describes from the fill levels that it drives. It uses the
+copy to measure ``cycles_per_read`` and to bound the lines that may have
+begun before another (below), and checks it against nothing else.
 
 Urgent bit
 ~~~~~~~~~~
 
 Bit 1 of a command says whether its line was urgent when the command was
-picked, by the rule under Order of service in the interface. The bench
-judges the bit at the command's first offer, but only where nothing hidden
-inside the block could change the answer. It works with these bounds:
+picked, by the rule of the Dalby-DFS specification (section Classes). A
+line's read count takes every line in the table whose deadline is not later
+and every line that began before it, and a line is also urgent while a line
+that began after it, with a deadline not later, is urgent. The bench judges
+the bit at the command's first offer, but only where nothing hidden inside
+the block could change the answer. It works with these bounds:
 
 * Slack: cycles from the offer to the line's true deadline, taken from the
   display's own timing, less GUARD. The block's estimate may differ by 32
@@ -241,19 +252,74 @@ inside the block could change the answer. It works with these bounds:
   four commands are under way between pick and transfer) and at least two
   cycles before the offer, and the line's class may be 21 cycles older than
   the pick, for which the bench allows 24.
-* Reads due: every RD carries its line's deadline field, so the bench counts
-  the same lines as the block, including the same line of another plane
-  only when its field is not later. The least count takes the lines seen
-  before the earliest decision time, less six commands under way. The most
-  adds every other line of the restart in full and one read for each cycle
-  of the span.
+* Least count: every RD carries its line's deadline field, so the bench
+  counts the lines seen before the earliest decision time whose field is not
+  later, less six commands under way. A line of another plane further ahead
+  counts too when its first RD came before this plane's enable or restart,
+  because it then surely began first.
+* Most count: every line at the same distance ahead of the display or
+  nearer, whatever its field, every line of another plane that may have
+  begun before this one, and one read for each cycle of the span. A line
+  not yet seen counts in full.
+
+The bench cannot see a line begin, so it works from line order (Dalby-DFS
+specification, section Descriptor generation). A plane begins a line beyond
+another plane's next line only while that plane is out of credit, disabled
+or waiting for its restart. For each of the last 32 scanout lines the bench
+keeps the least and the most credit that each plane held, from its own copy
+of the split and the moves. The block's scan line may lead or lag the
+display by a few pixel clocks, so a sample within 100 pixel clocks of a line
+change counts for both lines. A plane counts as waiting for 270 cycles after
+it is enabled or restarted while another plane runs from an earlier start.
+Planes restarted by one snapshot are released together. A line of plane q
+at distance m may then have begun before a line of plane p at distance d if,
+for some kept scan line s, d - s is more than the least credit of p and
+m - s is no more than the most credit of q (distances counted from the
+display). With credits of 5 and 3, for example, plane 0 may begin line
+D + 5 while plane 3 waits at D + 4, so the count of plane 3's line D + 4
+takes plane 0's line D + 5.
 
 A command must be marked urgent when the largest slack is less than the
 read interval times the least count plus the margin. It must not be marked
-when the smallest slack is more than that sum with the most count. Commands
-in between, and those within 400 cycles of a restart, a change of CTRL or a
-write to SCHED, are not judged. In the ``urgency`` run about 3,400 commands
-have to be urgent and 3,000 must not be.
+when the smallest slack is more than that sum with the most count, and when
+no line of another plane at the same or a smaller distance that may have
+begun after it may be urgent by its own most count and slack. Urgency passed
+from line to line rests on a class up to 24 cycles older at each step. A
+plane's own lines begin in deadline order, so such a chain holds each other
+plane at most once, and the span of those lines grows by 3 x 24 cycles.
+Commands in between, and those within 400 cycles of a restart, a change of
+CTRL or a write to SCHED, are not judged.
+
+The lines that may have begun earlier cost judged commands where the
+planes' credits differ or a plane joins late. The table gives the commands
+judged in each entry of the plusargs list with the bounds before and after
+the rule counted earlier-begun lines, on the same RTL. Before, ``startup``,
+``urgency`` and ``double_restart`` failed on commands marked urgent that the
+old most count excluded.
+
+=============================================== ============== ==============
+entry                                           had to be      could not be
+                                                urgent, before urgent, before
+                                                / after        / after
+=============================================== ============== ==============
+``workload``                                    0 / 0          7,062 / 7,062
+``saturation``                                  0 / 0          3,491 / 3,491
+``backpressure``                                0 / 0          4,170 / 4,159
+``conflict``                                    0 / 0          3,718 / 3,718
+``core_reset:short_core_reset:long_core_reset`` 508 / 508      12,785 / 11,052
+``pixel_reset:double_restart``                  3,570 / 3,570  38,527 / 34,765
+``ring_reset:ring_reset_sweep``                 0 / 0          3,746 / 3,746
+``jump:frame_wrap``                             0 / 0          17,203 / 17,138
+``disable`` (now with ``reenable``)             0 / 0          3,627 / 9,404
+``startup`` (now with ``credit_cut``)           0 / 0          8,937 / 9,831
+``registers``                                   0 / 0          116 / 116
+``urgency`` (now with ``late_enable``)          3,567 / 3,567  3,170 / 9,621
+=============================================== ============== ==============
+
+Alone, ``disable``, ``startup`` and ``urgency`` now judge 3,545, 4,565 and
+1,247 commands that could not be urgent. In ``urgency`` the credit moves at
+every blanking interval, so most lines have some plane that may have run
+ahead of them.
 
 Register ring host
 ------------------
@@ -460,6 +526,32 @@ Runs
        133rd core edge after the pin rises), the written value if it fell
        two or more cycles after, either in between; never another value
      - R8, R17
+   * - ``reenable``
+     - After ``disable``. Four planes at the workload's layout with CREDIT
+       8 and at most one RD in four cycles, from line 200. Plane 1 is
+       disabled in line 201 and enabled again in line 205, after the
+       deadlines of every line it began before.
+     - from the enable on, every RD of plane 1 is of a line after the
+       display's and carries the new epoch, so no line up to the snapshot's
+       is fetched and no line begun from the old position is issued
+     -
+   * - ``credit_cut``
+     - After ``startup``. Plane 0 alone with CREDIT 8 from line 100, at
+       most one RD in four cycles. Planes 1 to 3 are enabled just after the
+       start of line 104, which cuts the lead bound from 8 lines to 5 while
+       plane 0 still reads line 112.
+     - lines begun under the larger bound are read without a lead failure,
+       deadlines of all four planes
+     -
+   * - ``late_enable``
+     - After ``urgency``. Four planes at the workload's layout with CREDIT
+       12 and at most one RD in four cycles. Planes 0 to 2 start at line 100
+       with four lines of credit each, and plane 3 is enabled just after
+       the start of line 104. The split leaves three lines a plane, so
+       plane 3 begins its first lines behind later lines of the others.
+     - every deadline, plane 3's line 105 included, and the urgent bit
+       with earlier-begun lines counted
+     -
    * - common
      - every run
      - bank rules at transfer, port stability, every burst exactly once,
@@ -471,7 +563,7 @@ Rows R12 to R14 concern the floorplan, placement and timing and are covered
 by the layout runs, not by the bench.
 
 The ``urgency`` run is the twelfth entry of the plusargs list
-(``+test=urgency``). Its margins are chosen so that lines cross the
+(``+test=urgency:late_enable``). Its margins are chosen so that lines cross the
 urgency limit while their reads are being picked, where a wrong sum of
 reads or a lost urgent bit shows.
 
@@ -730,6 +822,51 @@ recent-row answer lost, write enable of  RECENT case, ``registers``
 way 0 inverted
 ======================================== ======================================
 
+Once urgency counted the lines that began earlier, we ran the list on copies
+of the RTL with one change each to the urgency logic or to what the urgent
+bit depends on. The changes were made by hand and need not match the draw's
+mutants of the same name.
+
+=============================================== ===============================
+change to the copy                              entries that fail, and on what
+=============================================== ===============================
+urgent bit always 0                             ``core_reset``, ``urgency`` and
+                                                ``double_restart``, bit not set
+urgent bit always 1                             all twelve, bit set
+reads of the upper line-table slots counted     six, ``urgency`` and
+256 too high                                    ``late_enable`` among them, bit
+                                                set
+slot 5 never freed                              ``double_restart``, bit set
+slots 2 and 9 out of deadline order             ``double_restart``, bit set,
+                                                and ``late_enable``, plane 3's
+                                                line 105 late
+bit 1 of every slot's line stuck at 1           all twelve, deadline fields,
+                                                bit set and missed deadlines
+hpos bit 11 of the snapshot inverted            all twelve, deadline fields
+                                                first
+lines that began earlier left out of the count  ``late_enable``, plane 3's line
+                                                105 late by 30 bursts
+urgency no longer passed to earlier-begun lines ``late_enable``, plane 3's line
+                                                105 late by 32 bursts
+sequencer from before either rule               ``late_enable``, plane 3's line
+                                                105 late by 32 bursts
+plane 0 keeping its whole credit at a split     ``credit_cut`` (line 114 with
+                                                the display at 106, lead bound
+                                                5), ``startup``
+=============================================== ===============================
+
+The urgent bit alone does not show the two new rules missing. Their effect
+on the bit is an urgent mark that the least count cannot require, so only the
+deadline of ``late_enable`` catches them.
+
+With this bench and the current RTL a sign-off mutant run of the default
+draw catches 24 of 30 mutants over all modules, below the 26 required.
+Mutants 17 (bit 8 of an upper slot's reads stuck at 1 in the sum) and 19
+(the load condition of a slot's reads stuck at 1) survive besides those
+listed below. Mutant 17 is a change of the kind that the urgent bit caught in
+``urgency`` with the old most count. The wider most count judges fewer
+commands there and no longer excludes the ones that show it.
+
 These mutants survive, and no short test reaches them (numbers of the
 default draw on the current RTL):
 
@@ -795,7 +932,13 @@ What is not checked
   frame ends quickly, but the scoreboard tells lines by their number within
   half a frame and the display model has 4K60 lines.
 * Which plane gives and which receives credit at a blanking interval is not
-  checked. Only the sum and the bound above are.
+  checked. Only the sum and the bound above are. A move that the block makes
+  differently from the bench's copy would leave the most count of the urgent
+  bit too low for a line, and could fail a correct block.
+* A line begun from a plane's old position in the cycle it is enabled again
+  can't be seen at the ports unless one of its RDs is issued. The
+  ``reenable`` run passes on the RTL from before that was fixed, because the
+  restart dropped the line's descriptors before any RD of it was picked.
 * Registers are written only while the planes they affect are disabled,
   apart from SCHED in the ``urgency`` run.
 * A best-effort ACT is checked only in the directed case of the

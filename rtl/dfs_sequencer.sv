@@ -280,8 +280,10 @@ module dfs_sequencer
   // record. Lines that began earlier count because their descriptors can sit
   // ahead of the line's own in a ring even with a later deadline (a plane
   // enabled or restarted while others run ahead, or the same line's deadlines
-  // a cycle apart across planes). For the same reason a line is also urgent
-  // while a later-begun line with a deadline not later is urgent.
+  // a cycle apart across planes). For the same reason a line is also in
+  // credit while a later-begun line with a deadline not later is urgent, so
+  // that its entries, which may block that line in a ring, are served even
+  // after a credit cut.
   logic [3:0]           eval_index;
   logic                 eval_a_valid;
   logic                 eval_a_inherit;
@@ -409,8 +411,8 @@ module dfs_sequencer
 
       class_valid <= eval_d_valid && !(start_accept && start_slot == eval_d_slot);
       class_slot <= eval_d_slot;
-      class_urgent <= eval_urgent || eval_d_inherit;
-      class_credit <= eval_d_credit;
+      class_urgent <= eval_urgent;
+      class_credit <= eval_d_credit || eval_d_inherit;
     end
   end
 

@@ -895,7 +895,8 @@ module dalby_dfs_tb;
     end
     if (segment_state[plane][seg] == SEGMENT_ACTIVE) begin
       ahead = wrap_line(line - display_line);
-      if (ahead <= V_TOTAL / 2) begin
+      // A line begun under an earlier, larger credit may come after a cut
+      if (ahead <= V_TOTAL / 2 && ahead > earlier_lead()) begin
         if (ahead > lead_bound() + 1 || (ahead == lead_bound() + 1 && display_hpos < H_TOTAL - 64)) begin
           fail($sformatf("RD of plane %0d line %0d while the display is at line %0d: more than %0d lines ahead", plane, line, display_line, lead_bound()));
         end
@@ -999,12 +1000,177 @@ module dalby_dfs_tb;
   int urgent_excluded = 0;
   bit urgency_hold = 1'b0;
 
+  // Credit history, one entry per scanout line modulo 32: the least and the
+  // most credit that each plane held while the block's scan line may have
+  // been that line. A plane within HOLD_CYCLES of its enable or restart may
+  // still wait for its restart and holds back no other plane, so its least
+  // credit is taken as -1. The block's scan line can lead or lag the
+  // display by a few pixel clocks, so each sample also goes to the lines
+  // 100 pixel clocks either side.
+  localparam int HOLD_CYCLES = 270;
+  localparam int HISTORY_LINES = 32;
+
+  int history_line [HISTORY_LINES];
+  int history_low [HISTORY_LINES][4];
+  int history_high [HISTORY_LINES][4];
+  int history_lead [HISTORY_LINES];
+  int history_version = 0;
+  int history_display = -1;
+
+  // reach[blocked][runner][d]: the furthest distance ahead of the display
+  // of a line of the runner that may have begun before the blocked plane's
+  // line at distance d
+  int reach [4][4][HISTORY_LINES + 1];
+  int reach_version = -1;
+  int reach_display = -1;
+
+  initial begin
+    for (int entry = 0; entry < HISTORY_LINES; entry++) begin
+      history_line[entry] = -1;
+    end
+  end
+
+  // Planes that restart at one snapshot are released together, so a plane
+  // counts as held only while another enabled plane runs from an earlier
+  // start
+  function automatic bit held(input int plane);
+    int started;
+    if (!enabled[plane] || segment_current[plane] < 0) begin
+      return 1'b0;
+    end
+    started = segment_started[plane][segment_current[plane] & 3];
+    if (cycle - started >= HOLD_CYCLES) begin
+      return 1'b0;
+    end
+    for (int other = 0; other < 4; other++) begin
+      if (other != plane && enabled[other] && segment_current[other] >= 0
+          && segment_started[other][segment_current[other] & 3] < started) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void note_credit(input int line);
+    int entry = line % HISTORY_LINES;
+    int low;
+    if (history_line[entry] != line) begin
+      history_line[entry] = line;
+      history_lead[entry] = -1;
+      for (int plane = 0; plane < 4; plane++) begin
+        history_low[entry][plane] = 1000;
+        history_high[entry][plane] = -1;
+      end
+      history_version++;
+    end
+    for (int plane = 0; plane < 4; plane++) begin
+      low = plane_credit[plane];
+      if (held(plane)) begin
+        low = -1;
+      end
+      if (low < history_low[entry][plane]) begin
+        history_low[entry][plane] = low;
+        history_version++;
+      end
+      if (plane_credit[plane] > history_high[entry][plane]) begin
+        history_high[entry][plane] = plane_credit[plane];
+        history_version++;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (display_running && pix_rst_n) begin
+      // A position change starts the history again
+      if (history_display >= 0 && display_line != history_display && display_line != wrap_line(history_display + 1)) begin
+        for (int entry = 0; entry < HISTORY_LINES; entry++) begin
+          history_line[entry] = -1;
+        end
+        history_version++;
+      end
+      history_display = display_line;
+      note_credit(line_after(-100));
+      note_credit(display_line);
+      note_credit(line_after(100));
+
+      // Lead bound on the display's own line only
+      if (lead_bound() > history_lead[display_line % HISTORY_LINES]) begin
+        history_lead[display_line % HISTORY_LINES] = lead_bound();
+      end
+    end
+  end
+
+  // Signed distance of a history line from the display, or a large number
+  // for an entry out of use
+  function automatic int history_distance(input int entry);
+    int distance;
+    if (history_line[entry] < 0) begin
+      return 1000;
+    end
+    distance = wrap_line(history_line[entry] - display_line);
+    return (distance > V_TOTAL / 2) ? distance - V_TOTAL : distance;
+  endfunction
+
+  // A line of the runner may begin before one of the blocked plane only
+  // while the blocked plane is out of credit for it or waits for a restart
+  // (line order, Dalby-DFS specification, section Descriptor generation)
+  function automatic void update_reach();
+    int scan;
+    if (reach_version == history_version && reach_display == display_line) begin
+      return;
+    end
+    reach_version = history_version;
+    reach_display = display_line;
+    for (int blocked = 0; blocked < 4; blocked++) begin
+      for (int runner = 0; runner < 4; runner++) begin
+        for (int distance = 0; distance <= HISTORY_LINES; distance++) begin
+          reach[blocked][runner][distance] = -1000;
+        end
+      end
+    end
+    for (int entry = 0; entry < HISTORY_LINES; entry++) begin
+      scan = history_distance(entry);
+      if (scan < -HISTORY_LINES || scan > 1) begin
+        continue;
+      end
+      for (int blocked = 0; blocked < 4; blocked++) begin
+        for (int runner = 0; runner < 4; runner++) begin
+          if (runner == blocked) begin
+            continue;
+          end
+          for (int distance = (scan + history_low[entry][blocked] + 1 < 0) ? 0 : scan + history_low[entry][blocked] + 1;
+               distance <= HISTORY_LINES; distance++) begin
+            if (scan + history_high[entry][runner] > reach[blocked][runner][distance]) begin
+              reach[blocked][runner][distance] = scan + history_high[entry][runner];
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // The furthest line ahead of the display that a plane may have begun
+  // under an earlier, larger lead bound (one line more at the end of a line)
+  function automatic int earlier_lead();
+    int scan;
+    int furthest = -1000;
+    for (int entry = 0; entry < HISTORY_LINES; entry++) begin
+      scan = history_distance(entry);
+      if (scan < 0 && scan >= -HISTORY_LINES && history_lead[entry] >= 0 && scan + history_lead[entry] + 1 > furthest) begin
+        furthest = scan + history_lead[entry] + 1;
+      end
+    end
+    return furthest;
+  endfunction
+
   // Reads of a plane's line in its current restart that count towards the
   // urgency of a line with the given deadline field. A line the bench has
-  // seen a RD of counts when its own deadline field is not later, and
-  // only if it was seen by the given cycle. Any other line of the restart
-  // counts in full when unseen is set, because its deadline is unknown.
-  function automatic int reads_due(input int plane, input int line, input logic [18:0] deadline, input int seen_by, input bit unseen);
+  // seen a RD of counts when its own deadline field is not later (or in
+  // any case with every set), and only if it was seen by the given cycle.
+  // Any other line of the restart counts in full when unseen is set,
+  // because its deadline is unknown.
+  function automatic int reads_due(input int plane, input int line, input logic [18:0] deadline, input int seen_by, input bit unseen,
+                                   input bit every = 1'b0);
     int id = segment_current[plane];
     int seg;
     int distance;
@@ -1027,12 +1193,29 @@ module dalby_dfs_tb;
     slot = line % 32;
     if (line_valid[plane][seg][slot] && line_segment[plane][seg][slot] == id && line_number[plane][seg][slot] == line) begin
       later = line_block_deadline[plane][seg][slot] - deadline;
-      if ((later != 19'd0 && !later[18]) || line_created[plane][seg][slot] > seen_by) begin
+      if ((!every && later != 19'd0 && !later[18]) || line_created[plane][seg][slot] > seen_by) begin
         return 0;
       end
       return segment_width[plane][seg] - line_count[plane][seg][slot];
     end
     return unseen ? segment_width[plane][seg] : 0;
+  endfunction
+
+  // Whether a line of the plane's current restart may have begun: bursts
+  // still to count, or seen and read to the end
+  function automatic bit line_known(input int plane, input int line);
+    int id = segment_current[plane];
+    int slot = line % 32;
+    if (reads_due(plane, line, 19'd0, cycle, 1'b1, 1'b1) > 0) begin
+      return 1'b1;
+    end
+    return id >= 0 && line_valid[plane][id & 3][slot] && line_segment[plane][id & 3][slot] == id && line_number[plane][id & 3][slot] == line;
+  endfunction
+
+  // Cycles from now to the deadline, less GUARD, of a line at a distance
+  function automatic real slack_at(input int ahead);
+    return ((real'(ahead) * H_TOTAL - display_hpos) * PIX_NS - ($realtime - display_edge_ns)) / core_ns
+           - real'(register(REG_GUARD) & 32'hFFFF);
   endfunction
 
   function automatic void check_urgency(input logic [63:0] command);
@@ -1048,6 +1231,10 @@ module dalby_dfs_tb;
     int  earliest_class;
     int  interval = int'((register(REG_SCHED) >> 16) & 32'hF);
     int  margin = int'(register(REG_SCHED) & 32'hFFFF);
+    int  reads_at [4][HISTORY_LINES + 1];
+    int  group;
+    int  started;
+    bit  candidate [4][HISTORY_LINES + 1];
     real slack;
     bit  required;
     bit  excluded;
@@ -1059,30 +1246,80 @@ module dalby_dfs_tb;
       return;
     end
     ahead = wrap_line(line - display_line);
-    if (ahead > V_TOTAL / 2 || line >= V_ACTIVE) begin
+    if (ahead > HISTORY_LINES || line >= V_ACTIVE) begin
       return;
     end
     earliest_class = earliest_pick - CLASS_AGE;
+    update_reach();
 
     // Cycles from this offer to the deadline as the block estimates it
-    slack = ((real'(ahead) * H_TOTAL - display_hpos) * PIX_NS - ($realtime - display_edge_ns)) / core_ns
-            - real'(register(REG_GUARD) & 32'hFFFF);
+    slack = slack_at(ahead);
 
-    // Reads of every line whose deadline is not later: at least those of
-    // lines that the block surely held when it judged this one, at most
-    // those of every line it may hold
-    for (int other = 0; other <= ahead; other++) begin
+    // Least count: lines whose deadline is not later that the block surely
+    // held when it judged this one, and lines of other planes further ahead
+    // that were read before this plane's restart, so began before this line
+    started = segment_started[plane][id & 3];
+    for (int other = 0; other <= HISTORY_LINES; other++) begin
       for (int plane_index = 0; plane_index < 4; plane_index++) begin
-        lower += reads_due(plane_index, wrap_line(display_line + other), command[20:2], earliest_class, 1'b0);
-        upper += reads_due(plane_index, wrap_line(display_line + other), command[20:2], cycle, 1'b1);
+        if (other <= ahead) begin
+          lower += reads_due(plane_index, wrap_line(display_line + other), command[20:2], earliest_class, 1'b0);
+        end else if (plane_index != plane) begin
+          lower += reads_due(plane_index, wrap_line(display_line + other), 19'd0, (started < earliest_class) ? started - 1 : earliest_class,
+                             1'b0, 1'b1);
+        end
       end
     end
     lower -= UNDER_WAY;
-    upper += cycle - earliest_class;
     own = reads_due(plane, line, command[20:2], earliest_class, 1'b0);
-
     required = own > 0 && slack + real'(cycle - earliest_class) + DEADLINE_TOLERANCE < real'(interval * lower + margin);
+
+    // Most count: every line not further ahead, whatever its deadline
+    // field, and every line of another plane that may have begun earlier
+    for (int other = 0; other <= HISTORY_LINES; other++) begin
+      for (int plane_index = 0; plane_index < 4; plane_index++) begin
+        reads_at[plane_index][other] = reads_due(plane_index, wrap_line(display_line + other), 19'd0, cycle, 1'b1, 1'b1);
+      end
+    end
+    for (int other = 0; other <= HISTORY_LINES; other++) begin
+      for (int plane_index = 0; plane_index < 4; plane_index++) begin
+        if (other <= ahead || (plane_index != plane && other <= reach[plane][plane_index][ahead])) begin
+          upper += reads_at[plane_index][other];
+        end
+      end
+    end
+    upper += cycle - earliest_class;
     excluded = slack + 2.0 - DEADLINE_TOLERANCE > real'(interval * upper + margin);
+
+    // The line is also urgent while a line that may have begun after it,
+    // with a deadline not later, is urgent. Such urgency can pass along a
+    // chain, each step on a class up to CLASS_AGE cycles older. A plane's
+    // lines begin in deadline order, so a chain holds each of the three
+    // other planes at most once.
+    for (int other = 0; other <= ahead; other++) begin
+      for (int plane_index = 0; plane_index < 4; plane_index++) begin
+        candidate[plane_index][other] = plane_index != plane && (other == ahead || ahead <= reach[plane_index][plane][other])
+                                        && line_known(plane_index, wrap_line(display_line + other));
+      end
+    end
+    for (int other = 0; excluded && other <= ahead; other++) begin
+      for (int plane_index = 0; plane_index < 4; plane_index++) begin
+        if (!candidate[plane_index][other]) begin
+          continue;
+        end
+        group = cycle - earliest_class + CLASS_AGE * 3;
+        for (int further = 0; further <= HISTORY_LINES; further++) begin
+          for (int runner = 0; runner < 4; runner++) begin
+            if (further <= other || (runner != plane_index && further <= reach[plane_index][runner][other])) begin
+              group += reads_at[runner][further];
+            end
+          end
+        end
+        if (slack_at(other) + 2.0 - DEADLINE_TOLERANCE <= real'(interval * group + margin)) begin
+          excluded = 1'b0;
+        end
+      end
+    end
+
     if (required) begin
       urgent_required++;
       if (!command[1]) begin
@@ -3077,6 +3314,92 @@ module dalby_dfs_tb;
     tail_bank = -1;
   endtask
 
+  // Plane 3 enabled just after the start of line 104 while planes 0 to 2
+  // run with four lines of credit each. The split leaves three a plane, so
+  // plane 3 begins its first lines behind later lines of the others, and
+  // they must still meet their deadlines.
+  task automatic run_late_enable();
+    rd_limit = 1'b1;
+    bring_up();
+    ring_write(REG_CREDIT, 32'h0010_000C);
+    standard_planes(27'h4_0000, 18'd240);
+    ring_write(REG_CTRL, 32'h7);
+    start_display(100, 0);
+    wait_line_start(104);
+    ring_write(REG_CTRL, 32'hF);
+    wait_line_start(108);
+    wait_lines(0.05);
+    read_counters();
+  endtask
+
+  // Plane 1 disabled in line 201 and enabled again in line 205, after the
+  // deadlines of every line it began before. From the enable on, each RD of
+  // the plane must be of a line after the display's and carry the new epoch.
+  // A RD of a line up to the snapshot's is one the interface does not fetch,
+  // and one of the old epoch is of a stale line begun from the old position.
+  task automatic run_reenable();
+    int  plane = 1;
+    bit  watching = 1'b1;
+    int  watched = 0;
+    bit  was_enabled = 1'b0;
+    rd_limit = 1'b1;
+    bring_up();
+    standard_planes(27'h4_0000, 18'd240);
+    ring_write(REG_CTRL, 32'hF);
+    start_display(200, 0);
+    wait_line_start(201);
+    wait_lines(0.3);
+    ring_write(REG_CTRL, 32'hD);
+    wait_line_start(205);
+    wait_lines(0.3);
+    fork
+      while (watching) begin
+        @(posedge core_clk);
+        if (!was_enabled) begin
+          was_enabled = enabled[plane];
+        end else if (mc_cmd_valid === 1'b1 && mc_cmd_ready && mc_cmd_data[63:62] == CMD_RD && int'(mc_cmd_data[34:33]) == plane) begin
+          int line = int'(mc_cmd_data[32:21]);
+          int ahead = wrap_line(line - display_line);
+          watched++;
+          if (ahead == 0 || ahead > V_TOTAL / 2) begin
+            fail($sformatf("RD of plane %0d line %0d after the plane was enabled again with the display at line %0d, a line not fetched",
+                           plane, line, display_line));
+          end
+          if (int'(mc_cmd_data[0]) != plane_epoch[plane]) begin
+            fail($sformatf("RD of plane %0d line %0d with epoch %0d after the plane was enabled again, a line begun before its restart",
+                           plane, line, mc_cmd_data[0]));
+          end
+        end
+      end
+    join_none
+    ring_write(REG_CTRL, 32'hF);
+    wait_line_start(207);
+    wait_lines(0.05);
+    watching = 1'b0;
+    $display("INFO %s: %0d RDs of plane %0d checked after it was enabled again", test_name, watched, plane);
+    if (watched == 0) begin
+      fail($sformatf("no RD of plane %0d after it was enabled again", plane));
+    end
+  endtask
+
+  // Plane 0 alone with CREDIT 8, then planes 1 to 3 enabled just after the
+  // start of line 104, which cuts its credit to two lines and the lead bound
+  // to five. Plane 0 has just begun line 112, and its RDs after the cut are
+  // legal. No credit moves, so a plane that kept its old credit would run
+  // past the bound a line later.
+  task automatic run_credit_cut();
+    rd_limit = 1'b1;
+    bring_up();
+    ring_write(REG_CREDIT, 32'h00FF_0008);
+    standard_planes(27'h4_0000, 18'd240);
+    ring_write(REG_CTRL, 32'h1);
+    start_display(100, 0);
+    wait_line_start(104);
+    ring_write(REG_CTRL, 32'hF);
+    wait_line_start(108);
+    wait_lines(0.05);
+  endtask
+
   // Every register through the ring: reset values, masks, errors and retries
   task automatic run_registers();
     logic [11:0] offset;
@@ -3500,6 +3823,9 @@ module dalby_dfs_tb;
         "startup": run_startup();
         "registers": run_registers();
         "urgency": run_urgency();
+        "late_enable": run_late_enable();
+        "reenable": run_reenable();
+        "credit_cut": run_credit_cut();
         "frame_wrap": run_frame_wrap();
         "double_restart": run_double_restart();
         "short_core_reset": run_short_core_reset();
@@ -3516,7 +3842,7 @@ module dalby_dfs_tb;
       "workload", "startup", "registers", "frame_wrap", "long_core_reset", "ring_reset_sweep": return 60000.0;
       "workload_seeds": return 8.0 * 60000.0;
       "late_events": return 60000.0;
-      "urgency", "double_restart", "short_core_reset": return 100000.0;
+      "urgency", "double_restart", "short_core_reset", "late_enable", "reenable", "credit_cut": return 100000.0;
       default: return 45000.0;
     endcase
   endfunction
