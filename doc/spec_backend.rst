@@ -73,10 +73,9 @@ A line is urgent when ::
 where reads(i) adds the reads left of every line in the table whose deadline is
 not later than line i's or that began before line i, line i included. The
 difference ``deadline - now`` is taken as a signed 19-bit number, so a line
-past its deadline is urgent. A line is also urgent while a line that began
-after it, with a deadline not later than its own, is urgent. A line is in
-credit when ``(line - scan_line) mod total_lines`` is no more than its plane's
-credit.
+past its deadline is urgent. A line is in credit when ``(line - scan_line) mod
+total_lines`` is no more than its plane's credit, and also while a line that
+began after it, with a deadline not later than its own, is urgent.
 
 The lines that began earlier count because their descriptors sit ahead of line
 i's in the rings. Line order (section Descriptor generation) makes them lines
@@ -88,7 +87,12 @@ on two planes when a snapshot correction falls between their line starts.
 Without the two rules, those earlier entries could hold a ring's window quota
 while urgent reads went elsewhere, or get nothing at all once a credit cut left
 them neither urgent nor in credit, and the descriptor behind them would miss
-its deadline. As an example, take CREDIT 12 with planes 0 to 2 running at four
+its deadline. The second rule gives them credit rather than urgency. Made
+urgent, they competed with the younger line's own reads once its descriptors
+were all in the window: in the ``tail_bank`` run the tail's bank then got one
+RD in 16 cycles and missed with 20 of 32 bursts read. In credit they are
+read whenever no urgent command is ready, and the hold rule keeps them out of
+the port while one is. As an example, take CREDIT 12 with planes 0 to 2 running at four
 lines of credit each and plane 3 enabled at line 104. The credit splits to
 three a plane, the entries of line 108 lose their credit with their banks
 open, and plane 3's line 105 is written behind them. It missed its deadline by
