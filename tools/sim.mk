@@ -201,7 +201,7 @@ workload-sweep-cases: $(CASES_DIR)/$(SWEEP_BAD)/verilator/$(SIM_TOP)
 	    echo "workload-sweep did not report seed $$seed as a miss on the RTL with tests/cases/$(SWEEP_BAD).patch"; exit 1; \
 	  fi; \
 	done; \
-	$(call bench_case_fails,$(SWEEP_BAD),+test=workload_seeds,workload_seeds 42: plane 3 line 0: deadline passed); \
+	$(call bench_case_fails,$(SWEEP_BAD),+test=workload_seeds,workload_seeds [0-9]+: plane [0-9] line [0-9]+: deadline passed); \
 	echo "workload-sweep and workload_seeds fail the RTL with tests/cases/$(SWEEP_BAD).patch as expected"
 
 # The tail_bank run on a copy of the RTL without the read hold of urgent
