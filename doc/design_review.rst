@@ -397,6 +397,127 @@ every line's deadline after a 3 us core reset. It cannot show the R18 fix
 itself, because the reset clears CTRL and the stale snapshot is long
 replaced by the time the host enables the planes again.
 
+Review of line order and the urgency margin
+-------------------------------------------
+
+The workload run missed plane 3's line 0 by a whole 32-burst descriptor with
+about one seed in forty of the controller's traffic. The descriptor had waited
+in its ring behind later lines of the other planes. The fix wrote the rings in
+line order and raised the reset urgency margin from 256 to 384 cycles after
+the end-of-line worst case was worked out (specification, sections Descriptor
+generation and Throughput). That change to the microarchitecture was reviewed
+as the plan was: a reviewer with no part in it read the requirements and the
+changed specification, worked cases through them, and built the failing ones
+in a scratch copy of the bench. Every finding below has a fix or a stated
+limit, and a run that covers it where the bench can build the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - CREDIT 12, planes 0 to 2 at four lines of credit each, plane 3
+       enabled at line 104. The credit splits to three a plane, so the
+       entries of line 108 lose their credit with their banks open and get
+       no command at all, while they hold ring 4's window quota. Plane 3's
+       line 105 is written behind them and misses its deadline with 208 of
+       240 bursts read (95 of 240 at CREDIT 15). The RTL before line order
+       missed the same way.
+     - serious
+     - Urgency counts, for each line, the reads of every line that began
+       before it, and a line is in credit while a later-begun line with a
+       deadline not later is urgent (section Classes). The line table keeps
+       one bit a pair of slots for which line began first. Passing urgency
+       instead of credit was tried first: the earlier lines then competed
+       with the tail of the ``tail_bank`` run, which missed.
+     - The ``late_enable`` run, which meets every deadline and failed as
+       above on the RTL before the fix. CREDIT 8 to 15 and enables 0 and 0.3
+       lines after the line start passed in the review's scratch bench.
+   * - R24
+     - The same line can have deadlines a cycle apart on two planes: in the
+       workload run line 0 has 8,162 on planes 0 and 1 and 8,161 on planes 2
+       and 3, because a snapshot correction fell between their line starts.
+       Plane 3's line 0 then counted only half of the 960 reads queued
+       ahead of it and turned urgent 2,784 cycles before its deadline
+       instead of 5,184.
+     - serious
+     - The rule of R23: lines 0 of planes 0 and 1 began first, so planes 2
+       and 3 count them.
+     - The ``workload`` run and its seed sweep, whose line 0 has both
+       deadlines. The urgent-bit check of every run judges the count
+       (verification plan, section Urgent bit).
+   * - R25
+     - The margin table allows one row change and one all-bank refresh in a
+       line's last stretch. A further change of the tail's bank by another
+       requester needs 75 cycles more: a tail of 32 with an open event at
+       the crossing, a refresh after its first RD and a second row change
+       needs 570 cycles against 544.
+     - serious
+     - A stated limit. The specification lists what the reset margin covers
+       and what each further change costs, and the interface states it
+       under SCHED, whose margin reaches 65,535 cycles.
+     - The model's tests of the end-of-line case, and the ``tail_bank`` run
+       (a 32-burst tail in one bank under a full port, RDs 4 cycles apart).
+       No run builds the second row change.
+   * - R26
+     - Several rows of one bank among the last reads: two planes with bases
+       16 MB apart, each line ending with a one-burst descriptor on the same
+       bank, need 428 cycles against 394. Each further row costs 57 cycles
+       against five a read.
+     - minor
+     - A stated limit, as R25.
+     - None. The case passed 60 seeds of the workload traffic in the
+       review's scratch bench, because urgency rarely engages there.
+   * - R27
+     - A plane enabled again begins a stale line in the enable cycle:
+       ``plane_hold`` is registered and still low then. Plane 1, disabled at
+       line 401 and enabled at 405, began line 404, whose deadline had
+       passed, and wrote four descriptors with the current epoch before the
+       restart 19 cycles later.
+     - minor
+     - ``plane_hold`` includes the enable's rising edge.
+     - The ``reenable`` run checks every RD of the plane after the enable.
+       It passes with the fix and without it, because the stale line's RDs
+       never reach the port, so the fix itself is not shown at the ports.
+   * - R28
+     - A plane that gains credit at a blanking interval while it is behind
+       begins its line behind later lines of the others, and the donor's
+       furthest line drops out of credit until the next scan advance.
+     - minor
+     - The rule of R23.
+     - No run forces a rebalance while a plane is behind. The credit sum
+       and the lead bound are checked in every run.
+   * - R29
+     - No run tested the margin: the workload makes no urgent command in
+       109 of 120 seeds, and passes with margins of 22, 256 and 384 alike.
+     - minor
+     - A directed run at the end of a line.
+     - The ``tail_bank`` run, which misses its deadline with the hold rule
+       taken out (``make tail-bank-cases``). It does not set the margin to
+       the limit of the table.
+   * - R30
+     - Arithmetic of Throughput: the reset margin leaves R + 17 cycles (18
+       and 49, not 17 and 48), a non-urgent RD slipping into the port costs
+       up to 16 cycles, not four, and the rings' fill bound left out the
+       descriptors of an old epoch (160 at most).
+     - editorial
+     - Corrected in the specification.
+     - Reading.
+   * - R31
+     - The bench's lead check applied a new, smaller credit to a line begun
+       legally under the larger one (CREDIT 8, plane 0 alone, planes 1 to 3
+       enabled at line 104) and raised a false alarm.
+     - minor
+     - The check allows the lines begun under the earlier credit.
+     - The ``credit_cut`` run, which raised the false alarm before and
+       passes now, and still fails a plane that keeps its full credit at
+       the split.
+
 Findings of the protocol models
 -------------------------------
 

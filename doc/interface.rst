@@ -529,8 +529,9 @@ Order of service
 The block issues at most one command per cycle. Reads of urgent lines go
 first, then reads within credit, then best-effort activates. A line is urgent
 when its deadline minus the current cycle is no more than the planned read
-interval times the reads still to issue for that line and every line with an
-earlier deadline, plus the urgency margin. The order among commands that
+interval times the reads still to issue for that line, for every line with a
+deadline not later and for every line that the block began before it, plus
+the urgency margin. The order among commands that
 are ready in the same cycle is otherwise free; it is described in the
 specification.
 

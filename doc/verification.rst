@@ -762,23 +762,23 @@ The target ``workload-sweep-cases`` sweeps seeds 1 to 60 on a copy of the
 RTL with ``tests/cases/deadline_fix_bad.patch`` applied, which puts back the
 generator and the sequencer of commit cb7c054: no line order across planes,
 and a line's urgency counts only lines whose deadline is not later. It passes
-only if that sweep
-fails with seeds 42 and 46 among its misses, and if ``workload_seeds`` fails
-on the same copy at seed 42.
+only if that sweep fails with seeds 42 and 46 among its misses, and if
+``workload_seeds`` fails on the same copy (Verilator stops at its first
+seed that misses).
 
 ========================= ============ ========== ================ ===============
 RTL                       seeds        missed     worst margin     worst cycles
                                                                    per read
 ========================= ============ ========== ================ ===============
-commit 9173dab            1 to 400     none       274 (seed 396)   4.054 (seed 384)
-9173dab with the patch    1 to 60      42, 46     166 (seed 13)    4.045 (seed 11)
+commit 2aba72a            1 to 400     none       304 (seed 6)     4.052 (seed 276)
+2aba72a with the patch    1 to 60      24, 42, 46 333 (seed 41)    4.045 (seed 35)
 ========================= ============ ========== ================ ===============
 
-With the patch, seeds 42 and 46 miss plane 3's line 0 with 225 and 208 of
-240 bursts read. Without it the block meets every deadline of the 400
-seeds. This replaces the list of known misses that this plan kept before
-the generator was changed. Those seeds are now fixed cases in
-``workload_seeds``, and the case that seed 6 showed on the older bench, a
+With the patch, seeds 24, 42 and 46 miss plane 3's line 0 with 208, 225 and
+208 of 240 bursts read (the reset margin is 384 in both). Without it the
+block meets every deadline of the 400 seeds. This replaces the list of known
+misses that this plan kept before the fix. Those seeds are now fixed cases
+in ``workload_seeds``, and the case that seed 6 showed on the older bench, a
 line's last descriptor of 32 bursts in one bank waiting behind RDs of later
 lines, is the ``tail_bank`` run.
 
