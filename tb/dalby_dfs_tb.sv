@@ -3260,7 +3260,7 @@ module dalby_dfs_tb;
   // bursts a line from column 0 of bank 13 (rank 0, bank group 3, bank 1),
   // a line of one descriptor that is all tail. It is enabled 300 pixel
   // clocks before line 601, so that the line is urgent from its first read
-  // by the reset SCHED (5 cycles a read and a margin of 256) while the later
+  // by the reset SCHED (5 cycles a read and a margin of 384) while the later
   // lines of the other planes are not. The tail's RDs must then follow each
   // other every four cycles, and the line must meet its deadline, which one
   // RD in 16 cycles would miss.
