@@ -76,7 +76,7 @@
       "+test=disable:reenable",
       "+test=startup:tail_bank:credit_cut",
       "+test=registers",
-      "+test=urgency:late_enable"
+      "+test=urgency:late_enable:urgency_steady:table_full"
     ],
     "timescale": "1ns/1ps"
   },

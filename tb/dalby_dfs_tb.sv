@@ -1232,9 +1232,7 @@ module dalby_dfs_tb;
     int  interval = int'((register(REG_SCHED) >> 16) & 32'hF);
     int  margin = int'(register(REG_SCHED) & 32'hFFFF);
     int  reads_at [4][HISTORY_LINES + 1];
-    int  group;
     int  started;
-    bit  candidate [4][HISTORY_LINES + 1];
     real slack;
     bit  required;
     bit  excluded;
@@ -1289,36 +1287,6 @@ module dalby_dfs_tb;
     end
     upper += cycle - earliest_class;
     excluded = slack + 2.0 - DEADLINE_TOLERANCE > real'(interval * upper + margin);
-
-    // The line is also urgent while a line that may have begun after it,
-    // with a deadline not later, is urgent. Such urgency can pass along a
-    // chain, each step on a class up to CLASS_AGE cycles older. A plane's
-    // lines begin in deadline order, so a chain holds each of the three
-    // other planes at most once.
-    for (int other = 0; other <= ahead; other++) begin
-      for (int plane_index = 0; plane_index < 4; plane_index++) begin
-        candidate[plane_index][other] = plane_index != plane && (other == ahead || ahead <= reach[plane_index][plane][other])
-                                        && line_known(plane_index, wrap_line(display_line + other));
-      end
-    end
-    for (int other = 0; excluded && other <= ahead; other++) begin
-      for (int plane_index = 0; plane_index < 4; plane_index++) begin
-        if (!candidate[plane_index][other]) begin
-          continue;
-        end
-        group = cycle - earliest_class + CLASS_AGE * 3;
-        for (int further = 0; further <= HISTORY_LINES; further++) begin
-          for (int runner = 0; runner < 4; runner++) begin
-            if (further <= other || (runner != plane_index && further <= reach[plane_index][runner][other])) begin
-              group += reads_at[runner][further];
-            end
-          end
-        end
-        if (slack_at(other) + 2.0 - DEADLINE_TOLERANCE <= real'(interval * group + margin)) begin
-          excluded = 1'b0;
-        end
-      end
-    end
 
     if (required) begin
       urgent_required++;
@@ -3220,10 +3188,42 @@ module dalby_dfs_tb;
   // moves at every blanking interval and fifteen line-table slots come into
   // use, and urgency margins of more than a line, so that lines turn urgent
   // while their reads are picked.
+  // Four planes of 240 bursts at CREDIT 15 with no credit moves and a margin
+  // of 12,000 cycles. At the restart the planes begin every line within
+  // credit at once, so the line table fills up to slot 14 with lines whose
+  // reads are all still due, and lines cross the urgency limit while their
+  // reads are picked. A wrong read count in any of the upper slots then
+  // shows in the urgent bit.
+  task automatic run_table_full();
+    rd_limit = 1'b1;
+    bring_up();
+    ring_write(REG_CREDIT, 32'h00FF_000F);
+    ring_write(REG_SCHED, 32'h0055_2EE0);
+    for (int plane = 0; plane < 4; plane++) begin
+      program_plane(plane, 27'h09_0000 + 27'(plane) * 27'h1_0040, 18'd240, 10'd240);
+    end
+    ring_write(REG_CTRL, 32'hF);
+    start_display(100, 0);
+    wait_line_start(106);
+    read_counters();
+  endtask
+
+  // urgency_steady runs the same with a rebalance threshold that no fill
+  // difference reaches, so no credit moves. The bench's upper bound of the
+  // reads a line may count then stays tight (section Urgent bit of the
+  // verification plan), and a read count that is too high shows.
+  bit urgency_steady_credit = 1'b0;
+
+  task automatic run_urgency_steady();
+    urgency_steady_credit = 1'b1;
+    run_urgency();
+    urgency_steady_credit = 1'b0;
+  endtask
+
   task automatic run_urgency();
     rd_limit = 1'b1;
     bring_up();
-    ring_write(REG_CREDIT, 32'h0004_000F);
+    ring_write(REG_CREDIT, urgency_steady_credit ? 32'h00FF_000C : 32'h0004_000F);
     ring_write(REG_SCHED, 32'h0055_2EE0);
     program_plane(0, 27'h09_0000, 18'd240, 10'd160);
     program_plane(1, 27'h0A_0040, 18'd240, 10'd80);
@@ -3823,6 +3823,8 @@ module dalby_dfs_tb;
         "startup": run_startup();
         "registers": run_registers();
         "urgency": run_urgency();
+        "urgency_steady": run_urgency_steady();
+        "table_full": run_table_full();
         "late_enable": run_late_enable();
         "reenable": run_reenable();
         "credit_cut": run_credit_cut();
@@ -3842,7 +3844,7 @@ module dalby_dfs_tb;
       "workload", "startup", "registers", "frame_wrap", "long_core_reset", "ring_reset_sweep": return 60000.0;
       "workload_seeds": return 8.0 * 60000.0;
       "late_events": return 60000.0;
-      "urgency", "double_restart", "short_core_reset", "late_enable", "reenable", "credit_cut": return 100000.0;
+      "urgency", "urgency_steady", "table_full", "double_restart", "short_core_reset", "late_enable", "reenable", "credit_cut": return 100000.0;
       default: return 45000.0;
     endcase
   endfunction
