@@ -73,7 +73,7 @@ table gives the clock arrival at the port registers of each group, from the
 clock pin with a slew of 0, early to late with the block's derates, on the
 flat netlist with the corner's parasitics. The last rows give the models'
 clock tree delays over every register at the smallest input slew. The table
-comes from the hand-off views of the layout built from commit fd4c58a.
+comes from the hand-off views of the released layout (commit 046d173).
 
 .. include:: integration_latency.rst
 
@@ -164,12 +164,12 @@ port                        clock        top level's share of the cycle
 The top level must meet these budgets with its own drivers, wires and clock
 skew, and with the minimum delay at 0 it must also meet hold at our pins.
 The Liberty models give the block's side of each arc, and timing the models
-at the top level checks both at once. As an example, at SS the model asks
-for ``mc_evt_*`` setup of at most 27.1 ps after the ``core_clk`` edge at our
-pin, so a bank event launched at that edge may take 1111 - 33 - 27.1 =
-1050.9 ps to reach our pin, less the top level's clock skew. At FF its hold
-arc asks that the event arrive no earlier than 71.1 ps after the edge at our
-pin, more than a flop next to our pin gives without hold buffers.
+at the top level checks both at once. As an example, at SS the model's largest ``mc_evt_*``
+setup is -3.2 ps, so a bank event launched at the ``core_clk`` edge at our
+pin may take 1111 - 33 + 3.2 = 1081.2 ps to reach it, less the top level's
+clock skew. At FF its hold arc asks that the event arrive no earlier than
+78.0 ps after the edge at our pin, more than a flop next to our pin gives
+without hold buffers.
 
 Timing model accuracy
 ~~~~~~~~~~~~~~~~~~~~~
@@ -177,20 +177,20 @@ Timing model accuracy
 ``make abstract-check`` compares the model's port arcs with flat timing of
 the routed netlist at each corner, as set out in the Dalby-DFS
 specification, section "Timing model". The setup and hold arcs agree
-within 0.4 ps. The clock-to-output arcs do not. They leave out the block's
-5% derate, so the maximum comes out about 5% short and the minimum about 5%
-long. The worst gap over the ports of each group, on the present layout:
+within 0.2 ps. The clock-to-output arcs leave out the block's 5% derate, so
+as written the maximum comes out about 5% short and the minimum about 5% long
+(-24.7 to +23.1 ps at SS on the layout of commit fd4c58a). The worst gap over
+the ports of each group, with the instance derated as below, on the released
+layout:
 
-============ ===================== ===================== ======================
-corner       setup and hold,       clock to output,      clock to output, with
-             ``mc_evt_*``,         model as written      the instance derated
-             ``mc_cmd_ready``,
-             ``dp_*``
-============ ===================== ===================== ======================
-slow         0.4 ps                -24.7 ps, +23.1 ps    0.9 ps
-typical      0.3 ps                -16.9 ps, +16.1 ps    0.5 ps
-fast         0.1 ps                -12.8 ps, +12.1 ps    0.3 ps
-============ ===================== ===================== ======================
+============ ================================ ============================
+corner       setup and hold, ``mc_evt_*``,    clock to output,
+             ``mc_cmd_ready``, ``dp_*``       ``mc_cmd_*``
+============ ================================ ============================
+slow         0.2 ps                           0.8 ps
+typical      0.1 ps                           0.6 ps
+fast         0.1 ps                           0.3 ps
+============ ================================ ============================
 
 Until the views are written with derated output arcs, the top level must
 derate the delay arcs of each instance as the block's own cells, and leave
@@ -204,7 +204,7 @@ its checks alone:
 
 With that on the models, as ``make abstract-check`` times them, every
 clock-to-output arc comes within
-0.9 ps of flat timing (last column). The setup and hold arcs
+0.8 ps of flat timing (last column). The setup and hold arcs
 already hold the derates, and a top-level derate of ``-cell_check`` would
 count them twice. The models' clock tree delays hold the derates as well
 (they match the flat latencies in the table under Clock latency). The check
@@ -242,10 +242,12 @@ The static IR limit is 3% of 0.7 V at the typical corner, 21 mV on each rail,
 from the top-level supply to the cells. Drops of the two levels add, so the
 limit is split. The specification gives the block 1% (7 mV) from its M7 pins
 to the cells and the top level 2% (14 mV) up to and along those pins. The
-sign-off (run record "Sign-off with retimed resets") fed the grid over every
-M7 strap pin and found 0.96% on VDD and 1.17% on VSS (6.7 and 8.2 mV), so
-VSS is 1.2 mV over the block's own share. The block's 3% therefore assumes that the top level keeps its own drop, along the
-straps included, within 2.04% on VDD and 1.83% on VSS (14.3 and 12.8 mV).
+sign-off of release 1.0 (run record "Sign-off after the deadline fix,
+release 1.0") fed the grid over every M7 strap pin and found 1.08% on VDD and
+1.17% on VSS (7.6 and 8.2 mV), so both rails are a little over the block's
+own share. The block's 3% therefore assumes that the top level keeps its own
+drop, along the straps included, within 1.92% on VDD and 1.83% on VSS (13.4
+and 12.8 mV).
 
 Along a strap the drop depends on where the top level feeds it. Fed every
 39 um or closer, our straps drop about 6 mV under the SRAM rows. Fed only at
@@ -281,7 +283,7 @@ Chains 0 to 13 are clocked by ``core_clk``, chain 14 by ``pix_clk`` and chain
 lockup latches. A top level that joins chains of different clocks must add
 its own. Each chain inverts once per flop, so its polarity at ``scan_out``
 depends on its length. The lengths and polarities of the stitched chains come
-with the hand-off views (637 or 638 flops on ``core_clk``, 123 on ``pix_clk``
+with the hand-off views (641 to 648 flops on ``core_clk``, 123 on ``pix_clk``
 and 119 on ``ring_clk`` in the signed-off layout). The eight flops with an
 asynchronous reset, two in each of the four reset synchronisers, are the only
 flops outside the chains.
@@ -403,17 +405,12 @@ when a view is missing or empty. It also requires the following:
 set of bad views from ``tests/cases/views_bad`` and passes only if it finds
 exactly the faults listed in ``tests/cases/views_bad.expected``.
 
-Figures to refresh
-------------------
+Figures of a new layout
+-----------------------
 
-These figures come from the layout in the build folder or from the last
-sign-off, and must be taken again once the rebuilt layout has its views and
-sign-off:
-
-* the pin, strap and latency tables (``make integration-tables``, which
-  rewrites ``integration_pins.rst``, ``integration_supply.rst`` and
-  ``integration_latency.rst``),
-* the accuracy table and the SS example under Port timing
-  (``make abstract-check``, and the same with ``--block-derate``),
-* the IR drop and the top level's share under Power, and the chain lengths
-  under Scan and test (run record of the next sign-off).
+The figures here come from the released layout and its sign-off. A new
+layout needs ``make integration-tables`` (the pin, strap and latency tables
+in ``integration_pins.rst``, ``integration_supply.rst`` and
+``integration_latency.rst``), ``make abstract-check`` (the accuracy table and
+the example under Port timing), and its sign-off run record (IR drop, the
+top level's share and the chain lengths).

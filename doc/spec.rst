@@ -306,11 +306,17 @@ outline is fixed with it: a die of 198.18 x 123.66 um (24,507 um2) around a
 core of 196.02 x 121.50 um (23,816 um2), sized for 56% starting utilisation.
 
 A later change to the RTL needs a reason from a report, a review or a
-failing test. One came from the second review of the plan (design review,
-R21), which changed the reset synchronisers at commit 037ee4c. No layout had
-been handed off yet, so the block was built again from synthesis inside the
-frozen outline rather than patched. Once the views are in use at the top
-level, a change is made as an ECO on the signed-off database.
+failing test. Two have been made. The second review of the plan (design
+review, R21) changed the reset synchronisers at commit 037ee4c. The workload
+run then missed plane 3's line 0 with 10 of seeds 1 to 400 of the
+controller's traffic, which changed the generator's line order (commit
+9173dab), the reset urgency margin (ea39121), the urgency count of lines
+that began earlier (0f19497 and 2aba72a) and the hold of a plane enabled
+again (3981155), the last three after the review of that change (design
+review, R23 to R31). No layout had been handed off yet, so each time the
+block was built again from synthesis inside the frozen outline rather than
+patched. Once the views are in use at the top level, a change is made as an
+ECO on the signed-off database.
 
 Floorplan
 ---------

@@ -23,7 +23,8 @@ disabled in mid-frame, follow related runs in the list:
 ``pixel_reset:double_restart``, ``ring_reset:ring_reset_sweep``,
 ``jump:frame_wrap``, ``saturation:workload_seeds``,
 ``conflict:late_events``, ``disable:reenable``,
-``startup:tail_bank:credit_cut`` and ``urgency:late_enable``. Each can also
+``startup:tail_bank:credit_cut`` and
+``urgency:late_enable:urgency_steady:table_full``. Each can also
 be run alone.
 
 The ``workload_seeds`` run goes further than a fresh start. Before each of
@@ -552,6 +553,19 @@ Runs
      - every deadline, plane 3's line 105 included, and the urgent bit
        with earlier-begun lines counted
      -
+   * - ``urgency_steady``
+     - After ``late_enable``. The ``urgency`` run with CREDIT 12 and a
+       rebalance threshold that no fill difference reaches, so no credit
+       moves and the most count stays tight.
+     - urgent bit, deadlines
+     -
+   * - ``table_full``
+     - After ``urgency_steady``. Four planes of 240 bursts at CREDIT 15 with
+       no credit moves and a margin of 12,000 cycles, from line 100. The
+       restart fills the line table up to slot 14 with lines whose reads
+       are all still due.
+     - urgent bit of lines counted from the upper slots, deadlines
+     -
    * - common
      - every run
      - bank rules at transfer, port stability, every burst exactly once,
@@ -563,7 +577,8 @@ Rows R12 to R14 concern the floorplan, placement and timing and are covered
 by the layout runs, not by the bench.
 
 The ``urgency`` run is the twelfth entry of the plusargs list
-(``+test=urgency:late_enable``). Its margins are chosen so that lines cross the
+(``+test=urgency:late_enable:urgency_steady:table_full``). Its margins are
+chosen so that lines cross the
 urgency limit while their reads are being picked, where a wrong sum of
 reads or a lost urgent bit shows.
 
@@ -855,20 +870,28 @@ plane 0 keeping its whole credit at a split     ``credit_cut`` (line 114 with
                                                 5), ``startup``
 =============================================== ===============================
 
-The urgent bit alone does not show the two new rules missing. Their effect
-on the bit is an urgent mark that the least count cannot require, so only the
-deadline of ``late_enable`` catches them.
+The urgent bit alone does not show the rule of earlier-begun lines missing.
+Its effect on the bit is an urgent mark that the least count cannot
+require, so only the deadline of ``late_enable`` catches it. The table was
+made while the RTL still passed urgency, not credit, to earlier-begun lines.
 
-With this bench and the current RTL a sign-off mutant run of the default
-draw catches 24 of 30 mutants over all modules, below the 26 required.
-Mutants 17 (bit 8 of an upper slot's reads stuck at 1 in the sum) and 19
-(the load condition of a slot's reads stuck at 1) survive besides those
-listed below. Mutant 17 is a change of the kind that the urgent bit caught in
-``urgency`` with the old most count. The wider most count judges fewer
-commands there and no longer excludes the ones that show it.
+A first sign-off mutant run with this bench caught 24 of 30 mutants over all
+modules, below the 26 required: besides those listed below, mutants 17 (bit 8
+of an upper slot's reads stuck at 1 in the sum) and 19 (the load condition
+of a slot's reads stuck at 1) survived. The most count then still let a line
+take urgency from a later-begun one, which the RTL no longer does, and was
+too wide to exclude the commands that show them. We dropped that term and
+added ``urgency_steady`` (the urgency run at CREDIT 12 with no credit moves)
+and ``table_full`` (four planes of 240 bursts at CREDIT 15, so that the
+restart fills the table up to slot 14 with every read still due). Hand-made
+versions of the two mutants in each of slots 8 to 14 are caught, in
+``urgency_steady`` and ``table_full``. Slot 15 is never used, because CREDIT
+15 holds at most 15 lines. The sign-off run of release 1.0 catches 26 of 30
+and 20 of 20 control mutants.
 
 These mutants survive, and no short test reaches them (numbers of the
-default draw on the current RTL):
+default draw on the RTL of release 1.0; the control survivor 91 belongs to
+the earlier draw):
 
 ============ ================================= ===============================
 mutant       change                            why

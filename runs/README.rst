@@ -129,3 +129,48 @@ out.
      - 0 (sampled windows)
      - 8,220
      - signoff-2.rst
+   * - line order and a reset margin of 384, setup repaired to 5 ps
+     - GDS, sign-off slack and electrical only
+     - +27.2
+     - 0
+     - +11.1
+     - 1 edge by 1 track
+     - not run
+     - not read
+     - signoff-3.rst
+   * - the same netlist with setup repaired to 40 ps
+     - GDS, sign-off slack and electrical only
+     - +68.2
+     - 0
+     - +14.4
+     - 4 edges by 1 track
+     - not run
+     - not read
+     - signoff-3.rst
+   * - earlier-begun lines counted in urgency, urgency passed on to them
+     - GDS, sign-off slack and electrical only
+     - +59.4
+     - 0
+     - +14.2
+     - 4 edges by 1 track
+     - not run
+     - not read
+     - signoff-3.rst
+   * - sign-off after the deadline fix (credit passed on instead)
+     - whole sign-off: SIGNOFF PASS
+     - +56.2
+     - 0
+     - +11.1
+     - 6 edges by 1 track
+     - 0 (sampled windows)
+     - 8,443
+     - signoff-3.rst
+   * - release run on the same layout
+     - started, result not recorded yet
+     - +56.2
+     - 0
+     - +11.1
+     - 6 edges by 1 track
+     - 0 (sampled windows)
+     - 8,443
+     - signoff-3.rst

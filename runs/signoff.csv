@@ -1,17 +1,19 @@
 name,figure,value
 dalby_dfs,bench_commands_per_cycle,1
-dalby_dfs,bench_cycles_per_read,4.026
+dalby_dfs,bench_cycles_per_read,4.021
+dalby_dfs,bench_deadline_margin,1449
 dalby_dfs,bench_missed_deadlines,0
-dalby_dfs,cell_area_um2,8219.71
+dalby_dfs,bench_tail_read_spacing,4
+dalby_dfs,cell_area_um2,8442.86
 dalby_dfs,core_area_um2,23816.4
 dalby_dfs,die_area_um2,24506.9
-dalby_dfs,excepted_endpoints,19010
+dalby_dfs,excepted_endpoints,19256
 dalby_dfs,exceptions,32
-dalby_dfs,hold_slack_ns,0.013578
+dalby_dfs,hold_slack_ns,0.011148
 dalby_dfs,max_delays_ns,12.794
 dalby_dfs,period_ns,1.111
-dalby_dfs,power_mw,55.1036
-dalby_dfs,setup_slack_ns,0.060616
-dalby_dfs,synth_cells,50351
-dalby_dfs,timed_endpoints,38621
-dalby_dfs,wire_length_um,368262
+dalby_dfs,power_mw,55.7947
+dalby_dfs,setup_slack_ns,0.056183
+dalby_dfs,synth_cells,51145
+dalby_dfs,timed_endpoints,39116
+dalby_dfs,wire_length_um,381618
