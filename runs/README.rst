@@ -166,7 +166,7 @@ out.
      - 8,443
      - signoff-3.rst
    * - release run on the same layout
-     - started, result not recorded yet
+     - release bars: SIGNOFF PASS, record 20 of 20
      - +56.2
      - 0
      - +11.1

@@ -153,8 +153,18 @@ six mode and corner pairs.
 Release run
 -----------
 
-``signoff run signoff/dalby_dfs.toml --release`` was started on the same
-layout right after this run. Its result is not in this record yet.
+``signoff run signoff/dalby_dfs.toml --release`` ran on the same layout and
+build right after, in 30 minutes on 8 cores, and ended in SIGNOFF PASS. It
+compares the main figures with ``runs/signoff.csv`` as recorded by the run
+above.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS dalby_dfs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is release 1.0. ``make ci`` on a clean clone of commit fb7cd7e, with an
+empty HOME, passed as well (24 minutes).
 
 What was not run
 ----------------
