@@ -142,7 +142,7 @@ reset-x-cases:
 	rm -rf $(DFT_DIR)/reset_x_bad/rtl && mkdir -p $(DFT_DIR)/reset_x_bad/rtl
 	cp $(DFT_RTL) $(DFT_DIR)/reset_x_bad/rtl/
 	patch -s -d $(DFT_DIR)/reset_x_bad -p1 < tests/cases/reset_x_bad.patch
-	@printf '%s\n' $(addprefix $(DFT_DIR)/reset_x_bad/,$(DFT_RTL)) $(DFT_MODELS) tb/reset_x_tb.sv > $(DFT_DIR)/reset_x_bad.f
+	@printf '%s\n' $(addprefix $(DFT_DIR)/reset_x_bad/rtl/,$(notdir $(DFT_RTL))) $(DFT_MODELS) tb/reset_x_tb.sv > $(DFT_DIR)/reset_x_bad.f
 	@$(dft_clock); \
 	$(call dft_sim,$(DFT_DIR)/reset_x_bad.f,reset_x_tb,,$(DFT_DIR)/reset_x_bad.log); \
 	if $(call dft_passed,$(DFT_DIR)/reset_x_bad.log,RESET-X PASS) \
