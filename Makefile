@@ -12,6 +12,7 @@ include tools/handoff.mk
 include tools/sim.mk
 include tools/latency.mk
 include tools/dft.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/dalby_dfs.toml
 

@@ -353,8 +353,9 @@ values serve a 4K60 scanout on LPDDR5 at 900 MHz; the planes start disabled.
    * - 0x000
      - ID
      - RO
-     - 0x0DF5_0001
-     - block identifier and version
+     - 0x0DF5_0001 (1.0), 0x0DF5_0002 (1.1)
+     - [31:16] block identifier 0x0DF5, [15:0] release: 0x0001 for release
+       1.0, 0x0002 for release 1.1
    * - 0x004
      - CTRL
      - RW
@@ -376,6 +377,13 @@ values serve a 4K60 scanout on LPDDR5 at 900 MHz; the planes start disabled.
      - RO
      - 0x0
      - RD commands transferred, modulo 2^32
+   * - 0x014
+     - UNDERRUN
+     - RW1C
+     - 0x0
+     - [3:0] one flag per plane, set when a line of that plane is counted
+       as missed (from release 1.1; release 1.0 answers this address with
+       an error)
    * - 0x020
      - TIMING0
      - RW
@@ -450,6 +458,30 @@ holds the line's last reads. A controller that may change that bank more
 often for another requester, or planes placed so that several lines end on
 one bank, need about 75 cycles more margin for each further change or row
 (the Dalby-DFS specification, section Throughput).
+
+UNDERRUN tells the display driver which planes missed a line (release 1.1).
+Flag p is set at the same ``core_clk`` edge at which MISSED counts a line of
+plane p, the third edge after the edge that transfers the line's last RD on
+the command port, and it is set also while MISSED is saturated. A flag stays
+set until a write of 1 to it. Writing 0 leaves a flag unchanged, bits [31:4]
+ignore writes, and a write gets a done response. A flag that a write clears
+at the edge at which a new late line of its plane is counted stays set. A
+core reset clears every flag, as it clears MISSED. Pixel and ring resets
+leave the flags as they are.
+
+A read returns the flags as they were before the edge at which the register
+block serves it. Seen from the ring, a read and a count in the same few core
+cycles can come in either order, but the two registers always agree: a read
+of UNDERRUN that shows flag p was served after MISSED counted that line. A
+line of plane p that is counted between a driver's read and its clearing
+write is cleared with the older one and remains only in MISSED, so a driver
+that needs every event reads MISSED before and after the clear.
+
+The flags follow the same condition as MISSED, so they share its limits. A
+plane that is disabled still finishes the line in progress, and that line can
+set its flag. A line that a restart cuts short is dropped with its
+descriptors and sets no flag, even if the display then underran. Addresses
+0x018 and 0x01C stay outside the map in both releases.
 
 A register written while the block uses it takes effect as follows: a plane's
 BASE, STRIDE and WIDTH at the next line that its generator starts; TIMING0 and
@@ -606,6 +638,10 @@ one cycle                                     in a cycle can be picked from
 ring slot for this node, node busy            passed on unchanged
 ring slot for another node                    passed on unchanged
 register write while the unit uses it         as listed under Registers
+UNDERRUN write of 1 and a late line of the    the flag stays set
+same plane, one edge
+UNDERRUN read and a late line, one edge       the read returns the flag
+                                              before the line
 command held by ``mc_cmd_ready`` low, event   the held command stays and is
 for its bank                                  transferred unchanged; the
                                               controller fixes it up

@@ -196,7 +196,9 @@ Register block
 The register map is the one in the Dalby-DFS interface. Only the listed bits
 have flops, so unlisted bits read zero. An address that is not in the map,
 including one that is not a multiple of four, gives an error, and so does a
-write to ID, MISSED, COMMANDS or READS. Neither changes a register.
+write to ID, MISSED, COMMANDS or READS. Neither changes a register. In
+release 1.0 address 0x014 is outside the map, and from release 1.1 it holds
+UNDERRUN (below).
 Configuration registers drive ``cfg`` straight from their flops, and a write
 takes effect at the edge that raises ``reg_ack``.
 
@@ -238,6 +240,29 @@ not fit a 900 MHz cycle at SS with margin, so COMMANDS and READS count in two
 16-bit halves, and the upper half counts the carry one cycle after the lower
 half wraps. An access that falls into that cycle waits one cycle, so a read
 never sees the halves out of step.
+
+Underrun flags (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds UNDERRUN, one flag per plane, next to MISSED. The command
+port copies the plane field of the offered command (bits [34:33] of
+``mc_cmd_data``) with the rest of the offered command, and the sequencer
+registers it as ``missed_plane`` beside ``missed_line``. The register block
+registers both again, so that a flag sets at the same edge at which MISSED
+counts the line. MISSED stops at 0xFFFF, but the flags still set.
+
+The four flags are plain flops on the ungated core clock with a synchronous
+reset. In each cycle a flag is cleared by a write of 1 to it and set by a
+counted line of its plane, and the set wins, so a line that is counted in the
+cycle of a clear is not lost. The read value comes from the flags before the
+edge, as for every other register.
+
+The flags cost ten flops (two each for the plane in the command port, the
+sequencer and the register block, and the four flags) and about 170 gates,
+most of them in the new read data of bits 3 to 0 and the new decode of
+0x014. Release 1.1 is built as an ECO on the routed database of release 1.0
+(run record "Underrun ECO, release 1.1"), so its RTL differs from release
+1.0's only by these flops and their logic.
 
 Reset synchronisers and wrappers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
