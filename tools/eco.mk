@@ -8,7 +8,7 @@
 ECO := eco1
 ECO_DIR := build/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/underrun/rtl.patch
+ECO_PATCHES := eco/underrun/rtl.patch eco/underrun/bench.patch
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_CONFIG := signoff/dalby_dfs_$(ECO).toml
 
@@ -108,6 +108,7 @@ eco_make = $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/final.def -o $(ECO_LAYO
 
 .PHONY: eco-signoff eco-handoff eco-picture
 eco-signoff: gds eco-gds
+	$(MAKE) --no-print-directory eco-bench eco-bench-cases
 	$(eco_make) layout-check-final vt-mix-routed
 	$(eco_make) scan-shift reset-x reset-x-routed
 	$(eco_make) views abstract-check
@@ -125,3 +126,53 @@ eco-picture: $(ECO_LAYOUT)/final.def scripts/eco_picture.tcl scripts/eco_mark.py
 	$(LAYOUT_PYTHON) scripts/eco_mark.py --def $(ECO_LAYOUT)/final.def --added $(ECO_LAYOUT)/eco_added.txt \
 	  --image $(ECO_LAYOUT)/cells.png --out $(ECO_LAYOUT)/eco.png
 	convert $(ECO_LAYOUT)/eco.png -resize 640x -colors 64 runs/eco.png
+
+# Release 1.1's bench in Verilator: the entries of its design file that hold
+# the new run, and the run on a copy of its RTL with a planted fault
+ECO_SIM_DIR := $(ECO_DIR)/tb
+ECO_BENCH_BIN := $(ECO_SIM_DIR)/verilator/$(SIM_TOP)
+ECO_NEW_RUN := underrun
+eco_json = $(PYTHON) -c 'import json, sys; d = json.load(open("$(ECO_SRC)/design.json")); print($(1))'
+
+$(ECO_BENCH_BIN): $(ECO_SRC)/design.json $(SIM_MODELS)
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(SIM_JOBS) \
+	    --top-module $(SIM_TOP) -Mdir $(@D)/obj -o $(abspath $@) \
+	    $$($(call eco_json," ".join(d["files"]))) $(SIM_MODELS) $$($(call eco_json," ".join(d["bench"]["files"]))) \
+	    > $(@D)/build.log 2>&1 || { grep -E '^%Error' $(@D)/build.log | head -20; exit 1; }
+
+.PHONY: eco-bench eco-bench-cases
+eco-bench: $(ECO_BENCH_BIN)
+	@$(sim_clock); failed=0; \
+	runs=$$($(call eco_json," ".join(",".join(e.split()) for e in d["bench"]["plusargs"] if "$(ECO_NEW_RUN)" in e))); \
+	test -n "$$runs" || { echo "No entry of $(ECO_SRC)/design.json runs $(ECO_NEW_RUN)"; exit 1; }; \
+	for run in $$runs; do \
+	    name=$$(echo $$run | tr -d +); log=$(ECO_SIM_DIR)/verilator/$$name.log; \
+	    start=$$(date +%s%N); \
+	    timeout $(SIM_TIMEOUT) $(ECO_BENCH_BIN) $$(echo $$run | tr , ' ') +period_ns=$(SIM_PERIOD) > $$log 2>&1; status=$$?; \
+	    seconds=$$(sim_seconds $$start); \
+	    $(sim_judge); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# A write of 1 that wins over a new late line of the same plane must fail the
+# run, at the write that meets the count
+ECO_BAD := $(ECO_SIM_DIR)/underrun_bad
+eco-bench-cases: $(ECO_SRC)/design.json tests/cases/underrun_bad.patch $(SIM_MODELS)
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	cp -r $(ECO_SRC)/rtl $(ECO_BAD)/
+	patch -s -d $(ECO_BAD) -p1 < tests/cases/underrun_bad.patch
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(SIM_JOBS) \
+	    --top-module $(SIM_TOP) -Mdir $(ECO_BAD)/obj -o $(abspath $(ECO_BAD))/$(SIM_TOP) \
+	    $$($(call eco_json," ".join(f.replace("$(ECO_SRC)/", "$(ECO_BAD)/") for f in d["files"]))) $(SIM_MODELS) \
+	    $$($(call eco_json," ".join(d["bench"]["files"]))) > $(ECO_BAD)/build.log 2>&1 || \
+	    { grep -E '^%Error' $(ECO_BAD)/build.log | head -20; exit 1; }
+	@log=$(ECO_BAD)/run.log; \
+	timeout $(SIM_TIMEOUT) $(ECO_BAD)/$(SIM_TOP) +test=registers:$(ECO_NEW_RUN) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E '%Error|^ERROR|BENCH FAIL' $$log; then \
+	  echo "$(ECO_NEW_RUN) passed the RTL with tests/cases/underrun_bad.patch (see $$log)"; exit 1; \
+	fi; \
+	if ! grep -q -E 'underrun: read of 0x014 after a write of 1 served at the edge that counted a new late line' $$log; then \
+	  echo "$(ECO_NEW_RUN) failed the RTL with tests/cases/underrun_bad.patch, but not as expected (see $$log)"; exit 1; \
+	fi; \
+	echo "$(ECO_NEW_RUN) fails the RTL whose clear wins over a new late line, as expected"
