@@ -518,6 +518,104 @@ limit, and a run that covers it where the bench can build the case.
        passes now, and still fails a plane that keeps its full credit at
        the split.
 
+Review of the underrun ECO, release 1.1
+---------------------------------------
+
+Release 1.1 adds the UNDERRUN register and raises the ID version, made as an
+ECO on the routed database of release 1.0 (run record "Underrun ECO, release
+1.1"). A reviewer with no part in the change read the requirements, the
+changed interface and the ECO plan with its scripts, drove the patched
+register block in a scratch testbench and traced a trial ECO layout. The
+register behaviour held in every case tried: reads and clears in each cycle
+around a count, writes of 0 and of the upper bits, the quiet time after a
+core reset, saturated MISSED, two planes late in consecutive cycles, and the
+list of changed registers. The findings were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R32
+     - The plan named a bench patch that did not exist yet. The release 1.0
+       bench stops on the 1.1 RTL at its first ID read (0x0DF5_0002 read,
+       0x0DF5_0001 expected) and expects an error at 0x014, and no run
+       drives UNDERRUN, so mutants of the new logic would survive.
+     - serious
+     - The bench patch of release 1.1: the registers run expects the new ID
+       and checks the old error answer at another unmapped address, and the
+       new ``underrun`` run checks the flags.
+     - The ``underrun`` run of release 1.1, with its planted fault, and the
+       ECO's sign-off (bench, coverage and mutants on the patched bench).
+   * - R33
+     - The trial ECO set every cell whose start status was not placed to
+       placed after legalization, so all 3,252 tap cells lost their fixed
+       status and one moved by a site beside a repair buffer. Fillers were
+       removed over the whole die. The frozen check did not see the tap.
+     - minor
+     - Every cell of the release takes back its own status, stays locked
+       through timing repair as well (a repair had also shifted one
+       inverter by a site), and fillers come out only in the tiles around
+       the new cells. The ECO stage compares every cell of the release
+       with its start after placement, repair and routing, and stops if one
+       moved or changed.
+     - The stage's own check (no cell of the release moved or changed after
+       any step), and the frozen placement check of the ECO's sign-off.
+   * - R34
+     - The copied cones reached the ports ``core_rst_n`` and ``test_mode``
+       directly, beside their input buffers, so the ports gained a load.
+       The cone matching also never took the size off cells such as
+       NAND2xp5, so it missed gates of the release.
+     - minor
+     - A port that feeds one input buffer is taken at the buffer's output,
+       and the matching strips every drive size. The two gates of the reset
+       gating of the new registers remain copies, because the release's
+       gating was rebuilt at layout and no structure of it matches.
+     - The equivalence check of the ECO's sign-off. Every input pin of the
+       1.1 timing model has release 1.0's capacitance.
+   * - R35
+     - The new registers make one core chain ten flops longer (647 to 657 in
+       the trial), and the integration notes gave the 1.0 lengths only. The
+       plan said the flags take their clock beside a register, but the
+       nearest sink on their leaf was a clock gate.
+     - minor
+     - The integration notes give the chain lengths of both releases, and the
+       plan says the new registers join a leaf of the ungated core clock.
+     - The scan shift simulation through every chain of the ECO's routed
+       netlist, with the chain table traced from its final DEF.
+   * - R36
+     - The register after which the new registers join a chain could have
+       been a synchroniser's first stage, which must feed only its second
+       stage, or a chain's last register, which stopped the script.
+     - minor
+     - Synchroniser stages and registers without a scan successor are not
+       taken.
+     - The layout check's scan items on the ECO's final DEF, which fail a
+       chain through a synchroniser's first stage.
+   * - R37
+     - The interface timed a flag by the edge at which a read is served,
+       which the ports do not show. "Clears exactly the flags it has read"
+       hid a case: a second late line between the read and the clearing
+       write is cleared with the first. Disable, restart, pixel and ring
+       resets were not covered.
+     - minor
+     - The interface gives the edge (the third after the transfer of the
+       line's last RD), lists the two meetings in the table of requests
+       that meet, says to read MISSED before and after a clear, and covers
+       disable, restart and the other resets.
+     - The ``underrun`` run checks the flag's edge against the RD's
+       transfer, the write that meets a count, and the core reset.
+   * - R38
+     - The estimate of added cells was called a bound, but repair also
+       buffers nets of the release whose pins changed.
+     - editorial
+     - The plan calls it an estimate with an allowance for repair.
+     - The goal on added cells in the ECO's sign-off.
+
 Findings of the protocol models
 -------------------------------
 

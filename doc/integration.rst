@@ -284,7 +284,9 @@ lockup latches. A top level that joins chains of different clocks must add
 its own. Each chain inverts once per flop, so its polarity at ``scan_out``
 depends on its length. The lengths and polarities of the stitched chains come
 with the hand-off views (641 to 648 flops on ``core_clk``, 123 on ``pix_clk``
-and 119 on ``ring_clk`` in the signed-off layout). The eight flops with an
+and 119 on ``ring_clk`` in release 1.0). In release 1.1 chain 1 holds the ten
+registers of the UNDERRUN change as well, 657 flops with the same polarity,
+and every other chain is as in release 1.0. The eight flops with an
 asynchronous reset, two in each of the four reset synchronisers, are the only
 flops outside the chains.
 

@@ -17,13 +17,13 @@ bench stops the display with a pixel reset, clears the block with a core
 reset of 30 ns and waits out the ring node's stretch, so B starts as it does
 alone, from registers at their reset values. Sign-off allows twelve runs, so
 the runs added since, ``ring_reset_sweep``, ``workload_seeds``,
-``late_events``, ``tail_bank`` and the three runs on planes enabled and
-disabled in mid-frame, follow related runs in the list:
-``core_reset:short_core_reset:long_core_reset``,
+``late_events``, ``tail_bank``, the three runs on planes enabled and
+disabled in mid-frame and ``underrun`` (release 1.1), follow related runs in
+the list: ``core_reset:short_core_reset:long_core_reset``,
 ``pixel_reset:double_restart``, ``ring_reset:ring_reset_sweep``,
 ``jump:frame_wrap``, ``saturation:workload_seeds``,
 ``conflict:late_events``, ``disable:reenable``,
-``startup:tail_bank:credit_cut`` and
+``startup:tail_bank:credit_cut``, ``registers:underrun`` and
 ``urgency:late_enable:urgency_steady:table_full``. Each can also
 be run alone.
 
@@ -217,6 +217,13 @@ ratio) and late by under a cycle for each line ahead. The fields are within
 within 4 cycles in every other run. A line that skipped a line of the frame,
 or counted one twice, is off by a whole line period.
 
+MISSED and UNDERRUN count a line by the block's own estimate, not by the
+true deadline, so the bench keeps a second count for them. A line counts as
+missed when the RD that completes it is transferred more than 8 cycles after
+the deadline field that it carries, in the block's cycle count. A line
+within 8 cycles either side may be counted or not. The bench keeps that
+count per plane and clears it where a core reset takes effect.
+
 Two checks hold the fetch-ahead credit. No plane may read more lines ahead
 of the display than the CREDIT total less one line for every other enabled
 plane (one line more within the last 64 pixel clocks of a line). A change of
@@ -335,7 +342,10 @@ with the request's address, with the written data for a write and the
 register's value for a read. Reads are compared with a shadow of the
 register file (reset values, writable fields, bits that read as zero), and
 COMMANDS and READS with the controller's own counts, allowing eight
-commands of lag.
+commands of lag. From release 1.1 the shadow keeps UNDERRUN as
+write-1-to-clear, so it stays 0 through writes, and a read of UNDERRUN may
+show a flag set only for a plane with a line that the scoreboard counts, or
+may count, as missed since the last core reset.
 
 An error response is required for an address outside the map, a write to a
 read-only register, and a request taken while the core is in reset or within
@@ -456,11 +466,25 @@ Runs
      - R2
    * - ``registers``
      - Every register read at reset, written with ones and a pattern and
-       read back; addresses outside the map; writes to read-only
-       registers; a request right behind another; slots for another node.
-       Then RECENT at work (below).
+       read back; addresses outside the map (0x018, 0x01C, 0x040, 0x044 and
+       others); writes to read-only registers; a request right behind
+       another; slots for another node. Then RECENT at work (below).
      - error responses, retry, pass-through, no best-effort ACT of a row
-       activated within RECENT_CYCLES
+       activated within RECENT_CYCLES; from release 1.1 ID 0x0DF5_0002 and
+       UNDERRUN a register that reads 0 after writes of ones
+     -
+   * - ``underrun``
+     - Release 1.1. After ``registers``. Plane 2 reads one burst a line and
+       planes 0, 1 and 3 16 bursts, with CREDIT 15. Twice plane 2 is
+       enabled while GUARD is 65,535, so that it begins four late lines,
+       and GUARD is put back before another plane begins a line. The
+       controller releases each late RD at a chosen edge against a ring
+       access (below). At the end a core reset.
+     - only flag 2 set, at the edge at which MISSED counts the line; a
+       read at that edge gives the flags from before it; writing 0 leaves a
+       flag and a 1 clears it; a clear at the counting edge leaves the flag
+       set; MISSED equal to the bench's count; flags and MISSED cleared by
+       the core reset
      -
    * - ``urgency``
      - Planes 160, 80, 16 and 240 bursts wide with CREDIT 15 and a
@@ -592,6 +616,68 @@ closed, and until the next line any ACT of the bank would be a best-effort
 ACT of a row activated a few lines before. The bench fails on such an ACT.
 No other ACT can fall in that span, and no lookup is lost, because the block
 sends no other ACT while the descriptor is looked up.
+
+The ``underrun`` run (release 1.1) needs lines that one plane misses and no
+other plane does, and it needs to know the edge at which each is counted.
+GUARD is taken off each deadline as the block computes it, so the run
+disables plane 2, sets GUARD to 65,535 cycles and enables the plane. At its
+restart the plane begins its four lines of credit with deadline fields about
+40,000 cycles in the past. The run then sets GUARD back to 64 and disables
+plane 2 again. GUARD stays at 65,535 for about 0.5 us, and the run starts at
+least 1,200 pixel clocks before a line ends, so the other planes begin their
+lines under the reset GUARD. Their lines are read thousands of cycles ahead
+of their deadlines and are checked at the next line start. The true
+deadlines of plane 2's late lines are not checked, because the plane is
+disabled when they pass. The run does not judge the deadline fields or the
+urgent bit.
+
+The controller holds every RD of plane 2 whose deadline field has passed,
+and everything behind it, until an edge chosen by the run. The run queues
+one ring access at a falling ring edge, so the host sends it at the next
+rising edge, and releases the held RD at core edge d counted from the first
+core edge after the send. A read returns what the registers held before the
+edge that serves it, so it sees the new line for small d and not from some
+d0 on, where the line is counted at the serving edge itself. A binary search
+with reads of COMMANDS around single transfers, with every command held,
+gives a first d0 without using a late line. The run then pins d0 for
+UNDERRUN and spends one late line on each step:
+
+=================== ====== ==============================================
+access              d      expected
+=================== ====== ==============================================
+read UNDERRUN       d0 - 1 0x4, the new line seen
+read UNDERRUN       d0     0x0, served at the counting edge; 0x4 after
+write 0x4           d0     flag still set afterwards (clear and set at
+                           one edge)
+read MISSED         d0     the count before the line
+read MISSED         d0 - 1 the count with the line
+write 0x4           d0 - 1 flag cleared afterwards
+write 0x4           d0 + 1 flag set afterwards
+read UNDERRUN       d0     0x0 with another plane's command behind the
+                           held RD; 0x4 afterwards
+=================== ====== ==============================================
+
+Between the first two steps, with the flag set and no line in flight, a
+write of 0 and a write of ones to the other three flags leave it, and a
+write of 0x4 clears it. If a read at d0 - 1 misses the line or one at d0
+sees it, the run moves d0 by a cycle and spends another line, three times at
+most. The two reads of MISSED after the write show that the serving edge and
+the counting edge were the same when the write went, so the run prints that
+it hit the clear-and-set edge. For the last step the run disables plane 0
+while the RD is held, so that planes 1 and 3 begin lines behind it, and
+fails unless the command offered after the release is of another plane. A
+flag taken from the plane of the next command would then show. At the end
+plane 2 must have 8 lines counted and every other plane none, MISSED must
+equal that count and UNDERRUN 0x4, and after a core reset of 30 ns both
+must read as 0. On the RTL of release 1.1 d0 is 18, the same edge as for COMMANDS, and
+the run takes 10 us of simulated time, about 0.3 s.
+
+``tests/cases/underrun_bad.patch`` lets a write of ones win over a new late
+line of its own plane at the same edge. On a copy of the RTL of release 1.1
+with it applied, ``registers:underrun`` fails at the clear-and-set step::
+
+    underrun: read of 0x014 after a write of 1 served at the edge that counted
+    a new late line gave kind 2 data 0x00000000, expected 0x00000004
 
 The ``double_restart`` run reaches the case of the one-bit epoch only in
 the attempts whose jump comes 6 to 10 pixel clocks after the release (the
@@ -946,7 +1032,10 @@ What is not checked
   The PRE-before-ACT rule is checked.
 * The deadline field and the row field of a PRE are not checked, and the
   urgent bit only where the bounds above decide it. MISSED is only read and
-  printed, because the block judges it by its own estimate.
+  printed, because the block judges it by its own estimate, except in the
+  ``underrun`` run, where every late line is placed by the bench.
+* A flag that sets while MISSED is saturated (release 1.1) is not run, since
+  saturation takes 65,535 late lines.
 * The first snapshot after a core reset (R18) is not visible at the ports.
   The reset clears CTRL, and by the time the host has programmed and enabled
   the planes again, hundreds of later snapshots have replaced its estimate.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of the Dalby-DFS descriptor stream, deadlines and fetch-ahead credit."""
+"""Reference model of the Dalby-DFS descriptor stream, deadlines, missed lines and fetch-ahead credit."""
 
 import argparse
 from dataclasses import dataclass
@@ -161,6 +161,41 @@ class CreditTracker:
 
 def in_credit(line, scan_line, credit, total_lines=TOTAL_LINES):
     return (line - scan_line) % total_lines <= credit
+
+
+# Missed lines: MISSED and, from release 1.1, UNDERRUN
+
+MISSED_LIMIT = 0xFFFF
+
+
+def line_missed(transfer_time, deadline_value):
+    """Whether a line whose last RD is transferred at transfer_time (core cycles)
+    is counted as missed against its deadline field, both modulo 2^19."""
+    late = (transfer_time - deadline_value) % (1 << TIME_BITS)
+    return 0 < late < 1 << (TIME_BITS - 1)
+
+
+class MissedLines:
+    """MISSED and the UNDERRUN flags, one core edge at a time."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.missed = 0
+        self.underrun = 0
+
+    def edge(self, missed_planes=(), clear=0):
+        """Count the lines of missed_planes and serve a write of clear to UNDERRUN
+        at one edge. A new late line wins over the clear of its own flag. Returns
+        (MISSED, UNDERRUN) as a read served at this edge gives them, from before it."""
+        read = (self.missed, self.underrun)
+        new = 0
+        for plane in missed_planes:
+            new |= 1 << plane
+            self.missed = min(self.missed + 1, MISSED_LIMIT)
+        self.underrun = ((self.underrun & ~clear) | new) & ((1 << PLANES) - 1)
+        return read
 
 
 # Ring order

@@ -174,6 +174,77 @@ def test_in_credit():
     assert model.in_credit(0, 2249, 1)
 
 
+# Missed lines and UNDERRUN
+
+def test_line_missed_only_after_the_deadline():
+    assert not model.line_missed(1000, 1000)
+    assert model.line_missed(1001, 1000)
+    assert not model.line_missed(999, 1000)
+
+
+def test_line_missed_across_the_wrap():
+    assert model.line_missed(5, (1 << 19) - 3)
+    assert not model.line_missed((1 << 19) - 3, 5)
+
+
+def test_underrun_sets_only_the_late_plane():
+    lines = model.MissedLines()
+    assert lines.edge() == (0, 0)
+    lines.edge(missed_planes=[2])
+    assert (lines.missed, lines.underrun) == (1, 0b0100)
+
+
+def test_read_at_the_counting_edge_gives_the_value_before():
+    lines = model.MissedLines()
+    assert lines.edge(missed_planes=[1]) == (0, 0)
+    assert lines.edge() == (1, 0b0010)
+
+
+def test_write_of_ones_clears_and_zeros_leave():
+    lines = model.MissedLines()
+    lines.edge(missed_planes=[0])
+    lines.edge(missed_planes=[3])
+    lines.edge(clear=0)
+    assert lines.underrun == 0b1001
+    lines.edge(clear=0b0110)
+    assert lines.underrun == 0b1001
+    lines.edge(clear=0b1000)
+    assert lines.underrun == 0b0001
+    lines.edge(clear=0xFFFF_FFFF)
+    assert (lines.missed, lines.underrun) == (2, 0)
+
+
+def test_clear_and_new_late_line_at_one_edge_leave_the_flag_set():
+    lines = model.MissedLines()
+    lines.edge(missed_planes=[2])
+    lines.edge(missed_planes=[2], clear=0b0100)
+    assert lines.underrun == 0b0100
+    lines.edge(missed_planes=[2], clear=0b0101)
+    assert lines.underrun == 0b0100
+
+
+def test_clear_the_edge_after_the_count_wins():
+    lines = model.MissedLines()
+    lines.edge(missed_planes=[2])
+    lines.edge(clear=0b0100)
+    assert lines.underrun == 0
+
+
+def test_flag_sets_while_missed_is_saturated():
+    lines = model.MissedLines()
+    lines.missed = model.MISSED_LIMIT
+    lines.edge(missed_planes=[3])
+    assert (lines.missed, lines.underrun) == (model.MISSED_LIMIT, 0b1000)
+
+
+def test_reset_clears_the_flags():
+    lines = model.MissedLines()
+    lines.edge(missed_planes=[0])
+    lines.edge(missed_planes=[2])
+    lines.reset()
+    assert (lines.missed, lines.underrun) == (0, 0)
+
+
 # Ring order
 
 def workload_planes(lines=(0, 1)):

@@ -218,8 +218,11 @@ def main():
                 out.write(f'input\t{copied[name]}\t{pin}\t{ref}\n')
         for name in added:
             cell = new.cells[name]
+            # Registers on the same clock net, not clock gates, whose clock
+            # pins sit higher in the tree than the leaves
             peers = sorted(escaped(peer) for peer, pin in new.loads[cell['pins']['CLK']]
                            if pin == 'CLK' and peer not in added
+                           and new.cells[peer]['master'].startswith('DFF')
                            and peer.split('.')[0] == name.split('.')[0])
             if not peers:
                 sys.exit(f'eco_cones: no register of {name}\'s module shares its clock')
