@@ -68,13 +68,13 @@
       "+test=workload",
       "+test=saturation:workload_seeds",
       "+test=backpressure +seed=2",
-      "+test=conflict:late_events +seed=3",
+      "+test=conflict:late_events:refresh_reopen +seed=3",
       "+test=core_reset:short_core_reset:long_core_reset",
       "+test=pixel_reset:double_restart",
       "+test=ring_reset:ring_reset_sweep",
       "+test=jump:frame_wrap",
-      "+test=disable:reenable",
-      "+test=startup:tail_bank:credit_cut",
+      "+test=disable:reenable:rebalance_behind",
+      "+test=startup:tail_bank:credit_cut:second_row_change",
       "+test=registers",
       "+test=urgency:late_enable:urgency_steady:table_full"
     ],

@@ -461,9 +461,18 @@ limit, and a run that covers it where the bench can build the case.
      - A stated limit. The specification lists what the reset margin covers
        and what each further change costs, and the interface states it
        under SCHED, whose margin reaches 65,535 cycles.
-     - The model's tests of the end-of-line case, and the ``tail_bank`` run
-       (a 32-burst tail in one bank under a full port, RDs 4 cycles apart).
-       No run builds the second row change.
+     - The model's tests of the end-of-line case, the ``tail_bank`` run
+       (a 32-burst tail in one bank under a full port, RDs 4 cycles apart),
+       and the ``second_row_change`` run, which builds this case. Our PRE,
+       picked to close the other row, closes the row that the controller's
+       fix-up of our RD has just opened, so a further change costs 139
+       cycles on the RDs and not 75. With SCHED at 523 (384 + 139) the run
+       passes: the last RD comes 620 cycles after the crossing against 683,
+       61 cycles before the deadline less GUARD, and MISSED reads 0. With
+       the reset margin the case needs 620 cycles against 544. With the 459
+       of the 1.0 documents the last RD is 3 cycles after the deadline less
+       GUARD and 63 cycles before the display's deadline
+       (``make second-row-change-margins``).
    * - R26
      - Several rows of one bank among the last reads: two planes with bases
        16 MB apart, each line ending with a one-burst descriptor on the same
@@ -490,8 +499,12 @@ limit, and a run that covers it where the bench can build the case.
        furthest line drops out of credit until the next scan advance.
      - minor
      - The rule of R23.
-     - No run forces a rebalance while a plane is behind. The credit sum
-       and the lead bound are checked in every run.
+     - The ``rebalance_behind`` run. Plane 3, one line of credit against
+       three, gains a line at a blanking while 144 bursts of the others'
+       later line are unread, and reads its new line 398 cycles later,
+       before the scan line advances. The run checks the credit sum and each
+       plane's lead bound, and it fails when the receiver does not get the
+       line or the move goes the wrong way (``make rebalance-behind-cases``).
    * - R29
      - No run tested the margin: the workload makes no urgent command in
        109 of 120 seeds, and passes with margins of 22, 256 and 384 alike.

@@ -455,9 +455,12 @@ margin of 384 cycles and a window quota of five entries per ring.
 The reset urgency margin allows, in the last few hundred cycles before a
 line's deadline, one row change and one all-bank refresh on the bank that
 holds the line's last reads. A controller that may change that bank more
-often for another requester, or planes placed so that several lines end on
-one bank, need about 75 cycles more margin for each further change or row
-(the Dalby-DFS specification, section Throughput).
+often for another requester needs about 145 cycles more margin for each
+further change, and planes placed so that several lines end on one bank need
+about 75 cycles more for each further row (the Dalby-DFS specification,
+section Throughput). The 1.0 documents gave 75 cycles for a further change
+as well, which is too few, because a change in the middle of the line's
+reads races with the block's own commands.
 
 UNDERRUN tells the display driver which planes missed a line (release 1.1).
 Flag p is set at the same ``core_clk`` edge at which MISSED counts a line of

@@ -270,12 +270,62 @@ less than the all-bank one. The margin of 256 that the block had before
 covered the row change but not the refresh on top of it.
 
 The table allows one row change and one refresh in that stretch, and nothing
-more. Each further change of the bank by another requester can cost a row
-change again (75 cycles), and so can each further row of the same bank among
-the last reads, for example when two planes' lines end on one bank (57 cycles
-from one ACT to the next against five a read). A controller or a plane layout
-that brings such cases needs a margin raised by that much, which SCHED allows
-up to 65,535 cycles. The interface states this under the SCHED register.
+more. A further change of the bank by another requester costs more than the
+first, because it comes while our RDs are under way and races with them.
+Suppose the other requester precharges the bank just after one of our RDs,
+opens another row tRP later, and the controller takes none of our commands in
+between. Our next RD was picked before the close reached the picks, so it
+arrives out of date and the controller fixes it up. Meanwhile the block has
+seen the other row open and picks a PRE to close it, 37 cycles after the
+other requester's ACT (tRAS + 1, less the two cycles from pick to port). The
+controller reports the row of its fix-up when its ACT executes, tRC after the
+other requester's ACT, and that report reaches the picks three cycles later,
+58 cycles after the ACT. Our PRE is therefore always picked first. It waits in
+the port until the fixed-up RD has executed and then closes our row again.
+Counted from our last RD before the change:
+
+==================================================== ==================
+step                                                 cycles (worst)
+==================================================== ==================
+the other requester's PRE in the next cycle, and     18
+its ACT after tRP
+our RD fixed up: the controller's PRE after tRAS     55
+and ACT after tRP (tRC from the other ACT)
+the fixed-up RD after tRCD                           17
+our PRE closes the row again, and our ACT can go     39
+tRC + 1 after the fix-up's ACT
+our next RD after tRCD                               18
+less the two RDs' place in 4(R - 1)                  -8
+total                                                139
+==================================================== ==================
+
+Our ACT waits for tRC from the fix-up's ACT whether the controller executes
+our PRE at once or holds it for tRAS after its own ACT, because tRC is tRAS +
+tRP. The 1.0 documents gave 75 cycles for a further change, the cost of the
+first one, which leaves out the other requester's PRE and the race. In the
+trace of the ``second_row_change`` run (Dalby-DFS verification plan) our RD
+before the change goes at cycle 9,461, the other requester's PRE and ACT at
+9,462 and 9,479, the fix-up's ACT at 9,534 and its RD at 9,551, our PRE at
+9,552, our ACT at 9,590 and our next RD at 9,608, which is 139 cycles later
+than one RD every four cycles would place it.
+
+The refresh shows the same race. Our RD picked before the refresh event
+reached the picks is fixed up and executes tRFCab + tRCD (269 cycles) after
+the refresh. The ACT that we picked when tRFCab ran out goes after it to the
+row that is already open, and its report restarts tRCD, so the next RD comes
+20 cycles after the fixed-up one. That costs 7 cycles more than the table
+allows, and only when a RD follows the fixed-up one (R of 2 or more). The
+reset margin still covers one row change and one refresh, with R + 10 cycles
+left instead of R + 17. With two to five reads left, and a RD of another
+line slipping in before the hold rule as well, the line can then end up to
+four cycles after its deadline less GUARD, which GUARD covers.
+
+Each further row of the same bank among the last reads can cost a row change
+again (75 cycles), for example when two planes' lines end on one bank (57
+cycles from one ACT to the next against five a read). A controller or a plane
+layout that brings such cases needs a margin raised by at least 139 cycles
+for each further change and 75 for each further row, which SCHED allows up
+to 65,535 cycles. The interface states this under the SCHED register.
 
 Deadlines are compared modulo 2^19. A signed difference reaches 2^18 = 262,144
 cycles, 39 line times, and a plane is never more than 15 lines ahead, so a

@@ -18,12 +18,15 @@ reset of 30 ns and waits out the ring node's stretch, so B starts as it does
 alone, from registers at their reset values. Sign-off allows twelve runs, so
 the runs added since, ``ring_reset_sweep``, ``workload_seeds``,
 ``late_events``, ``tail_bank``, the three runs on planes enabled and
-disabled in mid-frame and ``underrun`` (release 1.1), follow related runs in
-the list: ``core_reset:short_core_reset:long_core_reset``,
+disabled in mid-frame, ``refresh_reopen``, ``rebalance_behind``,
+``second_row_change`` and ``underrun`` (release 1.1), follow related runs
+in the list: ``core_reset:short_core_reset:long_core_reset``,
 ``pixel_reset:double_restart``, ``ring_reset:ring_reset_sweep``,
 ``jump:frame_wrap``, ``saturation:workload_seeds``,
-``conflict:late_events``, ``disable:reenable``,
-``startup:tail_bank:credit_cut``, ``registers:underrun`` and
+``conflict:late_events:refresh_reopen``,
+``disable:reenable:rebalance_behind``,
+``startup:tail_bank:credit_cut:second_row_change``, ``registers:underrun``
+(release 1.1) and
 ``urgency:late_enable:urgency_steady:table_full``. Each can also
 be run alone.
 
@@ -37,7 +40,11 @@ old values, and they must not matter. On the RTL before
 the generator wrote lines in line order across the planes, the run fails
 seeds 42, 46, 127 and 242 with the same lines and burst counts as the
 separate simulations, and every seed gives the same smallest margin as its
-separate simulation on the current RTL.
+separate simulation on the current RTL. Each seed runs only to the deadline
+of line 1, where ``workload`` goes on to line 5. Every one of them has its
+smallest margin on line 0, so nothing that the seeds were chosen for is
+lost, and the run takes about six seconds less of the 40 seconds that
+sign-off allows for all runs together.
 
 Sign-off builds the bench in Verilator and runs it once for each entry of
 the design's plusargs list, with ``+period_ns=1.111`` added for
@@ -106,6 +113,16 @@ every window that breaks a rule fails the run. As an example, after a close
 event presented at edge 1,000 with one transfer per cycle, a RD of the old
 row transferred at edge 1,007 is fixed up and one at edge 1,008 fails.
 
+The count alone is too wide after a quiet spell. A RD sent thousands of
+cycles after a refresh that came while the port was empty is still among
+the first four transfers, and a block that forgot the refresh and read the
+bank without an ACT had its first four such RDs fixed up. A command enters
+the port two cycles after its pick, so once ``mc_cmd_valid`` has been low at
+an edge from n+4 on, every later command was picked after the event reached
+the picks. From that edge a command that breaks a bank rule fails, in every
+run. The reports still follow the count, which keeps the event traffic of
+the runs as it was.
+
 No event presented between the fall of ``core_rst_n`` and the first cycle
 after the reset opens a window. The block ignores those from the edge where
 the reset takes effect and forgets the earlier ones at that edge, where the
@@ -160,6 +177,17 @@ It does, on the first order built::
     event for the bank: kind 0 at cycle 2031, 128 transfers since it reached
     the picks)
 
+Everywhere else a fix-up takes effect at once, which costs the block
+nothing when another requester's change races with one of its commands. The
+``second_row_change`` run needs the true cost, so there the controller
+completes a fix-up in the bank's own time. An out-of-date ACT or RD gets the
+PRE and ACT it needs at the first cycles that tRAS, tRP, tRC and any refresh
+allow, ``mc_cmd_ready`` stays low until the command has executed, and the
+open row is reported when its ACT executes. That controller reports only
+the commands that the narrower window excuses. Each report restarts the
+block's counters, and in a quiet port reports by the count alone would
+follow one another from one RD to the next.
+
 Display model
 -------------
 
@@ -170,7 +198,10 @@ line is 240 bursts. The buffer fills by one burst for each RD of the plane's
 current restart and drains by one burst every 16 active pixels up to the
 plane's width. ``dp_fill`` gives the level in sixteenths of a line (15 bursts
 each). A pixel reset stops the display and its buffers empty. The display
-then starts again at a position chosen by the run.
+then starts again at a position chosen by the run. A run can also set the
+levels that ``dp_fill`` reports, as ``rebalance_behind`` does to choose
+which plane gives a line of credit at a blanking interval and which
+receives it. The buffers are counted as before.
 
 The deadline of line L is the core cycle at which the display drives
 ``dp_line`` = L and ``dp_hpos`` = 0. The bench measures it from its own
@@ -231,7 +262,7 @@ the enabled planes can cut that bound while a plane still has lines to read
 that it began under the old one. The bench therefore keeps the largest bound
 of each of the last 32 scanout lines and also accepts a line up to one more
 than that bound ahead of an earlier scanout line. In the
-``disable`` and ``urgency`` runs, at the start of every line in a steady stretch,
+``disable``, ``urgency`` and ``rebalance_behind`` runs, at the start of every line in a steady stretch,
 the enabled planes together must have read at least the CREDIT total ahead
 of the line that just ended. This fails when a disabled plane keeps credit
 (R10), when a plane that received credit does not use it (R4), and when a
@@ -240,7 +271,12 @@ move takes credit from two planes at once.
 The bench also keeps its own copy of every plane's credit, split and moved
 as the interface describes from the fill levels that it drives. It uses the
 copy to measure ``cycles_per_read`` and to bound the lines that may have
-begun before another (below), and checks it against nothing else.
+begun before another (below). Only ``rebalance_behind``, whose fill levels
+are set far apart so that the copy makes the same moves as the block, checks
+the block against it: no plane may read a line further ahead of the display
+than the most credit the copy gave it while the scan line was one of the
+last 32 lines up to the display's (one line more within the last 64 pixel
+clocks of a line).
 
 Urgent bit
 ~~~~~~~~~~
@@ -382,12 +418,13 @@ Runs
      - R1, R2, R4
    * - ``workload_seeds``
      - After ``saturation``. The workload again with seeds 2, 6, 7, 24, 42,
-       46, 127 and 242, each from time 0 (above). Seeds 42, 46, 127 and 242
+       46, 127 and 242, each from time 0 (above) to the deadline of line 1.
+       Seeds 42, 46, 127 and 242
        missed plane 3's line 0 before the generator wrote lines in line
        order across the planes. Seeds 2, 6, 7 and 24 missed it on the bench
        before the reset synchronisers gained two flops.
-     - every deadline of each seed, with its smallest margin and
-       ``cycles_per_read`` printed
+     - the deadlines of lines 0 and 1 of each seed, with its smallest
+       margin and ``cycles_per_read`` printed
      - R1, R2
    * - ``saturation``
      - Controller always ready, CREDIT total 15, plane bases 16 KB apart
@@ -561,7 +598,7 @@ Runs
        is fetched and no line begun from the old position is issued
      -
    * - ``credit_cut``
-     - After ``startup``. Plane 0 alone with CREDIT 8 from line 100, at
+     - After ``startup``. Plane 0 alone with CREDIT 8 from line 102, at
        most one RD in four cycles. Planes 1 to 3 are enabled just after the
        start of line 104, which cuts the lead bound from 8 lines to 5 while
        plane 0 still reads line 112.
@@ -590,6 +627,43 @@ Runs
        are all still due.
      - urgent bit of lines counted from the upper slots, deadlines
      -
+   * - ``refresh_reopen``
+     - After ``late_events``. Planes 0 and 1 read the same 16 rows every
+       line (STRIDE 0, WIDTH 512), one in each bank of rank 0 and of rank
+       1, with CREDIT 2. In the blanking of line 300, after the reads of line
+       301 and with the port empty, the controller refreshes both ranks, and
+       line 302 reads the same rows again.
+     - every bank activated again on its row after tRFCab and before its
+       first RD of line 302, bank rules with the narrower window
+     -
+   * - ``rebalance_behind``
+     - After ``reenable``. Four planes at the workload's layout with CREDIT
+       10 (3, 3, 2, 2) and the controller always ready. Set fill levels move
+       a line from plane 3 to plane 2 at the blanking of line 100 (3, 3, 3,
+       1). The controller stalls for most of line 102, and at its blanking
+       plane 3, one line ahead against three, takes a line from plane 2
+       while the others' line 105 is still being read.
+     - each receiver reads the line its new credit reaches before the next
+       line starts, each plane's lead bound from the credit copy, credit sum
+       at the starts of lines 102 and 104, deadlines
+     - R28
+   * - ``second_row_change``
+     - After ``credit_cut``. Plane 0 alone reads 32 bursts a line from bank
+       13 with CREDIT 1, SCHED margin 523 (384 + 139) and at most one RD in
+       four cycles, and the controller fixes up in the bank's own time. A
+       jump about 35 cycles before line 704 crosses the urgency limit makes
+       the restart begin the line just after the crossing. Another requester
+       opens another row in bank 13 at the crossing, the controller
+       refreshes rank 0 right after the first RD that tRAS allows, and after
+       a later RD the other requester precharges the bank and opens another
+       row tRP later, while the controller takes none of our commands.
+       ``+margin=reset`` runs the same case with the margin of 384, and
+       ``+margin=N`` with N.
+     - last RD of line 704 by the line's deadline less GUARD, MISSED 0 at
+       the end, the first RD within the specification's count after the
+       first change (75 cycles) and after the refresh (275), and the second
+       change within 139 cycles on the RDs
+     - R25
    * - common
      - every run
      - bank rules at transfer, port stability, every burst exactly once,
@@ -674,7 +748,8 @@ the run takes 10 us of simulated time, about 0.3 s.
 
 ``tests/cases/underrun_bad.patch`` lets a write of ones win over a new late
 line of its own plane at the same edge. On a copy of the RTL of release 1.1
-with it applied, ``registers:underrun`` fails at the clear-and-set step::
+with it applied (``make eco-bench-cases``), ``registers:underrun`` fails at
+the clear-and-set step::
 
     underrun: read of 0x014 after a write of 1 served at the edge that counted
     a new late line gave kind 2 data 0x00000000, expected 0x00000004
@@ -712,6 +787,96 @@ request synchroniser of three flops             passes: the write is also
 
 The ``ring_reset``, ``registers`` and ``core_reset`` chains pass on all
 three copies.
+
+In ``refresh_reopen`` the two refreshes come at cycles 3,922 and 3,923 with
+all 32 banks open on rows of line 301, and every bank is activated again on
+the same row before its first RD of line 302. The make target
+``refresh-reopen-cases`` runs it on a copy of the RTL with
+``tests/cases/refresh_lost_bad.patch`` applied, whose tracker keeps a bank
+open through an all-bank refresh, and passes only if the run fails on a RD
+to a closed bank. It does, at the first RD of line 302 (bank 0, cycle 4,776,
+the first transfer after the refresh). With the window of the count alone
+the model fixed up the first four of those RDs, to banks 0, 16, 4 and 20,
+so a block that lost the refresh of one of these banks alone went unseen.
+
+In ``rebalance_behind`` plane 2 reads line 103 308 cycles after it gains a
+line at the blanking of line 100. At the blanking of line 102, with 144
+bursts of the other planes' line 105 still unread, plane 3 gains a line and
+reads line 104 398 cycles later. A receiver must read that line before the
+next line starts, because from then on the line lies within its old credit.
+``rebalance-behind-cases`` runs the run on two copies of the RTL and passes
+only if it fails on both. With ``tests/cases/credit_gain_lost_bad.patch``
+the rebalancer takes the line from the donor and gives it to nobody, and
+plane 2 has read none of the 240 bursts of line 103 when line 101 starts.
+With ``tests/cases/credit_move_swapped_bad.patch`` it moves the line from
+the emptiest plane to the fullest, and plane 3 reads line 103 while the
+display is at line 100, beyond the two lines that its credit allowed.
+
+``second_row_change`` passes with the margin of 523 cycles, 384 and the 139
+of a further change (specification, section Throughput). The line has 5 x 32
++ 523 = 683 cycles from the crossing to its deadline less GUARD, and its last
+RD comes 620 cycles after the crossing, 61 cycles before that deadline and
+127 before the display's. MISSED reads 0. The first row change costs 75
+cycles and the refresh 269 to the fixed-up RD, both within the
+specification's count, and the second change puts the RDs off by exactly the
+139 cycles of the count. The first RD comes 75 cycles after the crossing, so
+the 21 cycles that the count allows for the class go unused here. The run
+alone gives this trace of bank 13 at the old margin of 459, where every cycle
+is 64 later than at 523:
+
+========= ===================================================================
+cycle     on bank 13
+========= ===================================================================
+9,461     our 13th RD of line 704
+9,462     another requester's PRE (close event). Our 14th RD is picked in
+          this cycle, before the event reaches the picks.
+9,479     another requester's ACT of another row (open event)
+9,480     our 14th RD, out of date. The controller precharges at 9,517,
+          opens our row at 9,534 (reported) and executes the RD at 9,551.
+9,518     our PRE offered, picked to close the other row before the report
+          of 9,534 reached the picks
+9,552     the PRE goes and closes the row that the fix-up has just opened
+9,590     our ACT, tRC after 9,534
+9,608     our 15th RD
+========= ===================================================================
+
+The refresh shows the same race. Our ACT, picked before the report of the
+fix-up at cycle 9,404, goes at 9,422 to the row that is already open, and
+its report restarts tRCD, which puts off the next RD by 16 cycles. The run
+checks only the fixed-up RD against the 275 cycles of the refresh, so the 7
+cycles by which this race exceeds the count show in the total alone.
+
+The make target ``second-row-change-margins`` runs the case with two smaller
+margins and prints the figures. The trace takes 620 cycles in each.
+
+============================ ========== ============ ============== ========
+margin                       budget     last RD to   last RD to     MISSED
+                                        deadline     display's
+                                        less GUARD   deadline
+============================ ========== ============ ============== ========
+384 (reset)                  544        79 late      12 late        1
+459 (1.0 documents)          619        3 late       63 early       1
+523 (bench)                  683        61 early     127 early      0
+============================ ========== ============ ============== ========
+
+At the reset margin 29 of the 32 bursts have been read at the display's
+deadline. The 459 of the 1.0 documents misses the block's own deadline and
+meets the display's only through GUARD.
+
+``second-row-change-cases`` runs the run on a copy of the RTL with
+``tests/cases/rd_ready_trc_bad.patch`` applied, whose banks wait tRC rather
+than tRCD for a RD, and passes only if the run fails with the last RD after
+the deadline less GUARD. It does: the first RD comes 113 cycles after the
+crossing, the second change costs 177 cycles, and the last RD comes 53
+cycles after the deadline less GUARD with MISSED at 1.
+
+The run does not test the urgency count. The line begins within its credit
+just after the crossing and plane 0 reads alone, so the block reads it as
+fast as bank 13 allows whether it is urgent or not. A copy whose urgency
+count takes off the reset margin in place of SCHED's passes the run
+unchanged. What the run checks is that the bank timing of the case fits the
+margin, and that the block's commands to the bank come within the counts of
+the specification.
 
 Reset synchroniser
 ------------------
@@ -1020,6 +1185,12 @@ mutant       change                            why
 We found no input sequence that shows mutants 3, 10 and 11. The sign-off
 proof does not finish on this design, so they count as survivors.
 
+Mutant 91 needs a RD of the row that a bank held before an all-bank refresh,
+outside the fix-up window. ``refresh_reopen`` builds that for every bank of
+both ranks, and the narrower window no longer excuses the RD after a quiet
+port. A copy of the RTL that loses the refresh for every bank fails the run
+(``refresh-reopen-cases``). No sign-off mutant run has been made since.
+
 What is not checked
 -------------------
 
@@ -1044,7 +1215,8 @@ What is not checked
   frame ends quickly, but the scoreboard tells lines by their number within
   half a frame and the display model has 4K60 lines.
 * Which plane gives and which receives credit at a blanking interval is not
-  checked. Only the sum and the bound above are. A move that the block makes
+  checked, except in ``rebalance_behind``, which sets the fill levels. Only
+  the sum and the bound above are. A move that the block makes
   differently from the bench's copy would leave the most count of the urgent
   bit too low for a line, and could fail a correct block.
 * A line begun from a plane's old position in the cycle it is enabled again

@@ -392,9 +392,15 @@ module dalby_dfs_tb;
   logic [3:0] enabled = 4'h0;
   bit  lead_sum_check = 1'b0;
   bit  report_restarts = 1'b0;
+  bit  plane_lead_check = 1'b0;
+  // Fill levels that a run reports in place of the buffers' own, -1 for none
+  int  fill_forced [4] = '{-1, -1, -1, -1};
 
   function automatic int fill_level(input int plane);
     int level = buffer_bursts[plane] / BURSTS_PER_SIXTEENTH;
+    if (fill_forced[plane] >= 0) begin
+      return fill_forced[plane];
+    end
     return (level > 255) ? 255 : level;
   endfunction
 
@@ -829,6 +835,7 @@ module dalby_dfs_tb;
     int current = segment_current[plane];
     int previous;
     int older;
+    int own_lead;
 
     // Restart that the read belongs to
     previous = (current >= 0) ? current - 1 : segment_next[plane] - 1;
@@ -899,6 +906,13 @@ module dalby_dfs_tb;
       if (ahead <= V_TOTAL / 2 && ahead > earlier_lead()) begin
         if (ahead > lead_bound() + 1 || (ahead == lead_bound() + 1 && display_hpos < H_TOTAL - 64)) begin
           fail($sformatf("RD of plane %0d line %0d while the display is at line %0d: more than %0d lines ahead", plane, line, display_line, lead_bound()));
+        end
+      end
+      own_lead = credit_lead(plane);
+      if (plane_lead_check && ahead <= V_TOTAL / 2 && own_lead > -1000) begin
+        if (ahead > own_lead + 1 || (ahead == own_lead + 1 && display_hpos < H_TOTAL - 64)) begin
+          fail($sformatf("RD of plane %0d line %0d while the display is at line %0d: more than the %0d lines ahead that the plane's credit allowed",
+                         plane, line, display_line, own_lead));
         end
       end
     end
@@ -1163,6 +1177,21 @@ module dalby_dfs_tb;
     return furthest;
   endfunction
 
+  // The furthest line ahead of the display that a plane may have begun with
+  // its own credit, the most it held while the scan line was one of the
+  // kept lines up to the display's
+  function automatic int credit_lead(input int plane);
+    int scan;
+    int furthest = -1000;
+    for (int entry = 0; entry < HISTORY_LINES; entry++) begin
+      scan = history_distance(entry);
+      if (scan <= 0 && scan >= -HISTORY_LINES && history_high[entry][plane] >= 0 && scan + history_high[entry][plane] > furthest) begin
+        furthest = scan + history_high[entry][plane];
+      end
+    end
+    return furthest;
+  endfunction
+
   // Reads of a plane's line in its current restart that count towards the
   // urgency of a line with the given deadline field. A line the bench has
   // seen a RD of counts when its own deadline field is not later (or in
@@ -1319,6 +1348,24 @@ module dalby_dfs_tb;
   // no event may excuse a command
   int          bank_late_transfers [32];
 
+  // Banks that an all-bank refresh closed on a row that the next line reads
+  bit          reopen_watch [32];
+  logic [16:0] reopen_row [32];
+  int          reopen_refresh [32];
+  int          reopened = 0;
+
+  // The line whose last reads the second_row_change run disturbs: the
+  // cycles in which its RDs executed, and what happened on its bank
+  bit          case_watch = 1'b0;
+  int          case_bank = -1;
+  int          case_plane = 0;
+  int          case_line = 0;
+  string       case_trace [$];
+  int          case_reads = 0;
+  logic [18:0] case_field = '0;
+  int          case_transfer = -1;
+  int          case_executed [$];
+
   // Events waiting to be presented, fix-ups first
   logic [23:0] fixup_queue [$];
   logic [23:0] script_queue [$];
@@ -1329,6 +1376,10 @@ module dalby_dfs_tb;
   bit          port_fresh = 1'b1;
   logic [63:0] port_held;
   int          port_first_seen = 0;
+  // Latest edge at which the block offered no command while it ran. A
+  // command offered after such an edge was picked at most two cycles
+  // before it.
+  int          port_idle_cycle = -100000;
   bit          ready_level = 1'b1;
   int          ready_left = 0;
   int          next_refresh_all = 0;
@@ -1345,8 +1396,18 @@ module dalby_dfs_tb;
       bank_event[bank] = -100000;
       bank_event_kind[bank] = EVENT_CLOSE;
       bank_late_transfers[bank] = 1000;
+      reopen_watch[bank] = 1'b0;
     end
   end
+
+  function automatic string event_text(input logic [1:0] kind, input logic [16:0] row);
+    case (kind)
+      EVENT_CLOSE: return "close";
+      EVENT_OPEN: return $sformatf("open on row 0x%05h", row);
+      EVENT_REFRESH: return "refresh";
+      default: return "refresh of the rank";
+    endcase
+  endfunction
 
   // The block takes an event only out of reset. An event that it ignored
   // excuses none of its later commands.
@@ -1448,6 +1509,48 @@ module dalby_dfs_tb;
     return open;
   endfunction
 
+  // Timed fix-ups. The controller completes a command that needs its row
+  // opened with its own PRE and ACT at the first cycles the bank allows,
+  // takes no other command until that command has executed, and reports
+  // the open row when its ACT executes. Without them a fix-up takes effect
+  // at once, which makes a bank change that races with one of our commands
+  // cost nothing.
+  bit          timed_fixups = 1'b0;
+  int          fixup_busy_until = -1000;
+  logic [23:0] timed_reports [$];
+  int          timed_report_due [$];
+
+  function automatic int latest(input int first, input int second);
+    return (first > second) ? first : second;
+  endfunction
+
+  // Returns the cycle in which the command executes, and whether its report
+  // waits for the ACT
+  function automatic int timed_fixup(input logic [1:0] kind, input int bank, input logic [16:0] row, output bit deferred);
+    int precharge_at;
+    int activate_at;
+    int executed;
+    deferred = 1'b0;
+    if (!(bank_open[bank] && bank_row[bank] == row) || bank_unknown[bank]) begin
+      activate_at = cycle;
+      if (bank_open[bank] || bank_unknown[bank]) begin
+        precharge_at = latest(cycle, bank_activated[bank] + t_ras());
+        bank_precharged[bank] = precharge_at;
+        activate_at = precharge_at;
+      end
+      activate_at = latest(latest(activate_at, bank_precharged[bank] + t_rp()), latest(bank_activated[bank] + t_rc(), bank_busy[bank]));
+      bank_open[bank] = 1'b1;
+      bank_row[bank] = row;
+      bank_activated[bank] = activate_at;
+      timed_reports.push_back({EVENT_OPEN, 1'(bank >> 4), 4'(bank & 15), row});
+      timed_report_due.push_back(activate_at);
+      deferred = 1'b1;
+    end
+    executed = (kind == CMD_RD) ? latest(cycle, bank_activated[bank] + t_rcd()) : latest(cycle, bank_activated[bank]);
+    fixup_busy_until = latest(fixup_busy_until, executed);
+    return executed;
+  endfunction
+
   function automatic void queue_fixup(input logic [1:0] kind, input int bank, input logic [16:0] row);
     if (late_events) begin
       late_queue.push_back({kind, 1'(bank >> 4), 4'(bank & 15), row});
@@ -1462,25 +1565,41 @@ module dalby_dfs_tb;
   // command transferred up to edge n+3, or one of the first four transfers
   // of any bank after that edge, may be out of date and is fixed up by the
   // controller. The latest event of the bank covers every earlier one.
+  // The count alone would also excuse the first commands after a long quiet
+  // spell, such as a RD that goes to a bank closed by a refresh thousands
+  // of cycles before. So once the port has stood empty at an edge from n+4
+  // on, every later command was picked after the event reached the picks,
+  // and none of them is excused. The controller still reports every command
+  // within the count, as it did before, which keeps the event traffic of
+  // every run as it was. With timed fix-ups it reports only the commands
+  // that are excused, because each report restarts the block's counters,
+  // and in a quiet port reports by the count alone would follow each other
+  // from one RD to the next.
   function automatic void execute_command(input logic [63:0] command, input int first_seen);
     logic [1:0]  kind = command[63:62];
     int          bank = int'(command[61:57]);
     logic [16:0] row = command[56:40];
     bit          excused;
+    bit          reported;
     bit          waiting;
     bit          left_open;
     logic [16:0] left_row;
     string       fault = "";
     string       name;
+    string       note;
+    int          executed = cycle;
+    bit          deferred = 1'b0;
 
     for (int other = 0; other < 32; other++) begin
       if (cycle > bank_event[other] + 3 && bank_late_transfers[other] < 1000) begin
         bank_late_transfers[other]++;
       end
     end
-    excused = (cycle <= bank_event[bank] + 3) || bank_late_transfers[bank] <= 4;
+    reported = (cycle <= bank_event[bank] + 3) || bank_late_transfers[bank] <= 4;
+    excused = reported && port_idle_cycle < bank_event[bank] + 4;
     waiting = late_events && event_waiting(bank);
     excused = excused || waiting;
+    reported = timed_fixups ? excused : (reported || waiting);
 
     commands++;
     urgent_commands += int'(command[1]);
@@ -1545,21 +1664,25 @@ module dalby_dfs_tb;
       end else begin
         fixups++;
       end
-      case (kind)
-        CMD_ACT, CMD_RD: begin
-          if (!(bank_open[bank] && bank_row[bank] == row) || bank_unknown[bank]) begin
-            bank_open[bank] = 1'b1;
-            bank_row[bank] = row;
-            bank_activated[bank] = cycle;
+      if (timed_fixups && excused && kind != CMD_PRE) begin
+        executed = timed_fixup(kind, bank, row, deferred);
+      end else begin
+        case (kind)
+          CMD_ACT, CMD_RD: begin
+            if (!(bank_open[bank] && bank_row[bank] == row) || bank_unknown[bank]) begin
+              bank_open[bank] = 1'b1;
+              bank_row[bank] = row;
+              bank_activated[bank] = cycle;
+            end
           end
-        end
-        default: begin
-          if (bank_open[bank] || bank_unknown[bank]) begin
-            bank_open[bank] = 1'b0;
-            bank_precharged[bank] = cycle;
+          default: begin
+            if (bank_open[bank] || bank_unknown[bank]) begin
+              bank_open[bank] = 1'b0;
+              bank_precharged[bank] = cycle;
+            end
           end
-        end
-      endcase
+        endcase
+      end
       bank_unknown[bank] = 1'b0;
     end else begin
       case (kind)
@@ -1591,8 +1714,39 @@ module dalby_dfs_tb;
 
     // The state that a possibly stale command leaves is reported, fixed up
     // or not
-    if ((excused && !omit_stale_reports) || fault != "") begin
+    if (((reported && !omit_stale_reports) || fault != "") && !deferred) begin
       queue_fixup(bank_open[bank] ? EVENT_OPEN : EVENT_CLOSE, bank, bank_open[bank] ? bank_row[bank] : row);
+    end
+
+    // After an all-bank refresh, the first command of ours to a bank that
+    // was open on a row we read again must be the ACT of that row
+    if (reopen_watch[bank] && kind != CMD_PRE) begin
+      reopen_watch[bank] = 1'b0;
+      if (kind == CMD_ACT && row == reopen_row[bank]) begin
+        reopened++;
+      end else if (kind == CMD_RD) begin
+        fail($sformatf("RD of bank %0d row 0x%05h is the first command to the bank after the all-bank refresh at cycle %0d, with no ACT before it",
+                       bank, row, reopen_refresh[bank]));
+      end
+    end
+
+    // The bank and the line that the second_row_change run disturbs
+    if (case_watch && bank == case_bank && case_reads < 32) begin
+      note = "";
+      if (executed != cycle) begin
+        note = $sformatf(", fixed up by the controller, executes at cycle %0d", executed);
+      end else if (fault != "") begin
+        note = ", fixed up at once";
+      end
+      case_trace.push_back($sformatf("cycle %0d: our %s of row 0x%05h, offered from cycle %0d%s", cycle, name, row, first_seen, note));
+    end
+    if (kind == CMD_RD && case_watch && int'(command[34:33]) == case_plane && int'(command[32:21]) == case_line) begin
+      if (case_reads == 0) begin
+        case_field = command[20:2];
+      end
+      case_reads++;
+      case_executed.push_back(executed);
+      case_transfer = cycle;
     end
 
     if (kind == CMD_RD && tail_watch && tail_reads < 32 && bank != tail_bank) begin
@@ -1623,7 +1777,7 @@ module dalby_dfs_tb;
       CMD_PRE: precharges++;
       default: begin
         reads++;
-        last_read_cycle = cycle;
+        last_read_cycle = executed;
         score_read(command, first_seen);
       end
     endcase
@@ -1658,6 +1812,10 @@ module dalby_dfs_tb;
     // Event first, then the command's effect over it. A late event's change
     // was made when it executed, and a late change goes before our command
     // of the same edge.
+    if (mc_evt_valid === 1'b1 && case_watch && case_reads < 32 && (({mc_evt_rank, mc_evt_bank} == 5'(case_bank) && mc_evt_kind != EVENT_REFRESH_ALL)
+                                                || (mc_evt_kind == EVENT_REFRESH_ALL && int'(mc_evt_rank) == case_bank / 16))) begin
+      case_trace.push_back($sformatf("cycle %0d: event %s", cycle, event_text(mc_evt_kind, mc_evt_row)));
+    end
     if (mc_evt_valid === 1'b1) begin
       if (late_presenting) begin
         event_presented(mc_evt_kind, mc_evt_rank, mc_evt_bank);
@@ -1711,6 +1869,7 @@ module dalby_dfs_tb;
         fail("mc_cmd_valid fell before the command was transferred");
       end
       port_fresh = 1'b1;
+      port_idle_cycle = cycle;
     end
 
     // The block forgets everything at the edge where a core reset takes
@@ -1785,7 +1944,7 @@ module dalby_dfs_tb;
     end
     // The controller goes on taking commands through the first edges of a
     // core reset, while the block still runs
-    if (ready_hold) begin
+    if (ready_hold || cycle + 1 <= fixup_busy_until) begin
       ready_now = 1'b0;
     end
     mc_cmd_ready = ready_now;
@@ -1813,6 +1972,10 @@ module dalby_dfs_tb;
       if (release_event_pending && core_released_edges == RESET_DONE_EDGE - 1) begin
         release_event_pending = 1'b0;
         event_word = release_event;
+        present = 1'b1;
+      end else if (timed_report_due.size() > 0 && timed_report_due[0] <= cycle + 1) begin
+        event_word = timed_reports.pop_front();
+        void'(timed_report_due.pop_front());
         present = 1'b1;
       end else if (fixup_queue.size() > 0) begin
         event_word = fixup_queue.pop_front();
@@ -2299,12 +2462,22 @@ module dalby_dfs_tb;
     late_queue.delete();
     late_due.delete();
     late_change.delete();
+    plane_lead_check = 1'b0;
+    fill_forced = '{-1, -1, -1, -1};
+    case_watch = 1'b0;
+    for (int bank = 0; bank < 32; bank++) begin
+      reopen_watch[bank] = 1'b0;
+    end
     refresh_hold = 1'b1;
     #(300.0);
     pix_rst_n = 1'b0;
     #(20.0);
     core_assert_ns = $realtime;
     core_rst_n = 1'b0;
+    timed_fixups = 1'b0;
+    fixup_busy_until = -1000;
+    timed_reports.delete();
+    timed_report_due.delete();
     #(30.0);
     core_release_ns = $realtime;
     core_rst_n = 1'b1;
@@ -2419,6 +2592,8 @@ module dalby_dfs_tb;
     enabled = 4'h0;
     lead_sum_check = 1'b0;
     report_restarts = 1'b0;
+    plane_lead_check = 1'b0;
+    fill_forced = '{-1, -1, -1, -1};
     reset_registers();
     for (int plane = 0; plane < 4; plane++) begin
       segment_next[plane] = 0;
@@ -2449,7 +2624,16 @@ module dalby_dfs_tb;
       bank_event[bank] = -100000;
       bank_event_kind[bank] = EVENT_CLOSE;
       bank_late_transfers[bank] = 1000;
+      reopen_watch[bank] = 1'b0;
     end
+    reopened = 0;
+    case_watch = 1'b0;
+    case_reads = 0;
+    case_executed.delete();
+    timed_fixups = 1'b0;
+    fixup_busy_until = -1000;
+    timed_reports.delete();
+    timed_report_due.delete();
     fixup_queue.delete();
     script_queue.delete();
     reset_queue.delete();
@@ -2466,6 +2650,7 @@ module dalby_dfs_tb;
     tail_watch = 1'b0;
     port_fresh = 1'b1;
     port_first_seen = 0;
+    port_idle_cycle = -100000;
     ready_level = 1'b1;
     ready_left = 0;
     next_refresh_all = 0;
@@ -2549,9 +2734,9 @@ module dalby_dfs_tb;
 
   // Runs
 
-  // Four 4K60 planes from empty line buffers over six lines, with another
-  // requester, refreshes and at most one RD in four cycles
-  task automatic run_workload();
+  // Four 4K60 planes from empty line buffers up to the deadline of a line,
+  // with another requester, refreshes and at most one RD in four cycles
+  task automatic run_workload(input int last_line = 5);
     logic [31:0] missed;
     rd_limit = 1'b1;
     foreign_permille = 4;
@@ -2562,7 +2747,7 @@ module dalby_dfs_tb;
     ring_write(REG_CTRL, 32'hF);
     measure_reads = 1'b1;
     start_display(V_TOTAL - 1, 0);
-    wait_line_start(5);
+    wait_line_start(last_line);
     measure_reads = 1'b0;
     ring_check(REG_COMMANDS);
     ring_check(REG_READS);
@@ -2587,7 +2772,9 @@ module dalby_dfs_tb;
   // runs alone with +seed=N. Seeds 42, 46, 127 and 242 missed plane 3's
   // line 0 before the generator wrote lines in line order across the
   // planes, and seeds 2, 6, 7 and 24 did so on the bench before the reset
-  // synchronisers gained two flops.
+  // synchronisers gained two flops. Each seed runs to the deadline of line
+  // 1, because the start from empty buffers is where they missed and where
+  // every one of them has its smallest margin.
   task automatic run_workload_seeds();
     int    seeds [8] = '{2, 6, 7, 24, 42, 46, 127, 242};
     int    errors_before;
@@ -2598,7 +2785,7 @@ module dalby_dfs_tb;
       restart_at_time_zero(seeds[index]);
       errors_before = errors;
       test_name = $sformatf("workload_seeds %0d", seed);
-      run_workload();
+      run_workload(1);
       $display("INFO %s: %0d of %0d lines missed, smallest margin %0d cycles, %0.3f cycles a read", test_name, missed_lines, checked_lines,
                margin_low, (credit_reads == 0) ? 99.0 : real'(credit_cycles) / real'(credit_reads));
       if (margin_low < worst_margin) begin
@@ -3337,9 +3524,13 @@ module dalby_dfs_tb;
   // the plane must be of a line after the display's and carry the new epoch.
   // A RD of a line up to the snapshot's is one the interface does not fetch,
   // and one of the old epoch is of a stale line begun from the old position.
+  // The watcher's stop flag lives outside the task. The simulator keeps a
+  // forked process running on its own copy of the task's variables once
+  // the task has returned, so a flag inside it would never stop the watcher.
+  bit reenable_watching = 1'b0;
+
   task automatic run_reenable();
     int  plane = 1;
-    bit  watching = 1'b1;
     int  watched = 0;
     bit  was_enabled = 1'b0;
     rd_limit = 1'b1;
@@ -3352,8 +3543,9 @@ module dalby_dfs_tb;
     ring_write(REG_CTRL, 32'hD);
     wait_line_start(205);
     wait_lines(0.3);
+    reenable_watching = 1'b1;
     fork
-      while (watching) begin
+      while (reenable_watching) begin
         @(posedge core_clk);
         if (!was_enabled) begin
           was_enabled = enabled[plane];
@@ -3375,7 +3567,7 @@ module dalby_dfs_tb;
     ring_write(REG_CTRL, 32'hF);
     wait_line_start(207);
     wait_lines(0.05);
-    watching = 1'b0;
+    reenable_watching = 1'b0;
     $display("INFO %s: %0d RDs of plane %0d checked after it was enabled again", test_name, watched, plane);
     if (watched == 0) begin
       fail($sformatf("no RD of plane %0d after it was enabled again", plane));
@@ -3393,11 +3585,381 @@ module dalby_dfs_tb;
     ring_write(REG_CREDIT, 32'h00FF_0008);
     standard_planes(27'h4_0000, 18'd240);
     ring_write(REG_CTRL, 32'h1);
-    start_display(100, 0);
+    start_display(102, 0);
     wait_line_start(104);
     ring_write(REG_CTRL, 32'hF);
     wait_line_start(108);
     wait_lines(0.05);
+  endtask
+
+  // Until the display shows a position
+  task automatic wait_display(input int line, input int hpos);
+    while (!(display_line == line && display_hpos == hpos)) begin
+      @(posedge pix_clk);
+    end
+  endtask
+
+  // Until the port has stood empty for some cycles, just after a core edge
+  task automatic wait_port_empty(input int cycles);
+    do begin
+      @(posedge core_clk);
+      #(0.2);
+    end while (mc_cmd_valid !== 1'b0 || cycle - last_transfer_cycle < cycles);
+  endtask
+
+  // Bursts of a plane's line read in its current restart
+  function automatic int bursts_read(input int plane, input int line);
+    int id = segment_current[plane];
+    int seg;
+    int slot = line % 32;
+    if (id < 0) begin
+      return 0;
+    end
+    seg = id & 3;
+    if (line_valid[plane][seg][slot] && line_segment[plane][seg][slot] == id && line_number[plane][seg][slot] == line) begin
+      return line_count[plane][seg][slot];
+    end
+    return 0;
+  endfunction
+
+  // All-bank refreshes between two lines. Planes 0 and 1 read the same 16
+  // rows every line (STRIDE 0, WIDTH 512), one in each bank of rank 0 and
+  // of rank 1, so every bank stays open on the row that the next line reads
+  // again. In the blanking after the reads, with the port empty, the
+  // controller refreshes both ranks. The next line must ACT every bank again
+  // after tRFCab and before its first RD.
+  task automatic run_refresh_reopen();
+    int line;
+    int watched = 0;
+    reopened = 0;
+    bring_up();
+    ring_write(REG_CREDIT, 32'h0010_0002);
+    program_plane(0, 27'h0C_8400, 18'd0, 10'd512);
+    program_plane(1, 27'h29_5600, 18'd0, 10'd512);
+    ring_write(REG_CTRL, 32'h3);
+    start_display(300, 2000);
+    line = wrap_line(display_line + 1);
+    wait_display(300, H_ACTIVE);
+    wait_port_empty(64);
+
+    for (int rank = 0; rank < 2; rank++) begin
+      for (int bank = 16 * rank; bank < 16 * rank + 16; bank++) begin
+        if (!bank_open[bank] || cycle + 1 - bank_activated[bank] < t_ras()) begin
+          fail($sformatf("bank %0d is not open on a row of line %0d for tRAS before the all-bank refresh", bank, line));
+        end else begin
+          reopen_watch[bank] = 1'b1;
+          reopen_row[bank] = bank_row[bank];
+          reopen_refresh[bank] = cycle + 1 + rank;
+          watched++;
+        end
+      end
+      script_queue.push_back({EVENT_REFRESH_ALL, 1'(rank), 4'(random_word()), 17'(random_word())});
+    end
+    $display("INFO %s: all-bank refreshes of both ranks at cycles %0d and %0d, with %0d banks open on rows of line %0d",
+             test_name, cycle + 1, cycle + 2, watched, line);
+
+    wait_line_start(wrap_line(line + 1));
+    wait_lines(0.05);
+    $display("INFO %s: %0d of %0d banks activated again on the same row before their first RD of line %0d",
+             test_name, reopened, watched, wrap_line(line + 1));
+    if (reopened < 32) begin
+      fail($sformatf("only %0d of the 32 banks closed by the all-bank refreshes were activated again on the row that line %0d reads",
+                     reopened, wrap_line(line + 1)));
+    end
+  endtask
+
+  // A plane that is behind gains credit at a blanking interval (design
+  // review, R28). CREDIT 10 splits 3, 3, 2, 2, and the display pipe reports
+  // fill levels that move a line from plane 3 to plane 2 at the blanking of
+  // line 100 (3, 3, 3, 1). In line 102 the controller stalls, so the other
+  // planes' reads of line 105 are still under way when plane 3, one line
+  // ahead against their three, takes a line from plane 2 at the blanking.
+  // Plane 3 then begins line 104 behind line 105 of the others, and plane
+  // 2's line 105 is out of its credit until the scan line advances. A plane
+  // that gains a line must read the line it reaches before the scan line
+  // advances, because from then on the line is within its old credit.
+  localparam int BEHIND_STALL_END = 3300;
+
+  // The receiver of a move at the blanking of a line reads the line that
+  // its new credit reaches before the next line starts
+  task automatic watch_catch_up(input int plane, input int line);
+    int target = wrap_line(line + plane_credit[plane]);
+    int moved = cycle;
+    int width = int'(register(REG_WIDTH + 12'(16 * plane)) & 32'h3FF);
+    fork
+      begin
+        while (bursts_read(plane, target) < width && display_line != wrap_line(line + 1)) begin
+          @(posedge pix_clk);
+        end
+        if (bursts_read(plane, target) < width) begin
+          fail($sformatf("plane %0d gained a line of credit at the blanking of line %0d but had read %0d of the %0d bursts of line %0d when the next line started",
+                         plane, line, bursts_read(plane, target), width, target));
+        end else begin
+          $display("INFO %s: plane %0d read all of line %0d %0d cycles after it gained the line", test_name, plane, target, cycle - moved);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic run_rebalance_behind();
+    int receiver = 3;
+    int donor = 2;
+    int unread = 0;
+    plane_lead_check = 1'b1;
+    bring_up();
+    ring_write(REG_CREDIT, 32'h0010_000A);
+    standard_planes(27'h4_0000, 18'd240);
+    fill_forced = '{32, 32, 0, 64};
+    ring_write(REG_CTRL, 32'hF);
+    start_display(100, 0);
+    wait_display(100, H_ACTIVE + 1);
+    if (plane_credit[receiver] != 1 || plane_credit[donor] != 3) begin
+      fail($sformatf("the bench's credit copy holds %0d, %0d, %0d, %0d after the blanking of line 100, not 3, 3, 3, 1",
+                     plane_credit[0], plane_credit[1], plane_credit[2], plane_credit[3]));
+    end
+    watch_catch_up(donor, 100);
+    wait_display(100, H_ACTIVE + 200);
+    fill_forced = '{32, 32, 32, 32};
+    wait_line_start(101);
+    lead_sum_check = 1'b1;
+    wait_display(101, H_ACTIVE + 200);
+    fill_forced = '{32, 32, 64, 0};
+    wait_line_start(102);
+    lead_sum_check = 1'b0;
+
+    // Stall, then the move while later lines of the others are unread
+    wait_display(102, 60);
+    ready_hold = 1'b1;
+    wait_display(102, BEHIND_STALL_END);
+    ready_hold = 1'b0;
+    wait_display(102, H_ACTIVE - 1);
+    for (int plane = 0; plane < 4; plane++) begin
+      if (plane != receiver) begin
+        unread += 240 - bursts_read(plane, 105);
+        if (plane_credit[plane] <= plane_credit[receiver] + 1) begin
+          fail($sformatf("plane %0d holds %0d lines of credit against plane %0d's %0d, so plane %0d is not behind",
+                         plane, plane_credit[plane], receiver, plane_credit[receiver], receiver));
+        end
+      end
+    end
+    wait_display(102, H_ACTIVE + 1);
+    $display("INFO %s: at the blanking of line 102 plane %0d takes a line of credit from plane %0d (credits now %0d, %0d, %0d, %0d), with %0d bursts of the other planes' line 105 unread",
+             test_name, receiver, donor, plane_credit[0], plane_credit[1], plane_credit[2], plane_credit[3], unread);
+    if (unread == 0) begin
+      fail("every later line of the other planes was read before the move, so plane 3 did not begin its line behind them");
+    end
+    if (plane_credit[receiver] != 2 || plane_credit[donor] != 2) begin
+      fail($sformatf("the bench's credit copy did not move a line from plane %0d to plane %0d", donor, receiver));
+    end
+    watch_catch_up(receiver, 102);
+    wait_display(102, H_ACTIVE + 200);
+    fill_forced = '{32, 32, 32, 32};
+    wait_line_start(103);
+    lead_sum_check = 1'b1;
+    wait_line_start(104);
+    lead_sum_check = 1'b0;
+    wait_lines(0.05);
+  endtask
+
+  // A second row change in a line's last stretch (design review, R25).
+  // Plane 0 alone reads 32 bursts a line from bank 13, one descriptor that
+  // is all tail, with CREDIT 1 and at most one RD in four cycles. The
+  // display jumps so that the restart begins line 704 just after the line
+  // crosses the urgency limit. The other requester opens another row in
+  // bank 13 at the crossing, the controller refreshes rank 0 right after a
+  // RD once tRAS allows it, and later the other requester precharges the
+  // bank after one of our RDs and opens another row. SCHED carries the
+  // reset margin raised by the 139 cycles of a further change, the last RD
+  // must go by the line's deadline less GUARD and MISSED must read 0.
+  // +margin=reset runs the same case with the reset margin of 384, and
+  // +margin=N with a margin of N cycles.
+  localparam int ROW_CHANGE_MARGIN = 384 + 139;
+
+  task automatic run_second_row_change();
+    string       margin_name = "";
+    int          margin = ROW_CHANGE_MARGIN;
+    int          bank = 13;
+    int          guard;
+    int          lead;
+    int          crossing;
+    int          refresh_at = -1;
+    int          change_at = -1;
+    int          start;
+    int          late;
+    int          row_change;
+    int          refresh_cost;
+    int          after_crossing = -1;
+    int          after_refresh = -1;
+    int          before_change = -1;
+    int          change_loss = -1;
+    int          row_cycle;
+    int          further_change;
+    logic [16:0] row;
+    logic [18:0] difference;
+    logic [31:0] missed;
+    bit          legal;
+    string       side;
+
+    if ($value$plusargs("margin=%s", margin_name)) begin
+      margin = (margin_name == "reset") ? 384 : margin_name.atoi();
+    end
+    rd_limit = 1'b1;
+    timed_fixups = 1'b1;
+    bring_up();
+    guard = int'(register(REG_GUARD) & 32'hFFFF);
+    ring_write(REG_CREDIT, 32'h0010_0001);
+    ring_write(REG_SCHED, 32'h0055_0000 | 32'(margin));
+    program_plane(0, 27'h40_00E0, 18'd1024, 10'd32);
+    ring_write(REG_CTRL, 32'h1);
+    start_display(700, 3000);
+
+    // The other requester closes bank 13 once line 702 has been read
+    wait_display(701, 1500);
+    wait_port_empty(16);
+    script_queue.push_back({EVENT_CLOSE, 1'b0, 4'(bank & 15), 17'(random_word())});
+
+    // The jump comes about 35 cycles before line 704 crosses the urgency
+    // limit, so the restart begins the line just after the crossing
+    lead = $rtoi($ceil(real'(guard + 5 * 32 + margin + 35) * core_ns / PIX_NS));
+    wait_display(701, H_TOTAL - lead);
+    jump(703, H_TOTAL - lead);
+    @(posedge core_clk);
+    #(0.2);
+    crossing = cycle + $rtoi(((H_TOTAL - display_hpos) * PIX_NS - ($realtime - display_edge_ns)) / core_ns + 0.5) - guard - 5 * 32 - margin;
+    row = 17'(((32'h40_00E0 + 32'(704 * 1024)) >> 10) & 32'h1_FFFF);
+    case_bank = bank;
+    case_plane = 0;
+    case_line = 704;
+    case_reads = 0;
+    case_executed.delete();
+    case_trace.delete();
+    case_transfer = -1;
+    case_watch = 1'b1;
+
+    // Another row opened at the crossing
+    while (cycle < crossing - 1) begin
+      @(posedge core_clk);
+      #(0.2);
+    end
+    if (bank_open[bank] || cycle + 1 - bank_precharged[bank] < t_rp() || cycle + 1 - bank_activated[bank] < t_rc() || cycle + 1 < bank_busy[bank]) begin
+      fail($sformatf("bank %0d is not free for another requester's ACT at the crossing (cycle %0d), so the case was not built", bank, crossing));
+    end
+    script_queue.push_back({EVENT_OPEN, 1'b0, 4'(bank & 15), row ^ 17'h0_0A5A});
+
+    // The all-bank refresh right after a RD, once the PREA before it may go
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      #(0.2);
+      legal = case_transfer == cycle && bank_open[bank] && bank_row[bank] == row;
+      for (int other = 0; other < 16; other++) begin
+        if (bank_open[other] && cycle + 1 - bank_activated[other] < t_ras()) begin
+          legal = 1'b0;
+        end
+      end
+    end while (!legal && case_reads < 32 && cycle - start < 5000);
+    if (legal && case_reads < 32) begin
+      refresh_at = cycle + 1;
+      script_queue.push_back({EVENT_REFRESH_ALL, 1'b0, 4'(random_word()), 17'(random_word())});
+    end
+
+    // The second row change, right after a RD with tRAS gone since our ACT.
+    // The controller takes none of our commands while the other requester
+    // precharges the bank and opens another row tRP later.
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      #(0.2);
+      legal = refresh_at > 0 && case_transfer == cycle && cycle > refresh_at && cycle + 1 > fixup_busy_until && bank_open[bank]
+              && bank_row[bank] == row && cycle + 1 - bank_activated[bank] >= t_ras();
+    end while (!legal && case_reads < 28 && cycle - start < 5000);
+    if (legal && case_reads < 28) begin
+      ready_hold = 1'b1;
+      script_queue.push_back({EVENT_CLOSE, 1'b0, 4'(bank & 15), 17'(random_word())});
+      change_at = cycle + 1 + t_rp();
+      while (cycle < change_at - 1) begin
+        @(posedge core_clk);
+        #(0.2);
+      end
+      script_queue.push_back({EVENT_OPEN, 1'b0, 4'(bank & 15), row ^ 17'h0_1C3C});
+      @(posedge core_clk);
+      #(0.2);
+      ready_hold = 1'b0;
+    end
+
+    wait_line_start(wrap_line(case_line));
+    wait_lines(0.05);
+    case_watch = 1'b0;
+    ring_read(REG_MISSED, missed);
+
+    // Each step against the end-of-line count of the specification
+    row_change = latest(t_ras() + 1 + t_rp() + 1, t_rc() + 1) + t_rcd() + 1;
+    refresh_cost = t_rfc_ab() + 1 + 4 + t_rcd() + 1;
+
+    // A further change costs the other requester's PRE and ACT, the
+    // controller's fix-up of our RD, and our PRE picked before the fix-up's
+    // report, which closes the row again. It is counted on the two RDs after
+    // the last one before the change, less their 4-cycle slots.
+    row_cycle = latest(t_rc(), t_ras() + t_rp());
+    further_change = (t_rp() + 1) + row_cycle + t_rcd() + (row_cycle + 1 - t_rcd()) + (t_rcd() + 1) - 8;
+    foreach (case_executed[index]) begin
+      if (after_crossing < 0 && case_executed[index] >= crossing) begin
+        after_crossing = case_executed[index] - crossing;
+      end
+      if (refresh_at > 0 && after_refresh < 0 && case_executed[index] > refresh_at) begin
+        after_refresh = case_executed[index] - refresh_at;
+      end
+      if (change_at > 0 && case_executed[index] < change_at - t_rp()) begin
+        before_change = index;
+      end
+    end
+    if (before_change >= 0 && before_change + 2 < case_executed.size()) begin
+      change_loss = case_executed[before_change + 2] - case_executed[before_change] - 8;
+    end
+    if (case_reads != 32 || refresh_at < 0 || change_at < 0) begin
+      fail($sformatf("the case was not built: %0d RDs of plane 0 line %0d, refresh at cycle %0d, second row change at cycle %0d",
+                     case_reads, case_line, refresh_at, change_at));
+      foreach (case_trace[index]) begin
+        $display("INFO %s: bank %0d, %s", test_name, bank, case_trace[index]);
+      end
+      return;
+    end
+    difference = 19'(case_executed[$] - core_now_base) - case_field;
+    late = difference[18] ? int'(difference) - 524288 : int'(difference);
+    $display("INFO %s: urgency margin %0d; crossing at cycle %0d, %0d cycles before the deadline field %0d; other row opened at the crossing, all-bank refresh at %0d, second row change (precharge, then open at %0d)",
+             test_name, margin, crossing, 5 * 32 + margin, case_field, refresh_at, change_at);
+    $display("INFO %s: first RD %0d cycles after the crossing, next RD %0d cycles after the refresh, second change %0d cycles on the RDs (%0d, %0d and %0d allowed)",
+             test_name, after_crossing, after_refresh, change_loss, row_change, refresh_cost, further_change);
+    if (late > 0) begin
+      side = $sformatf("%0d cycles after", late);
+    end else begin
+      side = $sformatf("%0d cycles before", -late);
+    end
+    $display("INFO %s: last RD %0d cycles after the crossing, %s the deadline less GUARD; smallest margin to the display's deadlines %0d cycles (line %0d); %0d fix-ups; MISSED reads %0d",
+             test_name, case_executed[$] - crossing, side, margin_low, margin_line, fixups, missed & 32'hFFFF);
+    if (late > 0) begin
+      foreach (case_trace[index]) begin
+        $display("INFO %s: bank %0d, %s", test_name, bank, case_trace[index]);
+      end
+    end
+    if (after_crossing > row_change) begin
+      fail($sformatf("first RD of line %0d came %0d cycles after another row was opened at the crossing, more than the %0d of a row change",
+                     case_line, after_crossing, row_change));
+    end
+    if (after_refresh > refresh_cost) begin
+      fail($sformatf("RD of line %0d came %0d cycles after the all-bank refresh, more than the %0d it may cost", case_line, after_refresh, refresh_cost));
+    end
+    if (change_loss < 0 || change_loss > further_change) begin
+      fail($sformatf("the second row change put off the RDs of line %0d by %0d cycles, more than the %0d of a further change",
+                     case_line, change_loss, further_change));
+    end
+    if (late > 0) begin
+      fail($sformatf("plane 0 line %0d: last RD %0d cycles after the line's deadline less GUARD, with an urgency margin of %0d",
+                     case_line, late, margin));
+    end
+    if ((missed & 32'hFFFF) != 0) begin
+      fail($sformatf("MISSED reads %0d after line %0d, with an urgency margin of %0d", missed & 32'hFFFF, case_line, margin));
+    end
   endtask
 
   // Every register through the ring: reset values, masks, errors and retries
@@ -3828,6 +4390,9 @@ module dalby_dfs_tb;
         "late_enable": run_late_enable();
         "reenable": run_reenable();
         "credit_cut": run_credit_cut();
+        "refresh_reopen": run_refresh_reopen();
+        "rebalance_behind": run_rebalance_behind();
+        "second_row_change": run_second_row_change();
         "frame_wrap": run_frame_wrap();
         "double_restart": run_double_restart();
         "short_core_reset": run_short_core_reset();
@@ -3845,6 +4410,8 @@ module dalby_dfs_tb;
       "workload_seeds": return 8.0 * 60000.0;
       "late_events": return 60000.0;
       "urgency", "urgency_steady", "table_full", "double_restart", "short_core_reset", "late_enable", "reenable", "credit_cut": return 100000.0;
+      "refresh_reopen", "second_row_change": return 30000.0;
+      "rebalance_behind": return 60000.0;
       default: return 45000.0;
     endcase
   endfunction

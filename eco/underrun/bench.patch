@@ -1,21 +1,19 @@
 diff --git a/design.json b/design.json
-index 3069e5f..cdb4e1e 100644
 --- a/design.json
 +++ b/design.json
 @@ -75,7 +75,7 @@
        "+test=jump:frame_wrap",
-       "+test=disable:reenable",
-       "+test=startup:tail_bank:credit_cut",
+       "+test=disable:reenable:rebalance_behind",
+       "+test=startup:tail_bank:credit_cut:second_row_change",
 -      "+test=registers",
 +      "+test=registers:underrun",
        "+test=urgency:late_enable:urgency_steady:table_full"
      ],
      "timescale": "1ns/1ps"
 diff --git a/tb/dalby_dfs_tb.sv b/tb/dalby_dfs_tb.sv
-index 825b800..9eb3f76 100644
 --- a/tb/dalby_dfs_tb.sv
 +++ b/tb/dalby_dfs_tb.sv
-@@ -55,6 +55,7 @@ module dalby_dfs_tb;
+@@ -55,6 +55,7 @@
    localparam logic [11:0] REG_MISSED = 12'h008;
    localparam logic [11:0] REG_COMMANDS = 12'h00C;
    localparam logic [11:0] REG_READS = 12'h010;
@@ -23,7 +21,7 @@ index 825b800..9eb3f76 100644
    localparam logic [11:0] REG_TIMING0 = 12'h020;
    localparam logic [11:0] REG_TIMING1 = 12'h024;
    localparam logic [11:0] REG_SCHED = 12'h028;
-@@ -209,6 +210,18 @@ module dalby_dfs_tb;
+@@ -209,6 +210,18 @@
    int tail_refusals = 0;
    bit tail_watch = 1'b0;
  
@@ -42,7 +40,7 @@ index 825b800..9eb3f76 100644
    // Deadline fields of RDs against the display's own timing
    bit deadline_field_check = 1'b1;
    int deadline_fields = 0;
-@@ -248,10 +261,14 @@ module dalby_dfs_tb;
+@@ -248,10 +261,14 @@
    logic [31:0] register_before_reset [0:1023];
    bit          register_known [0:1023];
    bit          register_writable [0:1023];
@@ -58,7 +56,7 @@ index 825b800..9eb3f76 100644
      register_reset[offset[11:2]] = reset_value;
      register_mask[offset[11:2]] = mask;
    endfunction
-@@ -271,14 +288,16 @@ module dalby_dfs_tb;
+@@ -271,14 +288,16 @@
      for (int index = 0; index < 1024; index++) begin
        register_known[index] = 1'b0;
        register_writable[index] = 1'b0;
@@ -76,7 +74,7 @@ index 825b800..9eb3f76 100644
      define_register(REG_TIMING0, 32'h3711_2611, 32'h7F7F_7F7F, 1'b1);
      define_register(REG_TIMING1, 32'h0000_FC7E, 32'h0000_FFFF, 1'b1);
      define_register(REG_SCHED, 32'h0055_0180, 32'h0FFF_FFFF, 1'b1);
-@@ -928,6 +947,9 @@ module dalby_dfs_tb;
+@@ -942,6 +961,9 @@
      line_map[plane][seg][slot][offset[9:0]] = 1'b1;
      line_count[plane][seg][slot]++;
      line_last_read[plane][seg][slot] = cycle;
@@ -86,7 +84,7 @@ index 825b800..9eb3f76 100644
      if (!segment_read[plane][seg]) begin
        segment_read[plane][seg] = 1'b1;
        if (report_restarts) begin
-@@ -952,6 +974,27 @@ module dalby_dfs_tb;
+@@ -966,6 +988,27 @@
      end
    endfunction
  
@@ -114,7 +112,7 @@ index 825b800..9eb3f76 100644
    // Bursts still to read in the lines within credit
    function automatic int bursts_in_credit();
      int id;
-@@ -1333,6 +1376,25 @@ module dalby_dfs_tb;
+@@ -1384,6 +1427,25 @@
    int          ready_left = 0;
    int          next_refresh_all = 0;
  
@@ -140,7 +138,7 @@ index 825b800..9eb3f76 100644
    initial begin
      for (int bank = 0; bank < 32; bank++) begin
        bank_open[bank] = 1'b0;
-@@ -1613,6 +1675,10 @@ module dalby_dfs_tb;
+@@ -1767,6 +1829,10 @@
        end
      end
  
@@ -151,7 +149,7 @@ index 825b800..9eb3f76 100644
      last_transfer_cycle = cycle;
      for (int index = 3; index > 0; index--) begin
        transfer_history[index] = transfer_history[index - 1];
-@@ -1719,6 +1785,10 @@ module dalby_dfs_tb;
+@@ -1878,6 +1944,10 @@
      if (core_fall_edges == RESET_TAKES_EDGE && cycle > 4) begin
        commands = 0;
        reads = 0;
@@ -162,7 +160,7 @@ index 825b800..9eb3f76 100644
        reset_registers();
        enabled = 4'h0;
        split_credit();
-@@ -1783,6 +1853,12 @@ module dalby_dfs_tb;
+@@ -1942,6 +2012,12 @@
      if (rd_limit && mc_cmd_valid === 1'b1 && mc_cmd_data[63:62] == CMD_RD && cycle + 1 - last_read_cycle < 4) begin
        ready_now = 1'b0;
      end
@@ -174,8 +172,8 @@ index 825b800..9eb3f76 100644
 +    end
      // The controller goes on taking commands through the first edges of a
      // core reset, while the block still runs
-     if (ready_hold) begin
-@@ -2017,7 +2093,11 @@ module dalby_dfs_tb;
+     if (ready_hold || cycle + 1 <= fixup_busy_until) begin
+@@ -2180,7 +2256,11 @@
          fail($sformatf("ring %s answered with data 0x%08h, not the data written 0x%08h", what, data, op_data[slot]));
        end
        if (core_assert_ns <= taken) begin
@@ -188,7 +186,7 @@ index 825b800..9eb3f76 100644
        end
        return;
      end
-@@ -2036,6 +2116,15 @@ module dalby_dfs_tb;
+@@ -2199,6 +2279,15 @@
        end
        return;
      end
@@ -204,17 +202,17 @@ index 825b800..9eb3f76 100644
      // A done answer to a request taken before a core reset comes from the
      // registers as they were before it
      expected = ((core_assert_ns > taken) ? register_before_reset[index] : register_value[index]) & register_mask[index];
-@@ -2299,6 +2388,9 @@ module dalby_dfs_tb;
-     late_queue.delete();
-     late_due.delete();
-     late_change.delete();
+@@ -2468,6 +2557,9 @@
+     for (int bank = 0; bank < 32; bank++) begin
+       reopen_watch[bank] = 1'b0;
+     end
 +    hold_all = 1'b0;
 +    hold_plane = -1;
 +    release_cycle = -1;
      refresh_hold = 1'b1;
      #(300.0);
      pix_rst_n = 1'b0;
-@@ -2396,6 +2488,10 @@ module dalby_dfs_tb;
+@@ -2569,6 +2661,10 @@
      measure_unread = 0;
      missed_lines = 0;
      checked_lines = 0;
@@ -225,7 +223,7 @@ index 825b800..9eb3f76 100644
      margin_low = 1000000;
      margin_plane = -1;
      margin_line = -1;
-@@ -2469,6 +2565,10 @@ module dalby_dfs_tb;
+@@ -2654,6 +2750,10 @@
      ready_level = 1'b1;
      ready_left = 0;
      next_refresh_all = 0;
@@ -236,7 +234,7 @@ index 825b800..9eb3f76 100644
  
      // Ring host
      for (int index = 0; index < 256; index++) begin
-@@ -3418,7 +3518,7 @@ module dalby_dfs_tb;
+@@ -3980,7 +4080,7 @@
      // Addresses outside the map and read-only registers
      for (int index = 0; index < 10; index++) begin
        case (index)
@@ -245,7 +243,7 @@ index 825b800..9eb3f76 100644
          1: offset = 12'h018;
          2: offset = 12'h01C;
          3: offset = 12'h040;
-@@ -3755,6 +3855,336 @@ module dalby_dfs_tb;
+@@ -4317,6 +4417,336 @@
               test_name, checked_lines - checked_before, missed & 32'hFFFF);
    endtask
  
@@ -582,7 +580,7 @@ index 825b800..9eb3f76 100644
    // Sequence, watchdog and verdict
  
    task automatic finish_run();
-@@ -3832,6 +4262,7 @@ module dalby_dfs_tb;
+@@ -4397,6 +4827,7 @@
          "double_restart": run_double_restart();
          "short_core_reset": run_short_core_reset();
          "long_core_reset": run_long_core_reset();
