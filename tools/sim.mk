@@ -184,7 +184,8 @@ SWEEP_DIR := $(SIM_DIR)/sweep
 SWEEP_BAD := deadline_fix_bad
 SWEEP_BAD_SEEDS ?= 60
 
-.PHONY: workload-sweep workload-sweep-cases tail-bank-cases
+.PHONY: workload-sweep workload-sweep-cases tail-bank-cases refresh-reopen-cases rebalance-behind-cases \
+        second-row-change-cases second-row-change-margins
 workload-sweep: $(VERILATOR_BIN)
 	$(SIM_PYTHON) scripts/workload_sweep.py --bench $(VERILATOR_BIN) --seeds $(SWEEP_SEEDS) --jobs $(SWEEP_JOBS) \
 	    --period $(SIM_PERIOD) --rtl "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl || echo ' with changes')" \
@@ -209,6 +210,49 @@ workload-sweep-cases: $(CASES_DIR)/$(SWEEP_BAD)/verilator/$(SIM_TOP)
 tail-bank-cases: $(CASES_DIR)/read_hold_bad/verilator/$(SIM_TOP)
 	@$(call bench_case_fails,read_hold_bad,+test=tail_bank,tail_bank: (the tail.s RDs in bank 13 came|plane 0 line 601: deadline passed)); \
 	echo "tail_bank fails the RTL without the read hold as expected"
+
+# The refresh_reopen run on a copy of the RTL whose tracker keeps its banks
+# open through an all-bank refresh (tests/cases/refresh_lost_bad.patch) must
+# fail on a RD to a closed bank that the controller model does not excuse
+refresh-reopen-cases: $(CASES_DIR)/refresh_lost_bad/verilator/$(SIM_TOP)
+	@$(call bench_case_fails,refresh_lost_bad,+test=refresh_reopen,RD to bank [0-9]+ row 0x[0-9a-f]+ while the bank is closed); \
+	echo "refresh_reopen fails the RTL that loses the all-bank refresh as expected"
+
+# The rebalance_behind run on two copies of the RTL. A rebalancer that takes
+# the line from the donor and gives it to nobody
+# (tests/cases/credit_gain_lost_bad.patch) must fail on a receiver that did
+# not read the line its new credit reaches, and one that moves the line from
+# the emptiest plane to the fullest (tests/cases/credit_move_swapped_bad.patch)
+# on a plane that reads beyond its own credit.
+rebalance-behind-cases: $(CASES_DIR)/credit_gain_lost_bad/verilator/$(SIM_TOP) \
+                        $(CASES_DIR)/credit_move_swapped_bad/verilator/$(SIM_TOP)
+	@$(call bench_case_fails,credit_gain_lost_bad,+test=rebalance_behind,gained a line of credit at the blanking of line [0-9]+ but had read); \
+	$(call bench_case_fails,credit_move_swapped_bad,+test=rebalance_behind,lines ahead that the plane.s credit allowed); \
+	echo "rebalance_behind fails both rebalancers as expected"
+
+# The second_row_change run on a copy of the RTL whose banks wait tRC rather
+# than tRCD for a RD (tests/cases/rd_ready_trc_bad.patch) must fail on the
+# line's last RD after its deadline less GUARD
+second-row-change-cases: $(CASES_DIR)/rd_ready_trc_bad/verilator/$(SIM_TOP)
+	@$(call bench_case_fails,rd_ready_trc_bad,+test=second_row_change +verilator+error+limit+10,last RD [0-9]+ cycles after the line.s deadline less GUARD); \
+	echo "second_row_change fails the RTL whose RDs wait tRC as expected"
+
+# The second_row_change case with the reset urgency margin of 384 cycles and
+# with the 459 that the 1.0 documents gave for a second change. The line may
+# miss here, so each run goes on after its errors and the target prints the
+# figures. It fails only when they are missing.
+second-row-change-margins: $(VERILATOR_BIN)
+	@mkdir -p $(SIM_DIR)/cases; \
+	for margin in reset 459; do \
+	  log=$(SIM_DIR)/cases/second_row_change_$$margin.log; \
+	  timeout $(SIM_TIMEOUT) $(VERILATOR_BIN) +test=second_row_change +margin=$$margin +verilator+error+limit+100 \
+	      +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  if ! grep -q '^INFO second_row_change: last RD' $$log; then \
+	    echo "second_row_change with margin $$margin ended without its figures (see $$log)"; exit 1; \
+	  fi; \
+	  grep -E 'completed [0-9]+ cycles after its deadline|deadline passed|^INFO second_row_change: (urgency margin|first RD|last RD)' $$log \
+	    | sed -e 's/.*Assertion failed in [^:]*: //' -e 's/^INFO //' | cut -c 1-240; \
+	done
 
 # The late_events run with a controller that reports only the commands it
 # fixed up (tests/cases/stale_report_missing.args) must fail on the R15
