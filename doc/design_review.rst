@@ -620,8 +620,9 @@ list of changed registers. The findings were these.
        line's last RD), lists the two meetings in the table of requests
        that meet, says to read MISSED before and after a clear, and covers
        disable, restart and the other resets.
-     - The ``underrun`` run checks the flag's edge against the RD's
-       transfer, the write that meets a count, and the core reset.
+     - The ``underrun`` run finds the counting edge against the release of
+       the late RD and a ring access, and checks reads on both sides of it,
+       the write that meets a count, and the core reset.
    * - R38
      - The estimate of added cells was called a bound, but repair also
        buffers nets of the release whose pins changed.

@@ -174,3 +174,30 @@ out.
      - 0 (sampled windows)
      - 8,443
      - signoff-3.rst
+   * - underrun ECO, all cone gates copied (release 1.1)
+     - ECO on release 1.0's database, sign-off frozen check only
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 (router)
+     - not read
+     - eco-underrun.rst
+   * - underrun ECO, gates of the release taken where they match
+     - ECO, sign-off without the bench: clock skew 60.3 ps
+     - +56.2
+     - 0
+     - +11.2
+     - not read
+     - 0 (sampled windows)
+     - 8,454.6
+     - eco-underrun.rst
+   * - underrun ECO, fixes of the review, clock from a register
+     - whole sign-off of release 1.1: SIGNOFF PASS
+     - +56.2
+     - 0
+     - +11.1
+     - not read
+     - 0 (sampled windows)
+     - 8,454.1
+     - eco-underrun.rst

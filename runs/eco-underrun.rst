@@ -110,3 +110,137 @@ Scan. The new registers make chain 1 ten flops longer (647 to 657, the
 polarity unchanged). The chain table of the hand-off views is traced again
 from the ECO's final DEF, and the scan shift simulation runs through every
 chain of the ECO's routed netlist.
+
+Runs
+----
+
+The first ECO copied every gate of the cones (176 gates, 194 cells added
+with repair) and passed the frozen, equivalence, timing, layout and deck
+checks of the ECO's sign-off, short of the bench. Taking gates of the release
+that have the same structure cut the copies to 162 and then, with the drive
+sizes ignored, to 151. The review of the change (design review, R33 to R36)
+then found that every tap cell had lost its fixed status and that fillers had
+been taken out over the whole die, and the trial run's timing model showed
+its clock tree delays starting at 129 ps instead of 171 ps at SS. The four
+flags had taken their clock from the net of a clock gate's input, higher in
+the tree than the leaves, and the clock skew read 60.3 ps against 16.1 ps.
+With the fixes of the plan above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - added
+     - removed
+     - setup (ps)
+     - hold (ps)
+     - clock skew (ps)
+     - what decided it
+   * - release 1.0
+     -
+     -
+     - +56.2
+     - +11.1
+     - 16.1
+     - sign-off of release 1.0
+   * - all gates copied
+     - 194
+     - 73
+     - not run
+     - not run
+     - not run
+     - frozen check only: removed cells to list
+   * - gates of the release taken where they match
+     - 183
+     - 73
+     - +56.2
+     - +11.2
+     - 60.3
+     - flags clocked from a clock gate's net
+   * - review fixes (status, fillers, ports, anchor)
+     - 169
+     - 73
+     - not run
+     - not run
+     - not run
+     - the stage's own check: repair had moved one inverter of the release
+       by a site; the release's cells are now locked through repair
+   * - clock from a register of the module
+     - 169
+     - 73
+     - +56.2
+     - +11.1
+     - 15.9
+     - ``make eco-signoff``: SIGNOFF PASS
+
+The ECO stage itself takes about half a minute on eight threads: global
+routes of the whole block in 1.4 s, legalization in under a second, repair
+in 18 s and detailed routing of the 368 changed nets in 3 s. The final
+stage, GDS and views then take as long as for release 1.0.
+
+Sign-off
+--------
+
+``make eco-signoff SIGNOFF_ARGS="--record -j 8"`` at commit 3486452, with
+release 1.0's database as built from the same tree::
+
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 73 changes
+            note: clock_tree: frozen.except allows 10 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  goals        10 of 10 items passed
+    figures: synth_cells=51318 die_area_um2=24507 cell_area_um2=8454.1
+      power_mw=55.811 setup_slack_ns=0.056184 hold_slack_ns=0.011117
+    SIGNOFF PASS dalby_dfs_eco1: 29 passed; not applicable: antenna, rebuilt,
+      levels, faults, record
+
+The goals: no cell moved, 169 cells added against the estimate of 191, setup
++56.18 ps and hold +11.12 ps against release 1.0's +56.18 and +11.15 ps.
+``runs/signoff.csv`` holds the recorded figures under ``dalby_dfs_eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - cells (synthesis, routed)
+     - 51,145, 58,451
+     - 51,318, 58,547
+   * - cell area (um2)
+     - 8,442.9
+     - 8,454.1
+   * - wire length (um)
+     - 381,618
+     - 383,717
+   * - setup, hold (ps)
+     - +56.2, +11.1
+     - +56.2, +11.1
+   * - clock skew, port registers from the mean (ps)
+     - 16.1, 4.8
+     - 15.9, 4.8
+   * - IR drop VDD, VSS
+     - 1.08%, 1.17%
+     - 1.08%, 1.17%
+   * - power at TT (mW)
+     - 55.8
+     - 55.8
+   * - coverage, lines and branches
+     - 99.1%, 97.1%
+     - 99.3%, 97.4%
+   * - mutants, all and control
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+   * - chain 1 (flops)
+     - 647
+     - 657
+
+The project's own checks on the ECO's layout passed in the same run: layout
+check, Vt counts, scan shift through all 16 chains of the routed netlist,
+four-state reset on the RTL and both netlists, the views check, and the
+timing model against flat timing at SS, TT and FF. The ``underrun`` run
+passed on the patched copy and failed on ``tests/cases/underrun_bad.patch``.
+
+Not run: the DRC deck on the whole die (the sign-off draws 52 of 260
+windows, as for release 1.0), a flag that sets while MISSED is saturated,
+and the views at a top level.

@@ -17,3 +17,21 @@ dalby_dfs,setup_slack_ns,0.056183
 dalby_dfs,synth_cells,51145
 dalby_dfs,timed_endpoints,39116
 dalby_dfs,wire_length_um,381618
+dalby_dfs_eco1,bench_commands_per_cycle,1
+dalby_dfs_eco1,bench_cycles_per_read,4.021
+dalby_dfs_eco1,bench_deadline_margin,1449
+dalby_dfs_eco1,bench_missed_deadlines,0
+dalby_dfs_eco1,bench_tail_read_spacing,4
+dalby_dfs_eco1,cell_area_um2,8454.11
+dalby_dfs_eco1,core_area_um2,23816.4
+dalby_dfs_eco1,die_area_um2,24506.9
+dalby_dfs_eco1,excepted_endpoints,19280
+dalby_dfs_eco1,exceptions,32
+dalby_dfs_eco1,hold_slack_ns,0.011117
+dalby_dfs_eco1,max_delays_ns,12.794
+dalby_dfs_eco1,period_ns,1.111
+dalby_dfs_eco1,power_mw,55.811
+dalby_dfs_eco1,setup_slack_ns,0.056184
+dalby_dfs_eco1,synth_cells,51318
+dalby_dfs_eco1,timed_endpoints,39158
+dalby_dfs_eco1,wire_length_um,383717
