@@ -244,3 +244,28 @@ passed on the patched copy and failed on ``tests/cases/underrun_bad.patch``.
 Not run: the DRC deck on the whole die (the sign-off draws 52 of 260
 windows, as for release 1.0), a flag that sets while MISSED is saturated,
 and the views at a top level.
+
+Release 1.0 with the new bench runs
+-----------------------------------
+
+The main bench gained ``refresh_reopen``, ``rebalance_behind`` and
+``second_row_change`` for both releases. On release 1.0's layout,
+``signoff run signoff/dalby_dfs.toml --only
+lock,design,bench,coverage,mutants,gatesim,power,ir,goals,record`` at commit
+8c67848 passed every check it ran but goals, which could not read the die
+area because placement was not among the checks (a partial run, not a
+miss)::
+
+    PASS  bench        17 of 17 items passed
+            note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       7 of 7 items passed
+
+Coverage stays at 99.1% of lines and 97.1% of branches, mutants at 26 of 30
+and 20 of 20, power at 55.8 mW and IR drop at 1.17%. Release 1.0's layout
+was not rebuilt, since none of its inputs changed.
+
+``make eco-handoff`` collected release 1.1's hand-off folder
+(``build/handoff/dalby_dfs-1.1``): the stand-alone SDC files matched the
+sign-off constraints at every port with a largest difference of 0.000 ps.
