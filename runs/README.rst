@@ -201,3 +201,12 @@ out.
      - 0 (sampled windows)
      - 8,454.1
      - eco-underrun.rst
+   * - release run of release 1.1 on the same layout
+     - release bars: SIGNOFF PASS, record 20 of 20
+     - +56.2
+     - 0
+     - +11.1
+     - not read
+     - 0 (sampled windows)
+     - 8,454.1
+     - eco-underrun.rst

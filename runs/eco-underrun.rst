@@ -194,6 +194,18 @@ release 1.0's database as built from the same tree::
     SIGNOFF PASS dalby_dfs_eco1: 29 passed; not applicable: antenna, rebuilt,
       levels, faults, record
 
+``signoff run signoff/dalby_dfs_eco1.toml --release`` on the same layout::
+
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dalby_dfs_eco1: 30 passed; not applicable: antenna, rebuilt,
+      levels, faults
+
+A clean clone at commit 8c67848 rebuilt release 1.0 and then the ECO with
+``make eco-gds`` in 6 minutes. Its final DEF files of both releases, the
+patched netlist and the cone file are byte for byte the ones signed off
+(the GDS files differ in their time stamps).
+
 The goals: no cell moved, 169 cells added against the estimate of 191, setup
 +56.18 ps and hold +11.12 ps against release 1.0's +56.18 and +11.15 ps.
 ``runs/signoff.csv`` holds the recorded figures under ``dalby_dfs_eco1``.
