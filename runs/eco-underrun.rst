@@ -264,7 +264,7 @@ The main bench gained ``refresh_reopen``, ``rebalance_behind`` and
 ``second_row_change`` for both releases. On release 1.0's layout,
 ``signoff run signoff/dalby_dfs.toml --only
 lock,design,bench,coverage,mutants,gatesim,power,ir,goals,record`` at commit
-8c67848 passed every check it ran but goals, which could not read the die
+3486452 passed every check it ran but goals, which could not read the die
 area because placement was not among the checks (a partial run, not a
 miss)::
 
