@@ -415,4 +415,7 @@ layout needs ``make integration-tables`` (the pin, strap and latency tables
 in ``integration_pins.rst``, ``integration_supply.rst`` and
 ``integration_latency.rst``), ``make abstract-check`` (the accuracy table and
 the example under Port timing), and its sign-off run record (IR drop, the
-top level's share and the chain lengths).
+top level's share and the chain lengths). The views of release 1.1 give the
+same pin, strap and latency tables as release 1.0's, except that the
+smallest clock tree delay of the typical model is 127 ps instead of 126 ps,
+and the same IR drop.
