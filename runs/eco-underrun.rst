@@ -204,7 +204,9 @@ release 1.0's database as built from the same tree::
 A clean clone at commit 8c67848 rebuilt release 1.0 and then the ECO with
 ``make eco-gds`` in 6 minutes. Its final DEF files of both releases, the
 patched netlist and the cone file are byte for byte the ones signed off
-(the GDS files differ in their time stamps).
+(the GDS files differ in their time stamps). ``make eco-signoff`` in that
+clone then ended in SIGNOFF PASS (30 passed, record 20 of 20) in 49
+minutes.
 
 The goals: no cell moved, 169 cells added against the estimate of 191, setup
 +56.18 ps and hold +11.12 ps against release 1.0's +56.18 and +11.15 ps.
