@@ -621,6 +621,41 @@ The values are written to 0.01 ps. We allow about twice the largest
 interpolation error, 2 ps, which is a tenth of the 20 ps error that the bad
 case puts into one arc.
 
+The 1 GHz grade
+~~~~~~~~~~~~~~~
+
+Release 1.2 is the function of release 1.1 with ``core_clk`` at 1,000 ps,
+laid out afresh in release 1.1's slot (the same outline, pins, macro places
+and power grid). The outside keeps each port budget in ps, so every
+``core_clk`` port path loses the whole 111 ps to the block. With the same
+deductions as in the table of port budgets, the shares are:
+
+=========================== ====== ======= ====== ====== ===== ======= =====
+port                        period outside inside clock  flop  left    use
+=========================== ====== ======= ====== ====== ===== ======= =====
+``mc_evt_*`` in             1,000  555     412    40     25    347     40
+``mc_cmd_ready`` in         1,000  445     522    40     25    457     130
+``mc_cmd_valid``, data out  1,000  445     522    40     75    407     35
+``scan_*`` on ``core_clk``  1,000  500     467    40     75    352     40
+=========================== ====== ======= ====== ====== ===== ======= =====
+
+The pixel and ring ports keep the figures of the 900 MHz table. Scan ports
+stay at half the period of their chain's clock, which is 500 ps on
+``core_clk`` in functional mode. The crossings that are bounded to one
+``core_clk`` period (the snapshot request and data, the acknowledge and the
+test inputs into ``pix_clk``, the ring's request into the core and the
+response out of it, and ``core_rst_n`` into its synchroniser) take 1,000 ps.
+Each of them is a handshake or synchroniser whose far side samples at least
+two edges later, so the shorter bound changes only the layout, not the
+function. Scan shift stays at 100 MHz on every clock.
+
+In the layout constraints, which leave ``scan_en`` and ``test_mode`` free,
+those two ports would reach ``pix_clk`` and ``ring_clk`` registers under the
+core period counted from their 500 ps input delay. They are constant in
+functional mode and move with the shift clock in shift mode, so the grade's
+layout constraints bound them by the shift period instead. The sign-off
+modes are unchanged by this.
+
 .. include:: spec_constraints.rst
 
 Power grid and IR drop

@@ -144,6 +144,11 @@ foreach {chain clock} {14 pix_clk 15 ring_clk} {
 # and from neither an SRAM nor a register of another clock, the one that adds
 # the least scan wire moves to the end. A synchroniser's first stage is never
 # the last of its unit.
+#
+# The search looks back SCAN_RESET_LEVELS gates from the D input (8 unless the
+# settings say otherwise), since a netlist timed at a shorter period can buffer
+# the reset one level deeper.
+set ::reset_levels [expr { [info exists ::env(SCAN_RESET_LEVELS)] ? $::env(SCAN_RESET_LEVELS) : 8 }]
 proc fanin_registers { iterm levels } {
   set registers {}
   set seen [dict create]
@@ -178,7 +183,7 @@ proc fanin_registers { iterm levels } {
 
 proc cleared_by_reset { flop clock } {
   set reset 0
-  foreach register [fanin_registers [$flop findITerm D] 8] {
+  foreach register [fanin_registers [$flop findITerm D] $::reset_levels] {
     if { [[$register getMaster] isBlock] } {
       return 0
     }

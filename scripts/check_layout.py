@@ -4,7 +4,7 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 TARGET_UTILISATION = 0.56
@@ -21,6 +21,11 @@ REMOVED_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 SCAN_CHAINS = 16
 CHAIN_CLOCKS = ["core_clk"] * 14 + ["pix_clk", "ring_clk"]
 FIRST_STAGE = re.compile(r"^(.+_sync)\.stage\\?\[0\\?\]")
+GRID_NETS = ("VDD", "VSS")
+WIRING_STATUS = ("ROUTED", "FIXED", "COVER", "SHIELD")
+NET_ATTRIBUTES = ("USE", "SOURCE", "VOLTAGE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "PROPERTY",
+                  "FIXEDBUMP", "FREQUENCY")
+ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 PIN_SIDES = [
     (r"dp_|pix_clk$|pix_rst_n$", "west"),
@@ -48,13 +53,25 @@ class Report:
         print(f"note {name}: {detail}")
 
 
-def read_config(path):
-    text = Path(path).read_text().replace("\\\n", " ")
-    settings = {}
+def read_config(path, settings=None):
+    """Settings of a make file and of the files it includes, as make would see them."""
+    path = Path(path)
+    text = path.read_text().replace("\\\n", " ")
+    settings = {} if settings is None else settings
     for line in text.splitlines():
-        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).split("#")[0].strip()
+        include = re.match(r" *include\s+(.*)", line)
+        if include:
+            # Names are taken from the including file's folder, which is where
+            # $(dir $(lastword $(MAKEFILE_LIST))) points at that line.
+            names = include.group(1).split("#")[0].replace("$(dir $(lastword $(MAKEFILE_LIST)))", "")
+            for name in names.split():
+                if "$" in name or not (path.parent / name).is_file():
+                    raise FileNotFoundError(f"{path} includes {name}, which cannot be found")
+                read_config(path.parent / name, settings)
+            continue
+        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*([:?]?)=\s*(.*)", line)
+        if match and not (match.group(2) == "?" and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3).split("#")[0].strip()
     return settings
 
 
@@ -567,6 +584,197 @@ def check_straps(report, design, layers):
                      f"(at most {100 * limit:.0f}%)")
 
 
+def read_wire(words):
+    """One special wire or via as a string in DEF units, with the vias it names, or None."""
+    if len(words) < 3 or not words[1].isdigit():
+        return None
+    key, vias, point, index = words[:2], set(), None, 2
+    while words[index:index + 1] == ["+"]:
+        if words[index + 1:index + 2] == ["SHAPE"]:
+            key.append(words[index + 2])
+        elif words[index + 1:index + 2] == ["STYLE"]:
+            key += words[index + 1:index + 3]
+        else:
+            return None
+        index += 3
+    while index < len(words):
+        word = words[index]
+        if word == "(":
+            if ")" not in words[index:]:
+                return None
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            if len(values) not in (2, 3) or (point is None and "*" in values[:2]):
+                return None
+            point = (point[0] if values[0] == "*" else values[0], point[1] if values[1] == "*" else values[1])
+            values = list(point) + values[2:]
+            if not all(re.fullmatch(r"-?\d+", value) for value in values):
+                return None
+            key.append(f"( {' '.join(values)} )")
+            index = close + 1
+        elif word == "MASK" or word in ORIENTATIONS:
+            key += words[index:index + (2 if word == "MASK" else 1)]
+            index += 2 if word == "MASK" else 1
+        elif word == "DO" and len(words) >= index + 7:
+            key += words[index:index + 7]
+            index += 7
+        elif point is not None and re.fullmatch(r"[A-Za-z_][\w.\[\]/-]*", word):
+            key.append(word)
+            vias.add(word)
+            index += 1
+        else:
+            return None
+    return (" ".join(key), vias) if point is not None else None
+
+
+def read_special_net(statement):
+    """Shapes of one special net, the vias they name and the wiring that could not be read."""
+    words = statement.split()
+    shapes, vias, unread = Counter(), set(), []
+    index = words.index("+") if "+" in words else len(words)
+    while index < len(words):
+        word, following = words[index], (words[index + 1] if index + 1 < len(words) else "")
+        if word == "NEW" or (word == "+" and following in WIRING_STATUS):
+            start = index + (1 if word == "NEW" else 3 if following == "SHIELD" else 2)
+            end = start
+            while end < len(words) and words[end] != "NEW" and not (
+                    words[end] == "+" and words[end + 1:end + 2] not in (["SHAPE"], ["STYLE"])):
+                end += 1
+            wire = read_wire(words[start:end])
+            if wire:
+                shapes[wire[0]] += 1
+                vias |= wire[1]
+            else:
+                unread.append(" ".join(words[index:end]))
+        elif word == "+" and following in ("RECT", "POLYGON", "VIA"):
+            end = index + 2
+            while end < len(words) and words[end] != "NEW" and not (
+                    words[end] == "+" and words[end + 1:end + 2] != ["MASK"]):
+                end += 1
+            shapes[" ".join(words[index + 1:end])] += 1
+            if following == "VIA":
+                vias.add(words[index + 2])
+        elif word == "+" and following in NET_ATTRIBUTES:
+            end = index + 2
+            while end < len(words) and words[end] not in ("+", "NEW"):
+                end += 1
+        else:
+            unread.append(" ".join(words[index:index + 8]))
+            break
+        index = end
+    return shapes, vias, unread
+
+
+def read_frozen(path, masters):
+    """Macros, power grid and via definitions of a DEF, exactly as written there."""
+    text = Path(path).read_text()
+    frozen = {"problems": [], "macros": {}, "grid": {}, "grid_vias": set(), "vias": {}}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    frozen["units"] = units.group(1) if units else None
+    if not units:
+        frozen["problems"].append("no UNITS DISTANCE")
+    for section in ("COMPONENTS", "SPECIALNETS"):
+        if not re.search(rf"^{section} \d+ ;.*?^END {section}", text, re.S | re.M):
+            frozen["problems"].append(f"no {section} section")
+
+    for statement in def_statements(text, "VIAS"):
+        frozen["vias"][statement.split()[1]] = " ".join(statement.split())
+
+    unknown = set()
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        if words[2] not in masters:
+            unknown.add(words[2])
+        elif masters[words[2]]["class"].startswith("BLOCK"):
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            frozen["macros"][words[1]] = (words[2],) + (place.groups() if place else ("UNPLACED", "", "", ""))
+    if unknown:
+        frozen["problems"].append(f"masters without a LEF ({' '.join(sorted(unknown))})")
+
+    unread = []
+    for statement in def_statements(text, "SPECIALNETS"):
+        net = statement.split()[1]
+        if net in GRID_NETS:
+            shapes, vias, lost = read_special_net(statement)
+            frozen["grid"][net] = frozen["grid"].get(net, Counter()) + shapes
+            frozen["grid_vias"] |= vias
+            unread += lost
+    if unread:
+        frozen["problems"].append(f"{len(unread)} special wires that cannot be read, such as {unread[0]}")
+    return frozen
+
+
+def describe_macro(macro):
+    master, status, x, y, orient = macro
+    return f"{master} {status} {orient} at ({x}, {y})"
+
+
+def examples(shapes):
+    return ", ".join(f"[{shape}]" for shape in sorted(shapes)[:3])
+
+
+def check_reference(report, placed_path, reference_path, masters):
+    try:
+        reference = read_frozen(reference_path, masters)
+    except (OSError, UnicodeDecodeError) as error:
+        report.check("reference.read", False, f"{reference_path} cannot be read ({error})")
+        return
+    placed = read_frozen(placed_path, masters)
+
+    problems = [f"the reference has {p}" for p in reference["problems"]] \
+        + [f"the placed layout has {p}" for p in placed["problems"]]
+    if not reference["macros"] and "no COMPONENTS section" not in reference["problems"]:
+        problems.append("the reference has no macros")
+    if reference["units"] != placed["units"]:
+        problems.append(f"DEF units {placed['units']}, the reference's {reference['units']}")
+    report.check("reference.read", not problems,
+                 "; ".join(problems) if problems else
+                 f"{reference_path}: {len(reference['macros'])} macros, "
+                 + ", ".join(f"{sum(reference['grid'].get(net, Counter()).values())} {net} shapes"
+                             for net in GRID_NETS)
+                 + f", DEF units {reference['units']}")
+    if problems:
+        return
+
+    # Macros
+    for name in sorted(set(reference["macros"]) | set(placed["macros"])):
+        wanted, found = reference["macros"].get(name), placed["macros"].get(name)
+        if found is None:
+            report.check(f"reference.macro.{name}", False,
+                         f"missing, the reference has {describe_macro(wanted)}")
+        elif wanted is None:
+            report.check(f"reference.macro.{name}", False, f"{describe_macro(found)}, not in the reference")
+        else:
+            report.check(f"reference.macro.{name}", found == wanted and found[1] == "FIXED",
+                         f"{describe_macro(found)}" + (", as in the reference" if found == wanted
+                                                        else f", the reference has {describe_macro(wanted)}"))
+
+    # Power grid
+    for net in GRID_NETS:
+        wanted, found = reference["grid"].get(net, Counter()), placed["grid"].get(net, Counter())
+        missing, extra = wanted - found, found - wanted
+        total = sum(wanted.values())
+        vias = sum(count for shape, count in wanted.items() if shape.count("(") == 1)
+        if not wanted:
+            detail = f"the reference has no {net} shapes"
+        elif not missing and not extra:
+            detail = f"{total} shapes (wires {total - vias}, vias {vias}) as in the reference"
+        else:
+            detail = f"{sum(missing.values())} of the reference's {total} shapes missing" \
+                     + (f", such as {examples(missing)}" if missing else "") \
+                     + f", {sum(extra.values())} extra" + (f", such as {examples(extra)}" if extra else "")
+        report.check(f"reference.grid.{net}", bool(wanted) and not missing and not extra, detail)
+
+    # Via definitions
+    # A via that neither DEF defines is one of the technology LEF's.
+    names = sorted(reference["grid_vias"] | placed["grid_vias"])
+    differ = [name for name in names if reference["vias"].get(name) != placed["vias"].get(name)]
+    defined = sum(1 for name in names if name in reference["vias"])
+    report.check("reference.grid.vias", not differ,
+                 f"the grid's vias ({len(names)}, {defined} defined in the DEF) as in the reference"
+                 if not differ else f"{len(differ)} of {len(names)} defined otherwise, such as {differ[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True)
@@ -574,6 +782,8 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--chains", help="write the traced scan chains to this file")
+    parser.add_argument("--reference", metavar="DEF",
+                        help="a layout whose macros and power grid the placed one must keep")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -584,7 +794,11 @@ def main():
             return 2
 
     masters, sites, layers = read_lef(lefs)
-    settings = read_config(args.config)
+    try:
+        settings = read_config(args.config)
+    except FileNotFoundError as error:
+        print(f"FAIL inputs: {error}")
+        return 2
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
     for design in (floorplan, placed):
@@ -607,6 +821,8 @@ def main():
         write_chains(args.chains, chains)
     check_layers(report, placed)
     check_straps(report, placed, layers)
+    if args.reference:
+        check_reference(report, args.placed, args.reference, masters)
 
     if report.failed:
         print(f"layout check: {len(report.failed)} failed ({', '.join(report.failed)})")
