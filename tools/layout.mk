@@ -1,4 +1,5 @@
-# Floorplan to GDS: the ORFS flow, run by laypnr, on flow/config.mk
+# Floorplan to GDS: the ORFS flow, run by laypnr, on flow/config.mk (or the
+# settings file that LAYOUT_CONFIG names)
 #
 # Each stage keeps a digest of its inputs' contents and runs again only when
 # that digest changes, so an edited script or a new netlist redoes its stage
@@ -11,6 +12,11 @@ LAYOUT_PLATFORM ?= build/platform/asap7
 LAYOUT_PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE ?= /usr/local/bin/laypnr
+LAYOUT_CONFIG ?= flow/config.mk
+# The settings files that the stages' digests read, and inputs of the
+# floorplan beyond the release's own
+LAYOUT_CONFIG_FILES ?= $(LAYOUT_CONFIG)
+LAYOUT_EXTRA_INPUTS ?=
 
 # laypnr's own settings
 # Its tree builder spends skew on timing unless -max_skew bounds it, and the
@@ -18,13 +24,13 @@ PNR_EXE ?= /usr/local/bin/laypnr
 # slow corner keeps register clock pins well under the 60 ps limit at the
 # typical corner. After detailed routing its own repair works on extracted
 # wires.
-LAYOUT_CTS_ARGS = -max_skew 25 -max_slew 55 \
+LAYOUT_CTS_ARGS ?= -max_skew 25 -max_slew 55 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-LAYOUT_ROUTE_REPAIR = tools/route_repair.tcl
+LAYOUT_ROUTE_REPAIR ?= tools/route_repair.tcl
 
 layout_results := $(abspath $(LAYOUT_DIR))
 layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
@@ -39,7 +45,7 @@ layout_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 floorplan_inputs = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FUNC_SDC) $(LAYOUT_PLATFORM)/lef/asap7_tech_7m.lef \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl \
-	flow/tapcell.tcl flow/pdn.tcl flow/floorplan_saved.tcl $(LAYOUT_PLATFORM)/config.mk
+	flow/tapcell.tcl flow/pdn.tcl flow/floorplan_saved.tcl $(LAYOUT_PLATFORM)/config.mk $(LAYOUT_EXTRA_INPUTS)
 place_inputs = $(LAYOUT_DIR)/floorplan.digest flow/scan_stitch.tcl flow/place_saved.tcl
 cts_inputs = $(LAYOUT_DIR)/place.digest flow/clock_tree.tcl flow/cts_repair.tcl flow/stage_summary.tcl
 grt_inputs = $(LAYOUT_DIR)/cts.digest flow/global_route_saved.tcl
@@ -47,19 +53,19 @@ route_inputs = $(LAYOUT_DIR)/grt.digest $(LAYOUT_ROUTE_REPAIR) flow/route_saved.
 final_inputs = $(LAYOUT_DIR)/route.digest flow/final_saved.tcl
 
 # A digest file is rewritten only when the contents it covers change. The
-# settings count up to the stage's own section of flow/config.mk, so that a
+# settings count up to the stage's own section of the settings files, so that a
 # change to the routing settings leaves the placement standing.
 define layout_digest
 	@mkdir -p $(@D)
 	@md5sum $(1) > $@.new
 	@awk '/^# (Design|Libraries|Floorplan|Routing layers|Placement|Clock tree|Routing|Runs)$$/ \
-	  { section = substr($$0, 3) } section !~ /^($(or $(2),-))$$/' flow/config.mk | md5sum >> $@.new
+	  { section = substr($$0, 3) } section !~ /^($(or $(2),-))$$/' $(LAYOUT_CONFIG_FILES) | md5sum >> $@.new
 	@echo '$(3)' | md5sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 .PHONY: floorplan place cts groute route finish gds place-report layout-check layout-check-cases \
-	gds-check-cases layout-check-final picture picture-final FORCE
+	layout-reference-cases gds-check-cases layout-check-final picture picture-final FORCE
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.def
 
@@ -152,10 +158,10 @@ $(LAYOUT_DIR)/logs/3_report.log: $(LAYOUT_DIR)/3_place.def scripts/layout_report
 	  > /dev/null
 	grep -E '^(area|utilisation|wns|tns|worst slack)' $@
 
-layout-check: $(LAYOUT_DIR)/3_place.def layout-check-cases gds-check-cases
-	$(LAYOUT_PYTHON) scripts/check_layout.py --config flow/config.mk \
+layout-check: $(LAYOUT_DIR)/3_place.def layout-check-cases layout-reference-cases gds-check-cases
+	$(LAYOUT_PYTHON) scripts/check_layout.py --config $(LAYOUT_CONFIG) \
 	  --platform $(LAYOUT_PLATFORM) --floorplan $(LAYOUT_DIR)/2_floorplan.def \
-	  --placed $(LAYOUT_DIR)/3_place.def
+	  --placed $(LAYOUT_DIR)/3_place.def $(LAYOUT_CHECK_ARGS)
 
 # The check must fail on a known bad layout and config, each check for its
 # own fault, or it proves nothing about the real one.
@@ -166,6 +172,29 @@ layout-check-cases:
 	  --placed tests/cases/layout_bad.def > $(LAYOUT_DIR)/layout_bad.log; test $$? -eq 1
 	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(LAYOUT_DIR)/layout_bad.log | diff - tests/cases/layout_bad.expected
 	@echo "The layout check fails the bad case as expected."
+
+# The comparison with a reference layout, on a copy of a small one with one
+# SRAM moved, another flipped and a VSS strap moved, and against references
+# without a power grid or without a file. A settings file whose include is
+# missing must stop the check.
+layout-reference-cases:
+	@mkdir -p $(LAYOUT_DIR)
+	rm -f $(LAYOUT_DIR)/reference_absent.def
+	awk -f tests/cases/reference_bad.awk tests/cases/reference.def > $(LAYOUT_DIR)/reference_bad.def
+	awk '/^SPECIALNETS/, /^END SPECIALNETS/ { next } { print }' tests/cases/reference.def \
+	  > $(LAYOUT_DIR)/reference_cut.def
+	for reference in tests/cases/reference.def $(LAYOUT_DIR)/reference_cut.def $(LAYOUT_DIR)/reference_absent.def; do \
+	  $(LAYOUT_PYTHON) scripts/check_layout.py --config flow/config_1ghz.mk --platform $(LAYOUT_PLATFORM) \
+	    --floorplan $(LAYOUT_DIR)/reference_bad.def --placed $(LAYOUT_DIR)/reference_bad.def \
+	    --reference $$reference; test $$? -eq 1 || exit 1; \
+	done > $(LAYOUT_DIR)/reference_bad.log
+	sed -n 's/^FAIL \(reference\.[^:]*\):.*/\1/p' $(LAYOUT_DIR)/reference_bad.log | diff - tests/cases/reference_bad.expected
+	$(LAYOUT_PYTHON) scripts/check_layout.py --config tests/cases/layout_include_bad.mk \
+	  --platform $(LAYOUT_PLATFORM) --floorplan tests/cases/reference.def \
+	  --placed tests/cases/reference.def > $(LAYOUT_DIR)/layout_include_bad.log; test $$? -eq 2
+	grep -x 'FAIL inputs: tests/cases/layout_include_bad.mk includes layout_absent.mk, which cannot be found' \
+	  $(LAYOUT_DIR)/layout_include_bad.log
+	@echo "The reference comparison fails the bad cases as expected."
 
 # The GDS check on a text GDS with shapes on every removed layer and on one
 # that the layer map lacks
@@ -178,10 +207,10 @@ gds-check-cases:
 
 # The routed layout against the same targets, and the chains that the shift
 # simulation runs through, traced from the final DEF
-layout-check-final: $(LAYOUT_DIR)/final.gds layout-check-cases
-	$(LAYOUT_PYTHON) scripts/check_layout.py --config flow/config.mk \
+layout-check-final: $(LAYOUT_DIR)/final.gds layout-check-cases layout-reference-cases
+	$(LAYOUT_PYTHON) scripts/check_layout.py --config $(LAYOUT_CONFIG) \
 	  --platform $(LAYOUT_PLATFORM) --floorplan $(LAYOUT_DIR)/2_floorplan.def \
-	  --placed $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.tsv
+	  --placed $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.tsv $(LAYOUT_CHECK_ARGS)
 
 # Two small pictures for the run records: the placement, and the routing
 # congestion estimated from it
@@ -205,3 +234,10 @@ picture-final: $(LAYOUT_DIR)/final.def
 .PHONY: vt-mix-routed
 vt-mix-routed: $(LAYOUT_DIR)/final.def
 	$(PYTHON) scripts/vt_mix.py $(LAYOUT_DIR)/6_final.v
+
+# Setup gap by path group after global routing, for the run records
+.PHONY: groute-gap
+groute-gap: $(LAYOUT_DIR)/5_1_grt.def scripts/timing_gap.tcl
+	GAP_STAGE=5_1_grt GAP_OUT=$(layout_results)/reports/gap_grt.rpt GAP_PATHS=8 \
+	  $(layout_orfs) run RUN_SCRIPT=$(abspath scripts/timing_gap.tcl) RUN_LOG_NAME_STEM=5_gap > /dev/null
+	head -30 $(LAYOUT_DIR)/reports/gap_grt.rpt

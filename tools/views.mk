@@ -61,9 +61,9 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(VIEW
 	cp $< $@
 
 # The chains as stitched, traced from the final DEF by the layout check
-$(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.tsv: $(LAYOUT_DIR)/final.def scripts/check_layout.py flow/config.mk
+$(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.tsv: $(LAYOUT_DIR)/final.def scripts/check_layout.py $(LAYOUT_CONFIG)
 	@mkdir -p $(@D)
-	$(LAYOUT_PYTHON) scripts/check_layout.py --config flow/config.mk \
+	$(LAYOUT_PYTHON) scripts/check_layout.py --config $(LAYOUT_CONFIG) \
 	  --platform $(LAYOUT_PLATFORM) --floorplan $(LAYOUT_DIR)/2_floorplan.def \
 	  --placed $< --chains $@ > $(LAYOUT_DIR)/logs/views_chains.log || \
 	  { grep '^FAIL' $(LAYOUT_DIR)/logs/views_chains.log; rm -f $@; exit 1; }

@@ -1,0 +1,88 @@
+# Release 1.2: the 1 GHz grade of release 1.1
+#
+# A new implementation of release 1.1's function at a core_clk period of
+# 1000 ps, on release 1.1's outline, pins, macros and power grid. The source
+# is release 1.0's RTL and bench with release 1.1's patches and the grade's
+# own RTL patches, if any, in a copy under build/1ghz/src. gatesyn
+# synthesizes it at the grade's period, and laypnr lays it out with the
+# release's scripts and the grade's settings in flow/config_1ghz.mk.
+
+GRADE := 1ghz
+GRADE_DIR := build/$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PERIOD_NS := 1.0
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/$(GRADE)/*.patch))
+GRADE_FUNC_SDC := constraints/dalby_dfs_$(GRADE)_func.sdc
+GRADE_LAYOUT_SDC := constraints/dalby_dfs_$(GRADE)_layout.sdc
+GRADE_CONFIG := signoff/dalby_dfs_$(GRADE).toml
+
+.PHONY: grade-src grade-synth
+
+# Patched copy, with core_clk at the grade's period in the design file and
+# +period_ns on every bench entry
+grade-src: $(GRADE_SRC)/design.json
+
+$(GRADE_SRC)/design.json: $(GRADE_PATCHES) $(RTL_FILES) tb/dalby_dfs_tb.sv design.json
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb design.json $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; \
+	  clock = [c for c in d["clocks"] if c["port"] == "core_clk"][0]; \
+	  clock["period_ns"] = clock["target_ns"] = float(sys.argv[3]); \
+	  d["bench"]["plusargs"] = [e + " +period_ns=" + sys.argv[3] for e in d["bench"]["plusargs"]]; \
+	  d["flow"]["sdc"] = [sys.argv[4]]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(GRADE_SRC)/ $(GRADE_PERIOD_NS) $(GRADE_FUNC_SDC)
+
+# Synthesis at the grade's period, by the release's script
+grade-synth: $(GRADE_DIR)/synth/$(DESIGN_TOP).v
+
+$(GRADE_DIR)/synth/$(DESIGN_TOP).v: $(GRADE_SRC)/design.json $(GRADE_LAYOUT_SDC) $(GRADE_FUNC_SDC) tools/synth.tcl scripts/vt_mix.py $(TECH_LEF)
+	rm -rf $@ $(@D)/stages
+	mkdir -p $(@D)
+	SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" \
+	  WINDOW_DEPTH= SYNTH_SDC=$(GRADE_LAYOUT_SDC) SYNTH_RESETS="$(RESET_PORTS)" \
+	  gatesyn --run-record $(@D)/run.json tools/synth.tcl 2> $(@D)/synth.log || { tail -20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/vt_mix.py $@ > $(@D)/cell_count.txt || { cat $(@D)/cell_count.txt; rm -f $@; exit 1; }
+	cat $(@D)/cell_count.txt
+
+# Setup gap of a routed layout by path group, at the slow corner, with the
+# parasitics that sign-off extracted (GAP_SPEF)
+GAP_LAYOUT ?= $(GRADE_DIR)/layout
+GAP_SPEF ?= build/signoff/$(GRADE)-slack/parasitics/SS.spef
+GAP_OUT ?= $(GAP_LAYOUT)/gap.rpt
+.PHONY: grade-gap
+grade-gap: scripts/timing_gap.tcl
+	GAP_NETLIST=$(GAP_LAYOUT)/6_final.v GAP_SPEF=$(GAP_SPEF) GAP_SDC=$(GRADE_FUNC_SDC) \
+	  GAP_LIBS="$(EQ_LIBS)" GAP_TOP=$(DESIGN_TOP) GAP_OUT=$(GAP_OUT) GAP_PATHS=8 \
+	  sta -no_splash -exit scripts/timing_gap.tcl > $(GAP_OUT).log 2>&1 || { tail -20 $(GAP_OUT).log; exit 1; }
+	head -40 $(GAP_OUT)
+
+# The grade's layout: the release's targets in a second make, on the grade's
+# netlist, constraints, settings and folder
+GRADE_LAYOUT := $(GRADE_DIR)/layout
+GRADE_REFERENCE_DEF := $(ECO_LAYOUT)/final.def
+grade_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_LAYOUT) \
+	LAYOUT_NETLIST=$(GRADE_DIR)/synth/$(DESIGN_TOP).v LAYOUT_SDC=$(GRADE_LAYOUT_SDC) FUNC_SDC=$(GRADE_FUNC_SDC) \
+	LAYOUT_CONFIG=flow/config_$(GRADE).mk LAYOUT_CONFIG_FILES="flow/config.mk flow/config_$(GRADE).mk" \
+	LAYOUT_EXTRA_INPUTS="flow/pins_frozen.tcl $(GRADE_REFERENCE_DEF)" \
+	PINS_REFERENCE_DEF=$(abspath $(GRADE_REFERENCE_DEF)) LAYOUT_CHECK_ARGS="--reference $(GRADE_REFERENCE_DEF)" \
+	VIEWS_SDC=constraints/dalby_dfs_$(GRADE)_views.sdc \
+	DFT_DIR=$(GRADE_DIR)/dft DFT_SYNTH_NETLIST=$(GRADE_DIR)/synth/$(DESIGN_TOP).v \
+	DFT_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')" \
+	HANDOFF_DIR=build/handoff/$(DESIGN_TOP)-1.2 HANDOFF_CONFIG=$(GRADE_CONFIG)
+
+.PHONY: grade-place grade-groute grade-gds
+grade-place: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_REFERENCE_DEF)
+	$(grade_make) place place-report
+
+grade-groute: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_REFERENCE_DEF)
+	$(grade_make) groute groute-gap
+
+grade-gds: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_REFERENCE_DEF)
+	$(grade_make) gds
