@@ -339,7 +339,9 @@ Registers
 
 Registers are 32 bits wide, in the ``core_clk`` domain, at byte addresses
 within the node. Bits not listed read as zero and ignore writes. The reset
-values serve a 4K60 scanout on LPDDR5 at 900 MHz; the planes start disabled.
+values serve a 4K60 scanout on LPDDR5 at 900 MHz, and in the 1 GHz grade
+(release 1.2) at 1 GHz; the planes start disabled. Where the grade differs,
+the table gives its value after that of releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +355,9 @@ values serve a 4K60 scanout on LPDDR5 at 900 MHz; the planes start disabled.
    * - 0x000
      - ID
      - RO
-     - 0x0DF5_0001 (1.0), 0x0DF5_0002 (1.1)
+     - 0x0DF5_0001 (1.0), 0x0DF5_0002 (1.1), 0x0DF5_0003 (1.2)
      - [31:16] block identifier 0x0DF5, [15:0] release: 0x0001 for release
-       1.0, 0x0002 for release 1.1
+       1.0, 0x0002 for release 1.1, 0x0003 for the 1 GHz grade
    * - 0x004
      - CTRL
      - RW
@@ -387,17 +389,17 @@ values serve a 4K60 scanout on LPDDR5 at 900 MHz; the planes start disabled.
    * - 0x020
      - TIMING0
      - RW
-     - 0x3711_2611
+     - 0x3711_2611; 0x3E13_2B13 (1.2)
      - [6:0] tRCD, [14:8] tRAS, [22:16] tRP, [30:24] tRC
    * - 0x024
      - TIMING1
      - RW
-     - 0x0000_FC7E
-     - [7:0] tRFCpb, [15:8] tRFCab
+     - 0x0000_FC7E; 0x0001_188C (1.2)
+     - [7:0] tRFCpb, [15:8] tRFCab; in release 1.2 [16:8] tRFCab
    * - 0x028
      - SCHED
      - RW
-     - 0x0055_0180
+     - 0x0055_0180; 0x0055_01A7 (1.2)
      - [15:0] urgency margin in core cycles, [19:16] planned read interval
        in core cycles, [27:20] window quota per ring (entries)
    * - 0x02C
@@ -415,7 +417,7 @@ values serve a 4K60 scanout on LPDDR5 at 900 MHz; the planes start disabled.
    * - 0x034
      - PIXEL
      - RW
-     - 0x1A0A_0184
+     - 0x1A0A_0184; 0x1CEF_01AF (1.2)
      - [15:0] core cycles per pixel clock, unsigned 8.8; [31:16] line period
        in core cycles
    * - 0x038
@@ -451,6 +453,16 @@ and tRFCab 252 cycles, a line period of 6,666 cycles, 1.516 core cycles per
 pixel clock, 2,160 active of 2,250 total lines, eight lines of credit, a
 rebalance threshold of one line, a read interval of five cycles, an urgency
 margin of 384 cycles and a window quota of five entries per ring.
+
+The 1 GHz grade scales every limit that is counted in core cycles to its
+clock, never shorter in ns than before, and keeps the others: tRCD 19, tRAS
+43, tRP 19 and tRC 62 cycles,
+tRFCpb 140 and tRFCab 280 cycles, a line period of 7,407 cycles, 1.684 core
+cycles per pixel clock and an urgency margin of 423 cycles. tRFCab needs a
+ninth bit at 1 GHz (280 ns of LPDDR5's all-bank refresh), which only the
+grade has. A driver that runs release 1.0 or 1.1 at another clock must write
+these registers for that clock before it enables a plane, and neither can
+count tRFCab above 255 cycles.
 
 The reset urgency margin allows, in the last few hundred cycles before a
 line's deadline, one row change and one all-bank refresh on the bank that

@@ -624,11 +624,11 @@ case puts into one arc.
 The 1 GHz grade
 ~~~~~~~~~~~~~~~
 
-Release 1.2 is the function of release 1.1 with ``core_clk`` at 1,000 ps,
-laid out afresh in release 1.1's slot (the same outline, pins, macro places
-and power grid). The outside keeps each port budget in ps, so every
-``core_clk`` port path loses the whole 111 ps to the block. With the same
-deductions as in the table of port budgets, the shares are:
+Release 1.2 runs release 1.1's logic with ``core_clk`` at 1,000 ps, laid out
+afresh in release 1.1's slot (the same outline, pins, macro places and power
+grid). The outside keeps each port budget in ps, so every ``core_clk`` port
+path loses the whole 111 ps to the block. With the same deductions as in the
+table of port budgets, the shares are:
 
 =========================== ====== ======= ====== ====== ===== ======= =====
 port                        period outside inside clock  flop  left    use
@@ -645,9 +645,7 @@ stay at half the period of their chain's clock, which is 500 ps on
 ``core_clk`` period (the snapshot request and data, the acknowledge and the
 test inputs into ``pix_clk``, the ring's request into the core and the
 response out of it, and ``core_rst_n`` into its synchroniser) take 1,000 ps.
-Each of them is a handshake or synchroniser whose far side samples at least
-two edges later, so the shorter bound changes only the layout, not the
-function. Scan shift stays at 100 MHz on every clock.
+Scan shift stays at 100 MHz on every clock.
 
 In the layout constraints, which leave ``scan_en`` and ``test_mode`` free,
 those two ports would reach ``pix_clk`` and ``ring_clk`` registers under the
@@ -655,6 +653,45 @@ core period counted from their 500 ps input delay. They are constant in
 functional mode and move with the shift clock in shift mode, so the grade's
 layout constraints bound them by the shift period instead. The sign-off
 modes are unchanged by this.
+
+Every limit that the block counts in core cycles must be scaled to the new
+clock, or the block times LPDDR5 10% short and puts every deadline 11%
+early: at 1 GHz the reset PIXEL value of release 1.1 makes the next line's
+deadline up to 741 cycles early. The grade therefore has its own reset
+values, which keep at least the time in ns that release 1.1's values give
+(the register table in the Dalby-DFS interface lists them). The line period
+of 4,400 pixel clocks is 7,407.4 cycles, taken as 7,407, and 1,000 / 594 =
+1.6835 cycles per pixel clock is taken as 431 / 256 = 1.6836. Both err early,
+as at 900 MHz. tRFCab (280 ns) needs 280 cycles, one bit more than TIMING1
+had, so the grade widens that field and the tracker's refresh counters to
+nine bits. ID reads 0x0DF5_0003.
+
+With the grade's bank timing (tRCD 19, tRAS 43, tRP 19, tRC 62, tRFCab 280)
+the worst case at the end of a line from section Throughput becomes:
+
+==================================================== ==================
+step                                                 cycles (worst)
+==================================================== ==================
+class taken from inputs up to 21 cycles old          21
+bank open on another row, activated in that cycle:   84
+PRE after tRAS (44), ACT after tRP and tRC (64),
+first RD after tRCD
+the other R - 1 RDs, one in four cycles              4(R - 1)
+an all-bank refresh after one of them                305
+total                                                406 + 4R
+==================================================== ==================
+
+The margin must be at least 406 - R. The grade's reset margin of 423 leaves
+R + 17 cycles, as 384 does at 900 MHz. A further row change by another
+requester costs about 157 cycles at 1 GHz (139 at 900 MHz) and a further row
+of the same bank about 84 (75).
+
+The snapshot crossing ages a position by 5.37 to 6.37 core cycles at 1 GHz,
+and the generator still stamps it with its arrival less 6, so a deadline
+can be up to 0.4 cycles late from the crossing alone. GUARD (64 cycles)
+covers that. The ring node's quiet time and stretch keep their ns figures
+within the bounds of section Ring node, because ``ring_clk`` stays 10 times
+slower than ``core_clk``.
 
 .. include:: spec_constraints.rst
 
