@@ -72,17 +72,43 @@ grade_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_LAYOUT) \
 	LAYOUT_CONFIG=flow/config_$(GRADE).mk LAYOUT_CONFIG_FILES="flow/config.mk flow/config_$(GRADE).mk" \
 	LAYOUT_EXTRA_INPUTS="flow/pins_frozen.tcl $(GRADE_REFERENCE_DEF)" \
 	PINS_REFERENCE_DEF=$(abspath $(GRADE_REFERENCE_DEF)) LAYOUT_CHECK_ARGS="--reference $(GRADE_REFERENCE_DEF)" \
-	VIEWS_SDC=constraints/dalby_dfs_$(GRADE)_views.sdc \
+	VIEWS_SDC=constraints/dalby_dfs_$(GRADE)_views.sdc PLACED_NETLIST=$(GRADE_LAYOUT)/3_place.v \
 	DFT_DIR=$(GRADE_DIR)/dft DFT_SYNTH_NETLIST=$(GRADE_DIR)/synth/$(DESIGN_TOP).v \
 	DFT_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')" \
 	HANDOFF_DIR=build/handoff/$(DESIGN_TOP)-1.2 HANDOFF_CONFIG=$(GRADE_CONFIG)
 
 .PHONY: grade-place grade-groute grade-gds
 grade-place: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_REFERENCE_DEF)
-	$(grade_make) place place-report
+	$(grade_make) place place-report vt-mix
 
 grade-groute: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_REFERENCE_DEF)
 	$(grade_make) groute groute-gap
 
 grade-gds: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_REFERENCE_DEF)
 	$(grade_make) gds
+
+# The placed netlist against the grade's RTL, as for release 1.0
+GRADE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')
+.PHONY: grade-equiv
+grade-equiv: RTL_FILES = $(GRADE_RTL_FILES)
+grade-equiv: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_LAYOUT)/3_place.def
+	$(call eqcheck_job,$(GRADE)-place,$(GRADE_LAYOUT)/3_place.v,$(GRADE_DIR)/synth/stages,scan_out)
+
+# The grade's own checks and its sign-off, through the same targets as the
+# releases', given its folders
+.PHONY: grade-signoff grade-checks grade-handoff grade-picture
+grade-checks: grade-gds
+	$(grade_make) layout-check-final vt-mix-routed
+	$(grade_make) scan-shift reset-x reset-x-routed
+	$(grade_make) views abstract-check
+	$(MAKE) --no-print-directory grade-equiv
+
+grade-signoff: grade-checks
+	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+grade-handoff: grade-gds
+	$(grade_make) handoff
+
+# The routed grade, for the README and the run records
+grade-picture: grade-gds
+	$(grade_make) picture-final PICTURE_FINAL=runs/grade-1ghz.png

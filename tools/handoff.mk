@@ -3,6 +3,8 @@
 HANDOFF_DIR ?= build/handoff/$(DESIGN_TOP)
 HANDOFF_MODES = func shift
 HANDOFF_CONFIG ?= signoff/dalby_dfs.toml
+handoff_mode_sdc_func = $(FUNC_SDC)
+handoff_mode_sdc_shift = constraints/$(DESIGN_TOP)_shift.sdc
 
 handoff_lefs = $(addprefix $(LAYOUT_PLATFORM)/lef/,asap7_tech_7m.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x28.lef)
@@ -26,12 +28,12 @@ handoff-sdc: $(handoff_sdc)
 
 views: $(handoff_sdc)
 
-$(handoff_sdc) &: scripts/write_handoff_sdc.py $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN_TOP)_$(mode).sdc) \
+$(handoff_sdc) &: scripts/write_handoff_sdc.py $(foreach mode,$(HANDOFF_MODES),$(handoff_mode_sdc_$(mode))) \
 		/opt/signoff/sdc.tcl $(VIEWS_DIR)/$(DESIGN_TOP).v \
 		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	$(LAYOUT_PYTHON) scripts/write_handoff_sdc.py --top $(DESIGN_TOP) \
-	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode) constraints/$(DESIGN_TOP)_$(mode).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(handoff_mode_sdc_$(mode))) \
 	  $(handoff_corners) --lefs $(handoff_lefs) --netlist $(VIEWS_DIR)/$(DESIGN_TOP).v \
 	  --spef-dir $(VIEWS_DIR) --layout $(LAYOUT_DIR)/final.def --out $(VIEWS_DIR) \
 	  --logs $(LAYOUT_DIR)/logs --threads $(THREADS)

@@ -223,12 +223,13 @@ picture: $(LAYOUT_DIR)/3_place.def
 	convert $(LAYOUT_DIR)/congestion.png -resize 640x -colors 64 runs/place_congestion.png
 
 # The routed design, for the README and the run records
+PICTURE_FINAL ?= runs/final.png
 picture-final: $(LAYOUT_DIR)/final.def
 	cd $(LAYOUT_DIR) && QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(layout_results)/objects \
 	  LAYOUT_PLATFORM=$(abspath $(LAYOUT_PLATFORM)) LAYOUT_DEF=$(layout_results)/final.def \
 	  LAYOUT_IMAGE=$(layout_results)/final.png LAYOUT_ROUTED=1 \
 	  openroad -no_splash -exit $(CURDIR)/scripts/layout_picture.tcl > $(layout_results)/logs/picture_final.log 2>&1
-	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 64 runs/final.png
+	convert $(LAYOUT_DIR)/final.png -resize 640x -colors 64 $(PICTURE_FINAL)
 
 # Vt share of the routed netlist, after the tree and the repairs on routed wires
 .PHONY: vt-mix-routed

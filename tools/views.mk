@@ -56,7 +56,11 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(VIEWS_DIR)/%: constraints/%
+$(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: constraints/$(DESIGN_TOP)_shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
