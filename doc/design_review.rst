@@ -630,6 +630,114 @@ list of changed registers. The findings were these.
      - The plan calls it an estimate with an allowance for repair.
      - The goal on added cells in the ECO's sign-off.
 
+Review of the 1 GHz grade, release 1.2
+--------------------------------------
+
+Release 1.2 lays out release 1.1's logic afresh with ``core_clk`` at
+1,000 ps in release 1.1's slot (run record "1 GHz grade, release 1.1 timed
+at 1,000 ps and the first attempt"). A reviewer with no part in the grade
+read the requirements, the grade's constraints, sign-off configuration,
+settings and plan, recomputed every port share, crossing bound and scan
+budget, ran the bench of release 1.1 at 1 ns, and read the layout logs as
+they came. The port shares, crossing bounds, scan budgets (both modes),
+hold at FF, the SLVT share, the layout-only bound on the test inputs and the
+sign-off configuration held. The findings were these, and one more came from
+the bench at the grade's period (R46).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R39
+     - Every limit that the block counts in core cycles was a 900 MHz value.
+       With release 1.1's PIXEL reset value (6,666 cycles a line, 388/256
+       cycles a pixel clock) at 1 GHz, the next line's deadline comes up to
+       741 cycles early, and the bench stops at the first RD of the
+       ``workload`` run (-735 cycles from the line's deadline less GUARD).
+       TIMING0 and TIMING1 time LPDDR5 10% short in ns.
+     - serious
+     - The grade's patch resets PIXEL, TIMING0, TIMING1 and the urgency
+       margin to 1 GHz values, never shorter in ns than release 1.1's, and
+       raises ID to 0x0DF5_0003 (interface, register table).
+     - The ``workload`` run and seven other bench entries at 1 ns. The
+       bench's own register table holds the 900 MHz reset values, so the
+       ``registers``, ``core_reset`` and ``ring_reset`` entries fail at the
+       first reset value that differs (listed in ``signoff/pending``).
+   * - R40
+     - tRFCab (280 ns) needs 280 cycles at 1 GHz, but TIMING1[15:8] and the
+       tracker's refresh counters had eight bits (at most 255 cycles), so an
+       ACT could follow an all-bank refresh 25 ns early whatever the driver
+       wrote.
+     - serious
+     - The grade widens tRFCab to TIMING1[16:8] and the refresh counters to
+       nine bits.
+     - The refresh runs (``conflict``, ``refresh_reopen``, ``late_events``)
+       pass with 280 cycles. The bench's bank model counts the limits of
+       its own register table in cycles, so no run checks 280 ns.
+   * - R41
+     - With 1 GHz bank timing the worst case at the end of a line is
+       406 + 4R cycles, and a margin of 384 leaves R - 22: a line with one
+       read left ends 21 cycles late before GUARD.
+     - serious
+     - The grade's reset margin is 423 cycles, which leaves R + 17 as 384
+       does at 900 MHz (specification, The 1 GHz grade).
+     - The margin table of the specification. As at 900 MHz no run builds
+       the worst case.
+   * - R42
+     - The sign-off's power and IR use the specification's macro powers of
+       one read per cycle at 900 MHz (2.5 and 0.6 mW). At 1 GHz they are
+       2.78 and 0.67 mW, 2.4 mW more in all. The block's own drop was
+       already over its 1% share at 900 MHz (VSS 1.17%), and scales to
+       about 1.3% at 1 GHz.
+     - moderate
+     - The grade's run record gives the sign-off figures and what 1 GHz
+       adds to them, and the integration notes give the top level's share
+       that is left for the grade.
+     - The grade's sign-off (power and IR) and its run record.
+   * - R43
+     - The views and hand-off targets copied the 900 MHz functional
+       constraints into the grade's hand-off folder.
+     - moderate
+     - Both take the functional constraints that the build is given.
+     - ``make grade-handoff``, whose SDC check compares every port with the
+       grade's sign-off constraints.
+   * - R44
+     - The documents that ship with the grade gave 900 MHz, its power and
+       drop, and 1.0 and 1.1 chain lengths only. The functional scan budget
+       on ``core_clk`` moves from 555 to 500 ps, so that port is not a pure
+       swap of views.
+     - moderate
+     - The integration notes gain a section on the grade, with its scan
+       budgets, register values, chain lengths, power and drop.
+     - The grade's hand-off folder carries the notes.
+   * - R45
+     - The plan said the Vt count stops the build on the placed netlist as
+       well, but the grade's targets counted release 1.0's placed netlist.
+     - minor
+     - The grade's placement target counts its own placed netlist.
+     - ``make grade-place``.
+   * - R46
+     - At 1 ns the ``double_restart`` run read line 1413's bursts for line
+       1015. A plane restarted in the cycle in which the idle offset
+       multiplier picked it: the multiplier loaded the old next line, and
+       only a plane already in the multiplier dropped its result on a
+       restart. The epoch checks passed the descriptors because they carried
+       the new epoch. The fault does not depend on the clock: a sweep of the
+       run over 116 periods from 1.000 to 1.198 ns failed 13 times, every
+       time with the race (at 1.106 ns on the grade's values and at about
+       1.17 ns on release 1.1's), and passed at 1.111 ns only because the
+       race missed by one cycle.
+     - serious
+     - The grade's patch holds a plane out of the multiplier's pick in its
+       restart cycle. Releases 1.0 and 1.1 keep the fault, listed as open.
+     - The ``double_restart`` run at 1 ns, and the sweep, whose 116 runs
+       pass with the fix.
+
 Findings of the protocol models
 -------------------------------
 

@@ -292,12 +292,18 @@ def utilisation(design, masters, leave_out=()):
     return used / core_area, core_area
 
 
-def check_utilisation(report, floorplan, placed, masters):
+def check_utilisation(report, floorplan, placed, masters, limit=None):
     ties = scan_tie_cells(floorplan)
     start, core_area = utilisation(floorplan, masters, ties)
-    report.check("outline.utilisation", abs(start - TARGET_UTILISATION) <= UTILISATION_TOLERANCE,
-                 f"{100 * start:.1f}% of the {core_area:.0f} um2 core at the floorplan "
-                 f"(cells after the scan swap and macros; taps and {len(ties)} scan-input ties left out)")
+    detail = (f"{100 * start:.1f}% of the {core_area:.0f} um2 core at the floorplan "
+              f"(cells after the scan swap and macros; taps and {len(ties)} scan-input ties left out)")
+    # The outline was sized for the release's netlist. A layout in the slot
+    # of a reference keeps that outline, so only the floorplan limit applies.
+    if limit is None:
+        report.check("outline.utilisation", abs(start - TARGET_UTILISATION) <= UTILISATION_TOLERANCE, detail)
+    else:
+        report.check("outline.utilisation", start <= limit,
+                     f"{detail}, at most {100 * limit:.0f}% in the reference's outline")
     end, _ = utilisation(placed, masters)
     report.note("outline.placed", f"{100 * end:.1f}% after placement and repair, ties included, fill left out")
 
@@ -812,7 +818,13 @@ def main():
     report = Report()
     check_settings(report, settings, layers)
     check_outline(report, placed)
-    check_utilisation(report, floorplan, placed, masters)
+    limit = None
+    if args.reference:
+        if "CORE_UTILIZATION_LIMIT" not in settings:
+            print(f"FAIL inputs: {args.config} sets no CORE_UTILIZATION_LIMIT")
+            return 2
+        limit = float(settings["CORE_UTILIZATION_LIMIT"])
+    check_utilisation(report, floorplan, placed, masters, limit)
     macros = check_macros(report, placed, masters)
     check_keepouts(report, placed, masters, macros)
     check_pins(report, placed, masters, macros)
