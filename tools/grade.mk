@@ -101,7 +101,7 @@ grade-checks: grade-gds
 	$(grade_make) layout-check-final vt-mix-routed
 	$(grade_make) scan-shift reset-x reset-x-routed
 	$(grade_make) views abstract-check
-	$(MAKE) --no-print-directory grade-equiv
+	$(MAKE) --no-print-directory grade-equiv grade-ring-latency
 
 grade-signoff: grade-checks
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
@@ -112,3 +112,11 @@ grade-handoff: grade-gds
 # The routed grade, for the README and the run records
 grade-picture: grade-gds
 	$(grade_make) picture-final PICTURE_FINAL=runs/grade-1ghz.png
+
+# The ring-head unit test on the grade's RTL: a head reaches the command port
+# within five cycles
+.PHONY: grade-ring-latency
+grade-ring-latency: $(GRADE_SRC)/design.json $(RING_LATENCY_TB)
+	@$(sim_clock); failed=0; \
+	$(call ring_latency_run,$(GRADE_DIR)/ring_latency,$(addprefix $(GRADE_SRC)/,$(RING_LATENCY_RTL))); \
+	[ $$failed -eq 0 ]

@@ -175,8 +175,9 @@ layout-check-cases:
 
 # The comparison with a reference layout, on a copy of a small one with one
 # SRAM moved, another flipped and a VSS strap moved, and against references
-# without a power grid or without a file. A settings file whose include is
-# missing must stop the check.
+# without a power grid or without a file. The small layout also fills far more
+# than the floorplan limit of its reference's outline. A settings file whose
+# include is missing must stop the check.
 layout-reference-cases:
 	@mkdir -p $(LAYOUT_DIR)
 	rm -f $(LAYOUT_DIR)/reference_absent.def
@@ -189,6 +190,7 @@ layout-reference-cases:
 	    --reference $$reference; test $$? -eq 1 || exit 1; \
 	done > $(LAYOUT_DIR)/reference_bad.log
 	sed -n 's/^FAIL \(reference\.[^:]*\):.*/\1/p' $(LAYOUT_DIR)/reference_bad.log | diff - tests/cases/reference_bad.expected
+	grep -q '^FAIL outline.utilisation: .*, at most 58% in the reference.s outline$$' $(LAYOUT_DIR)/reference_bad.log
 	$(LAYOUT_PYTHON) scripts/check_layout.py --config tests/cases/layout_include_bad.mk \
 	  --platform $(LAYOUT_PLATFORM) --floorplan tests/cases/reference.def \
 	  --placed tests/cases/reference.def > $(LAYOUT_DIR)/layout_include_bad.log; test $$? -eq 2

@@ -69,7 +69,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.tsv: $(LAYOUT_DIR)/final.def scripts/chec
 	@mkdir -p $(@D)
 	$(LAYOUT_PYTHON) scripts/check_layout.py --config $(LAYOUT_CONFIG) \
 	  --platform $(LAYOUT_PLATFORM) --floorplan $(LAYOUT_DIR)/2_floorplan.def \
-	  --placed $< --chains $@ > $(LAYOUT_DIR)/logs/views_chains.log || \
+	  --placed $< --chains $@ $(LAYOUT_CHECK_ARGS) > $(LAYOUT_DIR)/logs/views_chains.log || \
 	  { grep '^FAIL' $(LAYOUT_DIR)/logs/views_chains.log; rm -f $@; exit 1; }
 
 # The notes with their generated tables written in place of the includes
