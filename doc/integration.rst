@@ -419,3 +419,33 @@ top level's share and the chain lengths). The views of release 1.1 give the
 same pin, strap and latency tables as release 1.0's, except that the
 smallest clock tree delay of the typical model is 127 ps instead of 126 ps,
 and the same IR drop.
+
+The 1 GHz grade (release 1.2)
+-----------------------------
+
+Release 1.2 runs release 1.1's function with ``core_clk`` at 1 GHz. It takes
+release 1.1's slot unchanged: the outline, every pin with its layer and
+place, the pin order, the SRAM places and orientations and the power grid
+are those of release 1.1's final layout (the sign-off's frozen check and the
+project's layout check hold them), so the top level swaps the views of
+``build/handoff/dalby_dfs-1.2`` for those of 1.1 and times ``core_clk`` at
+1,000 ps. Nothing else about the pins changes.
+
+What the top level changes:
+
+* ``core_clk`` runs at 1 GHz. ``pix_clk``, ``ring_clk`` and scan shift keep
+  their frequencies, and ``core_clk`` is then 10 times ``ring_clk``, within
+  the 7 to 30 that the register handshake needs.
+* The port budgets keep their values in ps (table under Port timing). The
+  block's side of each ``core_clk`` port path is 111 ps shorter, which the
+  grade's own timing closes. At SS the model's ``mc_evt_*`` example under
+  Port timing becomes 1000 - 33 + the grade model's setup.
+* In functional mode the scan ports of chains 0 to 13 take half the period,
+  500 ps, where release 1.1 gave them 555 ps. Shift mode is unchanged.
+* The register map is that of release 1.1 with the grade's reset values
+  (Dalby-DFS interface, section Registers): ID reads 0x0DF5_0003, PIXEL,
+  TIMING0, TIMING1 and SCHED reset to 1 GHz values, and TIMING1 carries
+  tRFCab in nine bits [16:8]. A driver that writes these registers must use
+  1 GHz values.
+* The scan chains are stitched afresh, so their lengths and polarities
+  differ from release 1.1's (the chain table in the hand-off folder).
