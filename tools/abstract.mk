@@ -33,9 +33,11 @@ abstract-check-cases:
 	@echo "The abstract check fails the bad case as expected."
 
 # Pin, strap and latency tables of the integration notes, from the views
+# The tables go into the integration notes unless INTEGRATION_DIR says otherwise
+INTEGRATION_DIR ?= doc
 .PHONY: integration-tables
 integration-tables:
 	$(LAYOUT_PYTHON) scripts/integration_tables.py --views $(VIEWS_DIR) --sta $(STA_EXE) \
 	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(call views_libs,$(views_kit_$(corner)))) \
-	  --pins doc/integration_pins.rst --supply doc/integration_supply.rst \
-	  --latency doc/integration_latency.rst --work $(ABSTRACT_DIR)/tables
+	  --pins $(INTEGRATION_DIR)/integration_pins.rst --supply $(INTEGRATION_DIR)/integration_supply.rst \
+	  --latency $(INTEGRATION_DIR)/integration_latency.rst --work $(ABSTRACT_DIR)/tables

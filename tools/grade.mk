@@ -46,7 +46,7 @@ $(GRADE_DIR)/synth/$(DESIGN_TOP).v: $(GRADE_SRC)/design.json $(GRADE_LAYOUT_SDC)
 	mkdir -p $(@D)
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
 	  SYNTH_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" \
-	  WINDOW_DEPTH= SYNTH_SDC=$(GRADE_LAYOUT_SDC) SYNTH_RESETS="$(RESET_PORTS)" \
+	  WINDOW_DEPTH= SYNTH_SDC=$(GRADE_LAYOUT_SDC) SYNTH_RESETS="$(RESET_PORTS)" SYNTH_KEEP_RESET_SYNC=1 \
 	  gatesyn --run-record $(@D)/run.json tools/synth.tcl 2> $(@D)/synth.log || { tail -20 $(@D)/synth.log; exit 1; }
 	$(PYTHON) scripts/vt_mix.py $@ > $(@D)/cell_count.txt || { cat $(@D)/cell_count.txt; rm -f $@; exit 1; }
 	cat $(@D)/cell_count.txt
@@ -96,7 +96,7 @@ grade-equiv: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_LAYOUT)/3_place.def
 
 # The grade's own checks and its sign-off, through the same targets as the
 # releases', given its folders
-.PHONY: grade-signoff grade-checks grade-handoff grade-picture
+.PHONY: grade-signoff grade-checks grade-handoff grade-picture grade-tables
 grade-checks: grade-gds
 	$(grade_make) layout-check-final vt-mix-routed
 	$(grade_make) scan-shift reset-x reset-x-routed
@@ -120,3 +120,8 @@ grade-ring-latency: $(GRADE_SRC)/design.json $(RING_LATENCY_TB)
 	@$(sim_clock); failed=0; \
 	$(call ring_latency_run,$(GRADE_DIR)/ring_latency,$(addprefix $(GRADE_SRC)/,$(RING_LATENCY_RTL))); \
 	[ $$failed -eq 0 ]
+
+# The grade's pin, strap and latency tables, beside its build
+grade-tables: grade-gds
+	@mkdir -p $(GRADE_DIR)/tables
+	$(grade_make) integration-tables INTEGRATION_DIR=$(GRADE_DIR)/tables

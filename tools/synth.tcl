@@ -60,6 +60,21 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Reset synchronisers kept as written
+# At 1000 ps synthesis folded the test bypass of a synchroniser's output into
+# the logic behind it, where the raw reset pin then reached thousands of
+# flops and clock gates with test_mode low. The gated pin (test_release) stays
+# a net of its own where the build asks for it (SYNTH_KEEP_RESET_SYNC), which
+# leaves the releases built at 1111 ps as they were.
+if {[info exists ::env(SYNTH_KEEP_RESET_SYNC)] && $::env(SYNTH_KEEP_RESET_SYNC) ne ""} {
+    # The ring node's copy of the core reset shares the core's net
+    set bypass [get_nets -hierarchical *_reset_sync.test_release]
+    if {[llength $bypass] != 3} {
+        error "expected the test bypass of three reset pins, found [llength $bypass]"
+    }
+    set_dont_touch $bypass
+}
+
 # A unit alone is timed at the core period on each of its clock ports
 if {$::env(SYNTH_SDC) ne ""} {
     read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
