@@ -31,7 +31,7 @@ name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
