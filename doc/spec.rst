@@ -686,6 +686,17 @@ R + 17 cycles, as 384 does at 900 MHz. A further row change by another
 requester costs about 157 cycles at 1 GHz (139 at 900 MHz) and a further row
 of the same bank about 84 (75).
 
+Two changes of the grade are not about the clock. A plane that restarts in
+the cycle in which the idle offset multiplier picks it loaded its old next
+line, because only a plane already in the multiplier dropped its result on a
+restart. The descriptors then carried the new epoch with another line's
+addresses. The grade holds a restarting plane out of the pick for that cycle.
+Releases 1.0 and 1.1 keep the race (the Dalby-DFS design review, R46). The
+reset synchroniser's test bypass (``test_mode & arst_n``) has a net of its
+own, which synthesis keeps, because at 1,000 ps synthesis folded it into the
+logic behind the synchroniser, and the raw reset pin then reached thousands
+of flops through gates that ``test_mode`` does not control.
+
 The snapshot crossing ages a position by 5.37 to 6.37 core cycles at 1 GHz,
 and the generator still stamps it with its arrival less 6, so a deadline
 can be up to 0.4 cycles late from the crossing alone. GUARD (64 cycles)

@@ -1191,6 +1191,33 @@ both ranks, and the narrower window no longer excuses the RD after a quiet
 port. A copy of the RTL that loses the refresh for every bank fails the run
 (``refresh-reopen-cases``). No sign-off mutant run has been made since.
 
+The 1 GHz grade
+---------------
+
+The grade (release 1.2) runs release 1.1's bench unchanged, with
+``+period_ns=1.0`` on every entry of its design file. The bench times its
+display model and deadlines in ns, so at 1 ns it checks the grade's PIXEL
+reset value against the true line time, and its bank model checks every
+command against the limits of its own register table in cycles.
+
+That table and one bound are written for 900 MHz, so four entries stop on
+a correct 1 GHz block: ``registers`` and ``ring_reset`` at the first read of
+ID (0x0DF5_0003 where the table has 0x0DF5_0002), ``core_reset`` at its read
+of SCHED after a core reset (0x0055_01A7 against 0x0055_0180), and
+``second_row_change`` on its bound of 75 cycles for a row change, which takes
+84 cycles at the grade's bank timing (the specification's 1 GHz table). The
+entries run on to their next test only after a pass, so ``underrun``,
+``short_core_reset``, ``long_core_reset`` and ``ring_reset_sweep`` do not run
+inside them. Run alone at 1 ns, the first three pass and
+``ring_reset_sweep`` stops at its first ID read. Coverage and mutants need
+every entry to pass and are not measured for the grade. The other eight
+entries pass at 1 ns, the workload with no missed deadline, 4.032 cycles a
+read and one command a cycle.
+
+Because the bank model takes its limits in cycles from its own table, no run
+checks the grade's bank timing in ns, and tRFCab above 255 cycles is never
+counted by the bench.
+
 What is not checked
 -------------------
 

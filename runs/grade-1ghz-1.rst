@@ -104,3 +104,71 @@ same attempt:
   a chain end's D input for the reset synchroniser, found no end for chains 0
   to 13 (FLW-0932). The grade looks 10 gates back (SCAN_RESET_LEVELS in the
   grade's settings). Release 1.0 keeps 8.
+
+The attempt
+-----------
+
+``make grade-gds`` ran the whole flow from synthesis to the GDS in about four
+minutes on eight threads. Timing is at SS with 5% OCV and 33 ps of setup
+uncertainty, from the flow's own reports up to routing and from the sign-off
+command after it.
+
+=================================== ========== ======= ========= ===========
+stage                               setup WNS  TNS     hold      SLVT share
+=================================== ========== ======= ========= ===========
+synthesis (estimate of the layout)  +5         0                 10.4%
+placement, before timing repair     -62.3      -1,900  +0.4      10.8%
+clock tree, after repair            +42.8      0       +15.0
+global routing, after repair        +52.1      0       +15.0
+routed (flow, extracted)            +59.1      0       +15.0     14.3%
+=================================== ========== ======= ========= ===========
+
+Global routing left 2 tracks of overflow on 2 gcell edges, as the releases
+did, and detailed routing ended clean with no antenna violation. The core
+tree has 226 to 240 ps of latency with 13.7 ps of skew. The routed netlist
+has 59,522 cells (51,742 after synthesis).
+
+Every group of the table above now meets 1,000 ps. Synthesis at the new
+period built the adders and comparators with faster carries, so the placed
+worst path no longer ran through a chain of full adders, and repair after
+the tree closed the rest with Vt swaps and sizing (SLVT from 10.8% to 14.3%
+of instances, against the specification's 28%). No RTL change was needed
+for timing, and no second attempt was made.
+
+Function at 1 GHz
+-----------------
+
+The bench of release 1.1, run at 1 ns (``+period_ns=1.0`` on every entry),
+stopped at the first RD of the workload, because the reset values count in
+900 MHz cycles (design review, R39 to R41). The grade's patch
+``eco/1ghz/rtl.patch`` resets PIXEL, TIMING0, TIMING1 and the urgency margin
+to 1 GHz values, widens tRFCab to nine bits and raises ID to 0x0DF5_0003.
+With it, the ``double_restart`` run then read another line's bursts: a race
+between a restart and the offset multiplier's pick that does not depend on
+the clock and that release 1.1 misses at 1.111 ns by one cycle (R46).
+``eco/1ghz/restart_race.patch`` fixes it. Eight of the twelve bench entries
+then pass at 1 ns, with the throughput figures below. The other four stop
+on the bench's own 900 MHz values: ID and the reset values of SCHED and
+PIXEL in its register table, and a bound of 75 cycles on a row change, which
+takes 84 at the grade's bank timing. Run one by one at 1 ns, ``underrun``,
+``short_core_reset``, ``long_core_reset``, ``pixel_reset``, ``startup``,
+``tail_bank`` and ``credit_cut`` pass. ``ring_reset_sweep`` stops at its
+first ID read.
+
+.. code-block:: text
+
+   FIGURE missed_deadlines 0
+   FIGURE cycles_per_read 4.032
+   FIGURE deadline_margin 2156
+   FIGURE tail_read_spacing 4.00
+   FIGURE commands_per_cycle 1.000
+
+The first full sign-off of the layout found one more fault: synthesized at
+1,000 ps, the test bypass of each reset synchroniser
+(``assert_sync | (test_mode & arst_n)``) was folded into the logic behind
+it, so that ``core_rst_n`` reached 5,800 flops and clock gates through gates
+that ``test_mode`` does not control. ``eco/1ghz/reset_bypass.patch`` names
+the AND term (``test_release``), and the synthesis keeps that net for the
+grade, so each reset pin reaches only its synchroniser and one AND gate
+with ``test_mode``. Release 1.0's synthesis is unchanged by this (the same
+netlist, byte for byte).
