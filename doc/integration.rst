@@ -449,3 +449,20 @@ What the top level changes:
   1 GHz values.
 * The scan chains are stitched afresh, so their lengths and polarities
   differ from release 1.1's (the chain table in the hand-off folder).
+
+The grade's clock tree is its own, so a top level that balances its tree
+against the block takes the latency from the grade's views. The pin and
+strap tables are release 1.1's.
+
+.. include:: integration_latency_1ghz.rst
+
+Power and IR drop of the grade. The sign-off's power check on the workload at
+1 GHz (TT) gave 59.5 mW, against 55.8 mW for release 1.1. The SRAMs count
+there at the specification's powers of one read per cycle at 900 MHz (2.5 mW
+for each 256 x 64 macro, 0.6 mW for each 64 x 28). At 1 GHz one read per
+cycle is 2.78 and 0.67 mW, 2.4 mW more for the ten. The static drop fed over
+every M7 strap pin was 1.09% on VDD and 1.27% on VSS (7.6 and 8.9 mV).
+Scaled whole by 10/9 for the faster SRAMs, which bounds it from above, it is
+at most 8.5 mV (1.21%) on VDD and 9.9 mV (1.41%) on VSS. The 3% limit then
+leaves the top level 12.5 mV on VDD and 11.1 mV on VSS for its grid up to
+and along the straps, where release 1.1 left 13.4 and 12.8 mV.

@@ -210,3 +210,30 @@ out.
      - 0 (sampled windows)
      - 8,454.1
      - eco-underrun.rst
+   * - release 1.1's layout timed at 1,000 ps (1 GHz grade)
+     - sign-off timing only: setup failed, 77 endpoints
+     - -54.8
+     - -1,516
+     - passed
+     -
+     -
+     -
+     - grade-1ghz-1.rst
+   * - 1 GHz grade, first attempt: synthesis at 1,000 ps, release settings, pins of release 1.1
+     - GDS, sign-off slack and electrical only
+     - +56.5
+     - 0
+     - passed
+     - 1 edge by 1 track
+     - not run
+     - not read
+     - grade-1ghz-1.rst
+   * - the same with the grade's reset values and the restart race fixed
+     - whole sign-off: bench, crossings and what needs the bench failed
+     - +68.9
+     - 0
+     - +13.2
+     - 2 edges by 1 track
+     - 0 (sampled windows)
+     - 8,594.5
+     - grade-1ghz-1.rst
