@@ -121,7 +121,12 @@ grade-ring-latency: $(GRADE_SRC)/design.json $(RING_LATENCY_TB)
 	$(call ring_latency_run,$(GRADE_DIR)/ring_latency,$(addprefix $(GRADE_SRC)/,$(RING_LATENCY_RTL))); \
 	[ $$failed -eq 0 ]
 
-# The grade's pin, strap and latency tables, beside its build
+# The grade's pin, strap and latency tables, beside its build. Pins and straps
+# are release 1.1's, so only the latency table goes into the notes.
 grade-tables: grade-gds
 	@mkdir -p $(GRADE_DIR)/tables
 	$(grade_make) integration-tables INTEGRATION_DIR=$(GRADE_DIR)/tables
+	cmp $(GRADE_DIR)/tables/integration_pins.rst doc/integration_pins.rst
+	cmp $(GRADE_DIR)/tables/integration_supply.rst doc/integration_supply.rst
+	sed 's/(make integration-tables)/(make grade-tables)/' $(GRADE_DIR)/tables/integration_latency.rst \
+	  > doc/integration_latency_1ghz.rst
