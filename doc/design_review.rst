@@ -641,8 +641,9 @@ settings and plan, recomputed every port share, crossing bound and scan
 budget, ran the bench of release 1.1 at 1 ns, and read the layout logs as
 they came. The port shares, crossing bounds, scan budgets (both modes),
 hold at FF, the SLVT share, the layout-only bound on the test inputs and the
-sign-off configuration held. The findings were these, and one more came from
-the bench at the grade's period (R46).
+sign-off configuration held. The findings were these. One more came from
+the bench at the grade's period (R46), and one from the grade's first full
+sign-off (R47).
 
 .. list-table::
    :header-rows: 1
@@ -737,6 +738,18 @@ the bench at the grade's period (R46).
        restart cycle. Releases 1.0 and 1.1 keep the fault, listed as open.
      - The ``double_restart`` run at 1 ns, and the sweep, whose 116 runs
        pass with the fix.
+   * - R47
+     - Synthesized at 1,000 ps, the test bypass of each reset synchroniser
+       (``assert_sync | (test_mode & arst_n)``) was folded into the logic
+       behind it. ``core_rst_n`` then reached 5,800 flops and clock gates
+       through gates that ``test_mode`` does not control, where a change of
+       the pin can glitch with ``test_mode`` low.
+     - serious
+     - The grade's patch gives the AND term a net of its own
+       (``test_release``), which the grade's synthesis keeps, so each reset
+       pin reaches only its synchroniser and one AND gate with
+       ``test_mode``. Release 1.0's netlist is unchanged.
+     - The crossing check of the grade's sign-off.
 
 Findings of the protocol models
 -------------------------------
