@@ -237,3 +237,12 @@ out.
      - 0 (sampled windows)
      - 8,594.5
      - grade-1ghz-1.rst
+   * - the same with the reset bypass kept (release 1.2), clean clone at 269a6f3
+     - whole sign-off: SIGNOFF OPEN, bench, gatesim, coverage and mutants on the pending list
+     - +72.8
+     - 0
+     - +14.5
+     - 2 edges by 1 track
+     - 0 (sampled windows)
+     - 8,520.7
+     - grade-1ghz-1.rst

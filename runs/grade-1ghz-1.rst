@@ -172,3 +172,70 @@ the AND term (``test_release``), and the synthesis keeps that net for the
 grade, so each reset pin reaches only its synchroniser and one AND gate
 with ``test_mode``. Release 1.0's synthesis is unchanged by this (the same
 netlist, byte for byte).
+
+Sign-off
+--------
+
+``make grade-signoff`` ran in a clean clone at commit 269a6f3 with
+``SIGNOFF_ARGS=--record``, 50 minutes from an empty build folder. It rebuilt
+release 1.0 and the ECO on the way, to final DEF files identical to the
+signed-off ones, then the grade, its own checks (layout with the comparison
+against release 1.1, Vt counts, scan shift through all 16 chains, four-state
+reset on the RTL and both netlists, views, timing model, equivalence of the
+placed netlist, ring-head latency on the grade's RTL) and the sign-off:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  crossings    12 of 12 items passed
+   PASS  power        5 of 5 items passed
+   PASS  goals        5 of 5 items passed
+   OPEN  coverage     1 of 2 items passed
+   OPEN  mutants      0 of 1 items passed
+   SIGNOFF OPEN dalby_dfs_1ghz (not signed off): 25 passed; open: bench, coverage,
+     mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+========================================= ============ ============
+figure                                    release 1.1  release 1.2
+========================================= ============ ============
+core_clk period                           1,111 ps     1,000 ps
+setup slack at SS                         +56.2 ps     +72.8 ps
+hold slack at SS and FF                   +11.1 ps     +14.5 ps
+clock skew, port registers from the mean  15.9, 4.8 ps 15.8, 8.4 ps
+cells, synthesis and routed               51,318,      51,732,
+                                          58,547       59,522
+SLVT share of the routed netlist          9.4%         14.3%
+power, workload at TT                     55.8 mW      59.5 mW
+IR drop, VDD and VSS                      1.08, 1.17%  1.09, 1.27%
+timing model against flat, SS, TT, FF     0.8, 0.6,    0.9, 0.5,
+                                          0.3 ps       0.4 ps
+========================================= ============ ============
+
+``make grade-handoff`` collected ``build/handoff/dalby_dfs-1.2``, whose SDC
+files give every port the slack of the sign-off constraints to 0.000 ps in
+every mode and corner.
+
+The power and the drop count the SRAMs at the specification's powers for one
+read per cycle, which are 900 MHz figures (2.5 mW for each 256 x 64 macro and
+0.6 mW for each 64 x 28). At 1 GHz one read per cycle is 2.78 and 0.67 mW,
+23.6 mW for the ten against 21.2 mW, so the grade draws about 61.8 mW. The
+drop, fed over every M7 strap pin, was 7.6 mV on VDD and 8.9 mV on VSS.
+Scaled whole by 10/9, which bounds the faster SRAMs' share from above, it is
+at most 8.5 mV (1.21%) and 9.9 mV (1.41%), and 12.5 mV (1.79%) and 11.1 mV
+(1.59%) of the 3% limit are left to the top level. The block's own share of
+1% was already exceeded at 900 MHz (1.17% on VSS).
+
+``signoff run --release`` on the same layout fails, because the release bars
+allow no open item.
+
+What was not run or not met:
+
+* The four bench entries that stop on the locked bench's 900 MHz values,
+  their gate-level runs, coverage and mutants (``signoff/pending``). The
+  tests that those entries would run after the failing one were run alone
+  at 1 ns outside the sign-off (above).
+* No run checks the grade's bank timing in ns, and none reaches tRFCab above
+  255 cycles.
+* DRC ran on 52 of the 260 windows, as for the releases.
+* Continuous integration does not run the grade's flow.
