@@ -438,8 +438,10 @@ What the top level changes:
   the 7 to 30 that the register handshake needs.
 * The port budgets keep their values in ps (table under Port timing). The
   block's side of each ``core_clk`` port path is 111 ps shorter, which the
-  grade's own timing closes. At SS the model's ``mc_evt_*`` example under
-  Port timing becomes 1000 - 33 + the grade model's setup.
+  grade's own timing closes. In the example under Port timing, the grade's
+  slow model has a largest ``mc_evt_*`` setup of 6.7 ps, so a bank event may
+  take 1000 - 33 - 6.7 = 960.3 ps to reach our pin, less the top level's
+  clock skew, and its fast model asks for 68.0 ps of hold.
 * In functional mode the scan ports of chains 0 to 13 take half the period,
   500 ps, where release 1.1 gave them 555 ps. Shift mode is unchanged.
 * The register map is that of release 1.1 with the grade's reset values
