@@ -182,7 +182,15 @@ release 1.0 and the ECO on the way, to final DEF files identical to the
 signed-off ones, then the grade, its own checks (layout with the comparison
 against release 1.1, Vt counts, scan shift through all 16 chains, four-state
 reset on the RTL and both netlists, views, timing model, equivalence of the
-placed netlist, ring-head latency on the grade's RTL) and the sign-off:
+placed netlist, ring-head latency on the grade's RTL) and the sign-off.
+The final DEF files compare as follows (MD5):
+
+.. code-block:: text
+
+   065773a17a7f3feac5ea6c8f457b47f7  release 1.0, tree before the grade and clean clone
+   36df051682cd46b44aa0cefd91026982  release 1.1, tree before the grade and clean clone
+   3c244ce72992c4ca158258e1dc68f7d6  release 1.2, working tree and clean clone
+
 
 .. code-block:: text
 
