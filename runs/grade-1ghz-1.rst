@@ -128,12 +128,15 @@ did, and detailed routing ended clean with no antenna violation. The core
 tree has 226 to 240 ps of latency with 13.7 ps of skew. The routed netlist
 has 59,522 cells (51,742 after synthesis).
 
-Every group of the table above now meets 1,000 ps. Synthesis at the new
-period built the adders and comparators with faster carries, so the placed
-worst path no longer ran through a chain of full adders, and repair after
-the tree closed the rest with Vt swaps and sizing (SLVT from 10.8% to 14.3%
-of instances, against the specification's 28%). No RTL change was needed
-for timing, and no second attempt was made.
+Every group of the table above now meets 1,000 ps. The worst path at
+sign-off is still the fetch address generator's offset increment, from
+``g_plane[1].stride_seen[0]`` to ``g_plane[1].offset[25]`` (+72.8 ps). Synthesis
+at the new period put a carry-lookahead section (AO21, AOI21 and OAI22) into
+the middle of its ripple, so it has nine full-adder carries where release
+1.1's had fourteen, and repair after the tree put nearly every cell of it
+into SLVT. Over the block, Vt swaps and sizing took SLVT from 10.8% to 14.3%
+of instances, against the specification's 28%. No RTL change was needed for
+timing, and no second attempt was made.
 
 Function at 1 GHz
 -----------------
