@@ -246,3 +246,12 @@ out.
      - 0 (sampled windows)
      - 8,520.7
      - grade-1ghz-1.rst
+   * - release run of release 1.2 on the same layout
+     - release bars: SIGNOFF FAIL on the open items, 26 passed, record 19 of 19
+     - +72.8
+     - 0
+     - +14.5
+     - 2 edges by 1 track
+     - 0 (sampled windows)
+     - 8,520.7
+     - grade-1ghz-1.rst

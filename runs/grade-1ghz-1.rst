@@ -237,8 +237,10 @@ at most 8.5 mV (1.21%) and 9.9 mV (1.41%), and 12.5 mV (1.79%) and 11.1 mV
 (1.59%) of the 3% limit are left to the top level. The block's own share of
 1% was already exceeded at 900 MHz (1.17% on VSS).
 
-``signoff run --release`` on the same layout fails, because the release bars
-allow no open item.
+``signoff run --release`` on the same layout (in the working tree, from the
+same commit's inputs) ended in SIGNOFF FAIL on bench, coverage, mutants and
+gatesim, because the release bars allow no open item. Its other 26 checks
+passed, the record among them (19 of 19 figures within tolerance).
 
 What was not run or not met:
 
