@@ -450,7 +450,9 @@ What the top level changes:
   tRFCab in nine bits [16:8]. A driver that writes these registers must use
   1 GHz values.
 * The scan chains are stitched afresh, so their lengths and polarities
-  differ from release 1.1's (the chain table in the hand-off folder).
+  differ from release 1.1's: 649 to 651 flops on ``core_clk``, 123 on
+  ``pix_clk`` and 119 on ``ring_clk`` (the chain table in the hand-off
+  folder gives each chain's polarity).
 
 The grade's clock tree is its own, so a top level that balances its tree
 against the block takes the latency from the grade's views. The pin and
