@@ -666,6 +666,41 @@ as at 900 MHz. tRFCab (280 ns) needs 280 cycles, one bit more than TIMING1
 had, so the grade widens that field and the tracker's refresh counters to
 nine bits. ID reads 0x0DF5_0003.
 
+The grade's reset values, and the figures that follow from them, are these.
+The bench of the grade takes its register table and its bounds from the
+same rows (the Dalby-DFS verification plan lists where):
+
+=============== ================================ ====================== ======================
+row             what                             900 MHz                1 GHz grade
+=============== ================================ ====================== ======================
+ID              release field                    0x0DF5_0002            0x0DF5_0003
+TIMING0         tRCD, tRAS, tRP, tRC (cycles)    17, 38, 17, 55         19, 43, 19, 62
+                in ns                            18.9, 42.2, 18.9, 61.1 19, 43, 19, 62
+TIMING1         tRFCpb, tRFCab (cycles)          126, 252               140, 280
+                tRFCab field                     [15:8], eight bits     [16:8], nine bits
+SCHED           urgency margin (cycles)          384                    423
+PIXEL           cycles per pixel clock (8.8)     388 / 256 = 1.516      431 / 256 = 1.684
+                line period (cycles)             6,666                  7,407
+row change      first RD after another row is    75 (83.3 ns)           84 (84 ns)
+                opened: max(tRAS + 1 + tRP + 1,
+                tRC + 1) + tRCD + 1
+further change  a further row change by another  139                    157
+                requester: (tRP + 1) + C + tRCD
+                + (C + 1 - tRCD) + (tRCD + 1)
+                - 8, with C = max(tRC, tRAS +
+                tRP)
+quiet time      edge that ends the register      147.8 ns               133 ns
+                block's 128 cycles after a core
+                reset: 5 + 128 cycles after the
+                pin rises
+=============== ================================ ====================== ======================
+
+Every time in TIMING0 and TIMING1 is LPDDR5's time in ns rounded up to whole
+cycles, so the grade's are never shorter in ns; the row change that follows
+from them is 0.7 ns longer than at 900 MHz for the same reason. The margin is
+not a time: it comes from the table below. The quiet time is 128 cycles in
+both, and so 14.8 ns shorter in the grade.
+
 With the grade's bank timing (tRCD 19, tRAS 43, tRP 19, tRC 62, tRFCab 280)
 the worst case at the end of a line from section Throughput becomes:
 
