@@ -130,3 +130,32 @@ grade-tables: grade-gds
 	cmp $(GRADE_DIR)/tables/integration_supply.rst doc/integration_supply.rst
 	sed 's/(make integration-tables)/(make grade-tables)/' $(GRADE_DIR)/tables/integration_latency.rst \
 	  > doc/integration_latency_1ghz.rst
+
+# Runs of the grade's bench in Verilator at the grade's period, outside the
+# sign-off: one word of GRADE_RUNS per run, its plusargs joined by commas.
+# The sign-off's faults use it to run one case of an entry alone.
+GRADE_SIM_DIR := $(GRADE_DIR)/tb
+GRADE_BENCH_BIN := $(GRADE_SIM_DIR)/verilator/$(SIM_TOP)
+GRADE_RUNS ?= +test=second_row_change
+grade_json = $(PYTHON) -c 'import json; d = json.load(open("$(GRADE_SRC)/design.json")); print($(1))'
+
+$(GRADE_BENCH_BIN): $(GRADE_SRC)/design.json $(SIM_MODELS)
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(SIM_JOBS) \
+	    --top-module $(SIM_TOP) -Mdir $(@D)/obj -o $(abspath $@) \
+	    $$($(call grade_json," ".join(d["files"]))) $(SIM_MODELS) $$($(call grade_json," ".join(d["bench"]["files"]))) \
+	    > $(@D)/build.log 2>&1 || { grep -E '^%Error' $(@D)/build.log | head -20; exit 1; }
+
+.PHONY: grade-bench-run
+grade-bench-run: $(GRADE_BENCH_BIN)
+	@$(sim_clock); failed=0; \
+	for run in $(GRADE_RUNS); do \
+	    name=$$(echo $$run | tr -d +); log=$(GRADE_SIM_DIR)/verilator/$$name.log; \
+	    start=$$(date +%s%N); \
+	    timeout $(SIM_TIMEOUT) $(GRADE_BENCH_BIN) $$(echo $$run | tr , ' ') +period_ns=$(GRADE_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	    seconds=$$(sim_seconds $$start); \
+	    $(sim_judge); \
+	done; \
+	[ $$failed -eq 0 ]
+
+include tools/grade_sweep.mk
