@@ -112,3 +112,49 @@ max = 1.000
 start = "build/eco1/layout/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the 1 GHz grade takes release 1.1's slot at the top level, where only the views are swapped"
+
+# Faults of the grade's bench patch: each expectation that it changes fails
+# on the grade's RTL with the value that release 1.1 had, or with a fault
+# that the changed case was written for
+[[fault]]
+name = "grade_sched_reset"
+patch = "tests/cases/grade_sched_reset_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=core_reset_short_core_reset_long_core_reset,period_ns=1.0"
+
+[[fault]]
+name = "grade_id"
+patch = "tests/cases/grade_id_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=ring_reset_ring_reset_sweep,period_ns=1.0"
+
+[[fault]]
+name = "grade_pixel"
+patch = "tests/cases/grade_pixel_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=workload,period_ns=1.0"
+
+[[fault]]
+name = "grade_timing0"
+patch = "tests/cases/grade_timing0_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=registers_underrun,period_ns=1.0"
+
+[[fault]]
+name = "grade_trfcab_eight_bits"
+patch = "tests/cases/grade_trfcab_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=registers_underrun,period_ns=1.0"
+
+[[fault]]
+name = "grade_quiet_time"
+patch = "tests/cases/grade_quiet_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=ring_reset_ring_reset_sweep,period_ns=1.0"
+
+[[fault]]
+name = "grade_row_change"
+patch = "tests/cases/rd_ready_trc_bad.patch"
+build = "make grade-src"
+command = "make grade-bench-run GRADE_RUNS=+test=second_row_change"
+says = "second_row_change: plane 0 line 704: deadline passed"
