@@ -1,8 +1,13 @@
-# The grade's double_restart run over core_clk periods (design review, R46)
+# Bench entries of the grade over core_clk periods: double_restart, where
+# the restart race showed (design review, R46), and ring_reset_sweep, whose
+# ring_clk and core_clk edges keep one phase at 1,000 ps. Entries that
+# reset the core or rewrite every register mid-run return PIXEL to its
+# 1 GHz reset value, so they can't be swept this way.
 
 GRADE_SWEEP_DIR := $(GRADE_DIR)/sweep
 GRADE_SWEEP_PATCH := tests/cases/period_sweep_pixel.patch
 GRADE_SWEEP_TEST ?= +test=pixel_reset:double_restart
+GRADE_SWEEP_TESTS ?= $(GRADE_SWEEP_TEST) +test=ring_reset:ring_reset_sweep
 GRADE_SWEEP_FIRST ?= 1.000
 GRADE_SWEEP_LAST ?= 1.200
 GRADE_SWEEP_STEP ?= 0.001
@@ -28,7 +33,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(SIM_J
     > $(1)/build.log 2>&1 || { grep -E '^%Error' $(1)/build.log | head -20; exit 1; }
 endef
 
-grade_sweep_run = $(PYTHON) scripts/period_sweep.py --bench $(1)/simv --test "$(GRADE_SWEEP_TEST)" \
+grade_sweep_run = $(PYTHON) scripts/period_sweep.py --bench $(or $(4),$(1)/simv) --test "$(or $(3),$(GRADE_SWEEP_TEST))" \
     --first $(GRADE_SWEEP_FIRST) --last $(GRADE_SWEEP_LAST) --step $(GRADE_SWEEP_STEP) \
     --jobs $(SWEEP_JOBS) --timeout $(SIM_TIMEOUT) --rtl "$(2)" --out $(1)
 
@@ -45,7 +50,12 @@ $(GRADE_SWEEP_DIR)/race/simv: $(GRADE_SRC)/design.json $(GRADE_SWEEP_PATCH) $(GR
 # at one or more periods, which it names.
 .PHONY: grade-period-sweep grade-period-sweep-cases
 grade-period-sweep: $(GRADE_SWEEP_DIR)/rtl/simv
-	$(call grade_sweep_run,$(GRADE_SWEEP_DIR)/rtl,grade $(grade_sweep_label))
+	@failed=0; \
+	for test in $(GRADE_SWEEP_TESTS); do \
+	  out=$(GRADE_SWEEP_DIR)/rtl/$$(echo $$test | sed 's/^+test=//; s/:/_/g'); mkdir -p $$out; \
+	  $(call grade_sweep_run,$$out,grade $(grade_sweep_label),$$test,$<) || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
 
 grade-period-sweep-cases: $(GRADE_SWEEP_DIR)/race/simv
 	@if $(call grade_sweep_run,$(GRADE_SWEEP_DIR)/race,grade $(grade_sweep_label) without $(GRADE_SWEEP_RACE)); then \
