@@ -665,10 +665,10 @@ sign-off (R47).
      - The grade's patch resets PIXEL, TIMING0, TIMING1 and the urgency
        margin to 1 GHz values, never shorter in ns than release 1.1's, and
        raises ID to 0x0DF5_0003 (interface, register table).
-     - The ``workload`` run and seven other bench entries at 1 ns. The
-       bench's own register table holds the 900 MHz reset values, so the
-       ``registers``, ``core_reset`` and ``ring_reset`` entries fail at the
-       first reset value that differs (listed in ``signoff/pending``).
+     - Every bench entry at 1 ns, with the grade's bench patch, whose
+       register table holds the grade's reset values (R48 to R57). The
+       sign-off faults ``grade_sched_reset``, ``grade_id``, ``grade_pixel``
+       and ``grade_timing0`` plant release 1.1's values and fail it.
    * - R40
      - tRFCab (280 ns) needs 280 cycles at 1 GHz, but TIMING1[15:8] and the
        tracker's refresh counters had eight bits (at most 255 cycles), so an
@@ -678,8 +678,9 @@ sign-off (R47).
      - The grade widens tRFCab to TIMING1[16:8] and the refresh counters to
        nine bits.
      - The refresh runs (``conflict``, ``refresh_reopen``, ``late_events``)
-       pass with 280 cycles. The bench's bank model counts the limits of
-       its own register table in cycles, so no run checks 280 ns.
+       pass with 280 cycles. The grade's bench reads tRFCab as nine bits, and
+       a tracker that counts it in eight fails ``workload`` at 1 ns; the
+       sign-off fault ``grade_trfcab_eight_bits`` fails ``registers``.
    * - R41
      - With 1 GHz bank timing the worst case at the end of a line is
        406 + 4R cycles, and a margin of 384 leaves R - 22: a line with one
@@ -750,6 +751,129 @@ sign-off (R47).
        pin reaches only its synchroniser and one AND gate with
        ``test_mode``. Release 1.0's netlist is unchanged.
      - The crossing check of the grade's sign-off.
+
+Review of the grade's bench patch
+---------------------------------
+
+The grade's bench is release 1.1's bench with a patch of its own for the
+grade's clock (``eco/1ghz/bench.patch``, listed hunk by hunk in the
+Dalby-DFS verification plan). A reviewer with no part in the patch compared
+it hunk by hunk with release 1.1's bench and the specification's table of
+the grade's reset values, searched the rest of the bench for figures set for
+900 MHz, ran every entry at 1 ns on the grade and at 1.111 ns on release 1.1,
+and ran the patched bench with release 1.1's register table on release
+1.1's RTL at 1.111 ns, whose output equalled release 1.1's in every entry.
+The register table, the nine-bit tRFCab, the margin of ``second_row_change``
+(580 cycles against 523 at 900 MHz, 580 ns against 581 ns) and the shift of
+``ring_reset_sweep``'s second part held, as did leaving that run's first part
+in steps of 1.111 ns, since ring edges alone decide its outcomes (a step of
+1 ns put the end of a 0.6 ns reset pulse on a ring edge, where the bench's
+edge count and the synchroniser can disagree). R57 came from the grade's
+mutant run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R48
+     - ``backpressure`` writes TIMING0 as 0x3D13_2A14, every limit above
+       release 1.1's reset value. In the grade tRP equals its reset value
+       and tRAS and tRC are below it, so no entry checks that the tracker
+       counts tRAS, tRP and tRC as written: a tracker with the grade's reset
+       values as constants passed all twelve entries at 1 ns.
+     - serious
+     - The run writes the reset value raised by the same 3, 4, 2 and 6
+       cycles (0x4415_2F16 in the grade).
+     - ``backpressure`` at 1 ns, and the sign-off fault
+       ``grade_timing_written`` (tRP and tRC from constants), which fails it.
+   * - R49
+     - At 1,000 ps ``ring_clk`` is exactly ten core periods, so every
+       crossing between the ring and the core is run at one phase; at
+       1.111 ns the phase moves through the whole core period in a run.
+     - moderate
+     - The ring period is the specification's and stays. ``make
+       grade-period-sweep`` runs ``ring_reset_sweep`` at 201 periods from
+       1.000 to 1.200 ns.
+     - ``make grade-period-sweep``.
+   * - R50
+     - The bench's deadline-field rule said the block's estimate is less
+       than a cycle late for every line ahead. Against the bench's 1.683 ns
+       pixel clock it is 1.8 cycles a line in the grade (0.6 at 900 MHz),
+       and ``frame_wrap`` read fields 0 to 26 cycles off, with the
+       tolerance at 32.
+     - moderate
+     - The comment gives both figures. The tolerance stays, which is
+       stricter in ns (32 ns against 35.5 ns). The headroom is stated in
+       the verification plan.
+     - ``jump:frame_wrap`` at 1 ns.
+   * - R51
+     - ``rebalance_behind`` ends its stall 3,300 pixel clocks into line 102.
+       With 11% more cycles a line the other planes' unread bursts of line
+       105 fell from 144 to 44 at the blanking.
+     - minor
+     - The stall ends as many core cycles before the blanking as at
+       900 MHz (3,354 pixel clocks in the grade), and 121 bursts are left.
+     - ``rebalance_behind`` at 1 ns, and the faults
+       ``grade_credit_gain_lost`` and ``grade_credit_move_swapped``.
+   * - R52
+     - In ``double_restart`` at 900 MHz two attempts put a RD of the first
+       restart on the port before the second restart, which the restart
+       order check needs. At 1 ns none does, with the pixel-clock gaps of
+       the run or with gaps scaled to core cycles.
+     - moderate
+     - None in the bench, whose gaps stay as they are. The period sweep
+       builds that pair at most periods.
+     - ``make grade-period-sweep`` (double_restart at 201 periods).
+   * - R53
+     - The urgency runs' margins of 12,000, 5,000 and 6,000 cycles cover
+       1.8, 0.75 and 0.9 of a line at 900 MHz, and 10% less at 1 GHz, so
+       fewer commands had to be urgent.
+     - minor
+     - The margins are the same share of the line period as PIXEL holds
+       (13,334, 5,556 and 6,667 cycles in the grade).
+     - ``urgency:late_enable:urgency_steady:table_full`` at 1 ns.
+   * - R54
+     - The verification plan still described release 1.1's bench as the
+       grade's and listed no hunk, and the interface gave only 900 MHz
+       costs of a further row change.
+     - minor
+     - The plan's grade section lists the hunks, faults and runs, and the
+       interface gives the grade's costs.
+     - This document set.
+   * - R55
+     - Two hunks named no row of the specification's table, and comments
+       still gave 900 MHz figures (139 cycles, 3,600 cycles, steps of a
+       core cycle).
+     - minor
+     - Every hunk names its row, and the comments give both figures or
+       ns.
+     - The patch as committed.
+   * - R56
+     - The cost of a further change was written twice, once on the reset
+       values for the margin and once on the programmed limits for the
+       check.
+     - minor
+     - One function on the limits as programmed serves both.
+     - ``second_row_change`` at 1 ns (84, 299 and 157 cycles against 84,
+       305 and 157 allowed).
+   * - R57
+     - The sign-off's mutant 1 (ring 7's head never counts as earlier than
+       ring 2's, so the lowest ready ring is popped) failed ``startup`` at
+       900 MHz on a missed deadline, but at 1 GHz a line has 741 cycles
+       more and the run passes, so only 25 of 30 mutants were caught.
+     - serious
+     - A phase at the end of ``credit_cut`` holds three line starts'
+       descriptors in their rings with a window quota of zero, with one
+       plane's head due a line before every other, and checks that its
+       command is the first after the quota returns (specification, the
+       cycle table of Units and pipeline, and Window entries).
+     - ``credit_cut`` at 1 ns, the sign-off fault ``grade_pop_order`` and
+       the grade's mutant run.
 
 Findings of the protocol models
 -------------------------------

@@ -470,7 +470,9 @@ holds the line's last reads. A controller that may change that bank more
 often for another requester needs about 145 cycles more margin for each
 further change, and planes placed so that several lines end on one bank need
 about 75 cycles more for each further row (the Dalby-DFS specification,
-section Throughput). The 1.0 documents gave 75 cycles for a further change
+section Throughput). With the 1 GHz grade's bank timing these are at least
+157 and 84 cycles (the specification, section The 1 GHz grade). The 1.0
+documents gave 75 cycles for a further change
 as well, which is too few, because a change in the middle of the line's
 reads races with the block's own commands.
 

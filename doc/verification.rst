@@ -1194,29 +1194,133 @@ port. A copy of the RTL that loses the refresh for every bank fails the run
 The 1 GHz grade
 ---------------
 
-The grade (release 1.2) runs release 1.1's bench unchanged, with
-``+period_ns=1.0`` on every entry of its design file. The bench times its
-display model and deadlines in ns, so at 1 ns it checks the grade's PIXEL
-reset value against the true line time, and its bank model checks every
-command against the limits of its own register table in cycles.
+The grade (release 1.2) runs release 1.1's bench with a patch of its own,
+applied after release 1.1's bench patch to the grade's copy
+(``eco/1ghz/bench.patch``), and with ``+period_ns=1.0`` on every entry of
+its design file. The bench times its display model and deadlines in ns, so
+at 1 ns it checks the grade's PIXEL reset value against the true line time.
+Its bank model checks every command against the limits of its register
+table, which now holds the grade's values.
 
-That table and one bound are written for 900 MHz, so four entries stop on
-a correct 1 GHz block: ``registers`` and ``ring_reset`` at the first read of
-ID (0x0DF5_0003 where the table has 0x0DF5_0002), ``core_reset`` at its read
-of SCHED after a core reset (0x0055_01A7 against 0x0055_0180), and
-``second_row_change`` on its bound of 75 cycles for a row change, which takes
-84 cycles at the grade's bank timing (the specification's 1 GHz table). The
-entries run on to their next test only after a pass, so ``underrun``,
-``short_core_reset``, ``long_core_reset`` and ``ring_reset_sweep`` do not run
-inside them. Run alone at 1 ns, the first three pass and
-``ring_reset_sweep`` stops at its first ID read. Coverage and mutants need
-every entry to pass and are not measured for the grade. The other eight
-entries pass at 1 ns, the workload with no missed deadline, 4.032 cycles a
-read and one command a cycle.
+The patch changes only what stands for the grade's clock. Each figure that
+the bench had in 900 MHz cycles is derived from the reset values, the
+registers as programmed or the period, and gives the old figure at
+1.111 ns. No case, check, seed, tolerance or run length changes.
 
-Because the bank model takes its limits in cycles from its own table, no run
-checks the grade's bank timing in ns, and tRFCab above 255 cycles is never
-counted by the bench.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - hunk
+     - what changes
+     - 900 MHz
+     - 1 GHz grade
+   * - register table (rows ID, TIMING0, TIMING1, SCHED, PIXEL)
+     - reset values, and TIMING1's mask with a nine-bit tRFCab
+     - 0x0DF5_0002, 0x3711_2611, 0x0000_FC7E, 0x0055_0180, 0x1A0A_0184
+     - 0x0DF5_0003, 0x3E13_2B13, 0x0001_188C, 0x0055_01A7, 0x1CEF_01AF
+   * - ``t_rfc_ab`` (row TIMING1)
+     - tRFCab read as TIMING1[16:8]
+     - 8 bits
+     - 9 bits
+   * - ``backpressure`` (row TIMING0)
+     - the written TIMING0 is the reset value raised by 3, 4, 2 and 6
+       cycles
+     - 0x3D13_2A14
+     - 0x4415_2F16
+   * - urgency runs (row PIXEL)
+     - SCHED margins as a share of PIXEL's line period
+     - 12,000, 5,000, 6,000
+     - 13,334, 5,556, 6,667
+   * - ``rebalance_behind`` (row PIXEL)
+     - the stall ends as many cycles before the blanking
+     - 3,300 pixel clocks
+     - 3,354 pixel clocks
+   * - ``second_row_change`` (rows SCHED and further change)
+     - margin from SCHED's reset value and the further change from TIMING0
+       as programmed, in one function for the margin and the check
+     - 384 + 139 = 523
+     - 423 + 157 = 580
+   * - ``ring_reset_sweep`` part 2 (row quiet time)
+     - delays move with the edge that ends the quiet time, and keep their
+       steps and distances in ns
+     - 112.4 to 186.5 ns
+     - 97.6 to 171.7 ns
+   * - comments (rows SCHED, PIXEL)
+     - 900 MHz figures given for both grades or in ns
+     -
+     -
+
+``ring_reset_sweep``'s first part keeps its steps of 1.111 ns, because its
+outcomes are decided by ring edges alone: at 1 ns all 35 outcomes equal
+those at 900 MHz. Steps of 1 ns were tried, and one put the end of a 0.6 ns
+pulse exactly on a ring edge, where the bench counts the edge differently
+from the synchroniser. The design review's table of the bench patch (R48 to
+R57) gives what an independent comparison with release 1.1's bench found,
+and each row's run.
+
+Each changed expectation is seen to fail on a bad input, as a fault of the
+grade's sign-off configuration (``[[fault]]``), planted in a copy of the
+project and rebuilt by ``make grade-src``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - fault
+     - what it plants
+     - fails
+   * - ``grade_sched_reset``
+     - SCHED's reset margin of release 1.1 (384)
+     - ``core_reset`` (SCHED read after a core reset)
+   * - ``grade_id``
+     - ID 0x0DF5_0002
+     - ``ring_reset`` (ID read)
+   * - ``grade_pixel``
+     - PIXEL's 900 MHz reset value
+     - ``workload`` (every deadline 735 cycles early)
+   * - ``grade_timing0``
+     - TIMING0's 900 MHz reset value
+     - ``registers``
+   * - ``grade_trfcab_eight_bits``
+     - tRFCab held in eight bits (280 resets to 24)
+     - ``registers``
+   * - ``grade_quiet_time``
+     - a quiet time of 120 cycles
+     - ``ring_reset_sweep`` (part 2)
+   * - ``grade_row_change``
+     - a RD held to tRC after an ACT
+     - ``second_row_change`` alone
+   * - ``grade_timing_written``
+     - tRP and tRC counted from constants, not TIMING0
+     - ``backpressure``
+   * - ``grade_credit_gain_lost``, ``grade_credit_move_swapped``
+     - the two rebalancer faults of ``rebalance_behind``
+     - ``rebalance_behind`` alone
+
+``make grade-period-sweep`` runs ``pixel_reset:double_restart`` and
+``ring_reset:ring_reset_sweep`` at every period from 1.000 to 1.200 ns in
+steps of 1 ps, with a harness patch (``tests/cases``) that writes PIXEL for
+each period after bring-up, since the grade resets it for 1 GHz. The sweep
+found the restart race of R46. ``make grade-period-sweep-cases`` must see
+that race on the grade's RTL without its fix. Entries that reset the core or
+rewrite every register during the run return PIXEL to its 1 GHz value, so
+they are not swept.
+
+Results on the grade are in the run record "1 GHz grade signed off with its
+own bench patch". Not checked for the grade, beyond the list below:
+
+* At 1,000 ps ``ring_clk`` is exactly ten core periods, so the sign-off's
+  runs cross between the two at one phase. Only the period sweep moves it.
+* At 1 ns no ``double_restart`` attempt puts a RD of the first restart on
+  the port before the second restart, so the restart order check has no
+  such pair there. The period sweep builds it at most periods.
+* The deadline field's error grows by 1.8 cycles for every line ahead
+  against the bench's 1.683 ns pixel clock, and ``frame_wrap`` read up to
+  26 cycles against the tolerance of 32.
+* Fewer commands had to be urgent than at 900 MHz in ``refresh_reopen``,
+  ``double_restart`` and ``core_reset``, because the grade's margin spans
+  fewer ns; their margins are the registers' own and are not changed.
 
 What is not checked
 -------------------

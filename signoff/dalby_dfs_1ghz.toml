@@ -158,3 +158,29 @@ patch = "tests/cases/rd_ready_trc_bad.patch"
 build = "make grade-src"
 command = "make grade-bench-run GRADE_RUNS=+test=second_row_change"
 says = "second_row_change: plane 0 line 704: deadline passed"
+
+[[fault]]
+name = "grade_timing_written"
+patch = "tests/cases/grade_timing_written_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=backpressure,seed=2,period_ns=1.0"
+
+[[fault]]
+name = "grade_credit_gain_lost"
+patch = "tests/cases/credit_gain_lost_bad.patch"
+build = "make grade-src"
+command = "make grade-bench-run GRADE_RUNS=+test=rebalance_behind"
+says = "gained a line of credit at the blanking of line"
+
+[[fault]]
+name = "grade_credit_move_swapped"
+patch = "tests/cases/credit_move_swapped_bad.patch"
+build = "make grade-src"
+command = "make grade-bench-run GRADE_RUNS=+test=rebalance_behind"
+says = "lines ahead that the plane's credit allowed"
+
+[[fault]]
+name = "grade_pop_order"
+patch = "tests/cases/grade_pop_order_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=startup_tail_bank_credit_cut_second_row_change,period_ns=1.0"
