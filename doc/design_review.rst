@@ -787,8 +787,10 @@ mutant run.
        counts tRAS, tRP and tRC as written: a tracker with the grade's reset
        values as constants passed all twelve entries at 1 ns.
      - serious
-     - The run writes the reset value raised by the same 3, 4, 2 and 6
-       cycles (0x4415_2F16 in the grade).
+     - The run writes the 900 MHz limits in ns, rounded up to whole cycles
+       (0x4416_2F17 in the grade), every one above its reset value. A first
+       fix raised the reset values by 3, 4, 2 and 6 cycles, which left tRCD
+       and tRP 0.2 and 0.1 ns shorter than at 900 MHz (R58).
      - ``backpressure`` at 1 ns, and the sign-off fault
        ``grade_timing_written`` (tRP and tRC from constants), which fails it.
    * - R49
@@ -835,7 +837,8 @@ mutant run.
        fewer commands had to be urgent.
      - minor
      - The margins are the same share of the line period as PIXEL holds
-       (13,334, 5,556 and 6,667 cycles in the grade).
+       (13,334, 5,556 and 6,667 cycles in the grade). That brings back
+       part of the gap (R59).
      - ``urgency:late_enable:urgency_steady:table_full`` at 1 ns.
    * - R54
      - The verification plan still described release 1.1's bench as the
@@ -874,6 +877,28 @@ mutant run.
        cycle table of Units and pipeline, and Window entries).
      - ``credit_cut`` at 1 ns, the sign-off fault ``grade_pop_order`` and
        the grade's mutant run.
+   * - R58
+     - A second reviewer, with no part in the patch either, read the hunks
+       added after the first review. ``conflict`` writes TIMING1 as
+       0x0000_E670 (tRFCpb 112, tRFCab 230 cycles), 124.4 and 255.5 ns at
+       900 MHz but 112 and 230 ns in the grade, so the bank model's refresh
+       bounds were up to 25 ns shorter. The first fix of R48 had the same
+       fault in tRCD and tRP.
+     - minor
+     - Both runs write their 900 MHz limits in ns rounded up to whole
+       cycles (0x0001_007D and 0x4416_2F17 in the grade), which gives the
+       old values at 1.111 ns.
+     - ``conflict`` and ``backpressure`` at 1 ns, and the fault
+       ``grade_timing_written``.
+   * - R59
+     - With R53's margins the urgency runs still judge 15 to 24% fewer
+       commands that had to be urgent (2,909, 2,016, 2,920 against 3,440,
+       2,641, 3,579), and the plan did not say so.
+     - minor
+     - None in the bench: the rest comes from the read interval and the RD
+       limit, which the specification keeps in cycles. The verification
+       plan lists it.
+     - The verification plan, grade section.
 
 Findings of the protocol models
 -------------------------------

@@ -1205,7 +1205,8 @@ table, which now holds the grade's values.
 The patch changes only what stands for the grade's clock. Each figure that
 the bench had in 900 MHz cycles is derived from the reset values, the
 registers as programmed or the period, and gives the old figure at
-1.111 ns. No case, check, seed, tolerance or run length changes.
+1.111 ns. Apart from one phase added to ``credit_cut`` (the last row), no
+case, check, seed, tolerance or run length changes.
 
 .. list-table::
    :header-rows: 1
@@ -1224,10 +1225,14 @@ registers as programmed or the period, and gives the old figure at
      - 8 bits
      - 9 bits
    * - ``backpressure`` (row TIMING0)
-     - the written TIMING0 is the reset value raised by 3, 4, 2 and 6
-       cycles
+     - the written TIMING0 holds the 900 MHz limits in ns, rounded up to
+       whole cycles, every one above its reset value
      - 0x3D13_2A14
-     - 0x4415_2F16
+     - 0x4416_2F17
+   * - ``conflict`` (row TIMING1)
+     - the written TIMING1 likewise
+     - 0x0000_E670
+     - 0x0001_007D
    * - urgency runs (row PIXEL)
      - SCHED margins as a share of PIXEL's line period
      - 12,000, 5,000, 6,000
@@ -1247,9 +1252,17 @@ registers as programmed or the period, and gives the old figure at
      - 112.4 to 186.5 ns
      - 97.6 to 171.7 ns
    * - comments (rows SCHED, PIXEL)
-     - 900 MHz figures given for both grades or in ns
+     - 900 MHz figures given for both grades or in ns, and the deadline
+       field's error per line ahead (0.6 and 1.8 cycles)
      -
      -
+   * - ``credit_cut``, added phase
+     - three line starts with a window quota of zero, then the first
+       command must be that of the plane whose head is due a line before
+       every other (specification, the cycle table of Units and pipeline,
+       and Window entries)
+     - passes
+     - passes
 
 ``ring_reset_sweep``'s first part keeps its steps of 1.111 ns, because its
 outcomes are decided by ring edges alone: at 1 ns all 35 outcomes equal
@@ -1297,6 +1310,9 @@ project and rebuilt by ``make grade-src``:
    * - ``grade_credit_gain_lost``, ``grade_credit_move_swapped``
      - the two rebalancer faults of ``rebalance_behind``
      - ``rebalance_behind`` alone
+   * - ``grade_pop_order``
+     - ring 7's head never earlier than ring 2's (the grade's mutant 1)
+     - ``credit_cut`` (the added phase)
 
 ``make grade-period-sweep`` runs ``pixel_reset:double_restart`` and
 ``ring_reset:ring_reset_sweep`` at every period from 1.000 to 1.200 ns in
@@ -1318,9 +1334,17 @@ own bench patch". Not checked for the grade, beyond the list below:
 * The deadline field's error grows by 1.8 cycles for every line ahead
   against the bench's 1.683 ns pixel clock, and ``frame_wrap`` read up to
   26 cycles against the tolerance of 32.
-* Fewer commands had to be urgent than at 900 MHz in ``refresh_reopen``,
-  ``double_restart`` and ``core_reset``, because the grade's margin spans
-  fewer ns; their margins are the registers' own and are not changed.
+* Fewer commands had to be urgent than at 900 MHz in ``refresh_reopen``
+  (0 against 71), ``double_restart`` and ``core_reset``, because the grade's
+  margin spans fewer ns, and their margins are the registers' own. In the
+  urgency runs, whose margins follow the line period, 2,909, 2,016 and
+  2,920 commands had to be urgent against 3,440, 2,641 and 3,579 at
+  900 MHz. The rest of the gap comes from the read interval of five cycles
+  and the RD limit of four, which the specification keeps in cycles.
+* The pop-order phase makes only rings 7, 5 and 3 the earliest head, so a
+  fault in the comparison of other rings' heads is not shown by it. It
+  relies on an empty window when the quota returns, which the bench can't
+  see at the ports; the port is idle for over 1,000 cycles before.
 
 What is not checked
 -------------------

@@ -7,7 +7,8 @@ SCHED and PIXEL, tRFCab as nine bits, and the figures that the bench had in
 900 MHz cycles, each now derived from the reset values, the registers as
 programmed or the period so that it gives the old figure at 1.111 ns:
 second_row_change's margin and the cost of a further row change, the
-backpressure run's TIMING0, the urgency runs' margins, the stall of
+backpressure run's TIMING0 and the conflict run's TIMING1 (their 900 MHz
+times rounded up to whole cycles), the urgency runs' margins, the stall of
 rebalance_behind, and the delays of the ring reset sweep's second part,
 which move with the edge that ends the quiet time. Each of these hunks names
 the row of the specification's table of the grade's reset values that it
@@ -16,7 +17,7 @@ the ring heads, for a mutant that the grade's longer lines hide from
 startup. The Dalby-DFS verification plan lists the hunks.
 
 diff --git a/tb/dalby_dfs_tb.sv b/tb/dalby_dfs_tb.sv
-index a98f1b1..0e84da5 100644
+index a98f1b1..61da676 100644
 --- a/tb/dalby_dfs_tb.sv
 +++ b/tb/dalby_dfs_tb.sv
 @@ -292,18 +292,21 @@ module dalby_dfs_tb;
@@ -69,19 +70,43 @@ index a98f1b1..0e84da5 100644
    // more than DEADLINE_FIELD_TOLERANCE cycles off is wrong, and a line that
    // skipped or counted twice a line of the frame is off by a whole line.
    localparam int DEADLINE_FIELD_TOLERANCE = 32;
-@@ -2934,7 +2941,10 @@ module dalby_dfs_tb;
+@@ -2929,12 +2936,22 @@ module dalby_dfs_tb;
+     end
+   endtask
+ 
++  // A limit of so many 900 MHz cycles, in ns rounded up to whole cycles of
++  // the period run
++  function automatic int cycles_of_900(input int cycles);
++    return $rtoi($ceil(real'(cycles) * 1.111 / core_ns - 0.001));
++  endfunction
++
+   // mc_cmd_ready low for long stretches, with other bank timing
+   task automatic run_backpressure();
      ready_stretches = 1'b1;
      foreign_permille = 2;
      bring_up();
 -    ring_write(REG_TIMING0, 32'h3D13_2A14);
-+    // Every limit above its reset value, by tRCD 3, tRAS 4, tRP 2 and tRC 6
-+    // cycles (0x3D13_2A14 at 900 MHz, 0x4415_2F16 in the 1 GHz grade;
-+    // specification, table of the grade's reset values, row TIMING0)
-+    ring_write(REG_TIMING0, register_reset[REG_TIMING0[11:2]] + 32'h0602_0403);
++    // The limits of 0x3D13_2A14 at 900 MHz in ns, rounded up to whole
++    // cycles, so that every one stays above its reset value (0x4416_2F17 in
++    // the 1 GHz grade; specification, table of the grade's reset values, row
++    // TIMING0)
++    ring_write(REG_TIMING0, {1'b0, 7'(cycles_of_900(61)), 1'b0, 7'(cycles_of_900(19)), 1'b0, 7'(cycles_of_900(42)), 1'b0, 7'(cycles_of_900(20))});
      standard_planes(27'h2_0000, 18'd240);
      ring_write(REG_CTRL, 32'hF);
      start_display(500, 0);
-@@ -3196,7 +3206,7 @@ module dalby_dfs_tb;
+@@ -2949,7 +2966,10 @@ module dalby_dfs_tb;
+     refresh_permille = 2;
+     refresh_all_period = 5000;
+     bring_up();
+-    ring_write(REG_TIMING1, 32'h0000_E670);
++    // tRFCpb 112 and tRFCab 230 cycles of 900 MHz in ns, rounded up to whole
++    // cycles: 0x0000_E670 at 900 MHz, 0x0001_007D in the 1 GHz grade
++    // (specification, table of the grade's reset values, row TIMING1)
++    ring_write(REG_TIMING1, 32'((cycles_of_900(230) << 8) | cycles_of_900(112)));
+     standard_planes(27'h1_0000, 18'd240);
+     ring_write(REG_CTRL, 32'hF);
+     start_display(700, 0);
+@@ -3196,7 +3216,7 @@ module dalby_dfs_tb;
    // Ring resets across a write of PIXEL. The host keeps running until the
    // reset takes effect, as another node of the ring would, and PIXEL is read
    // back after each case. In the first part the ring reset falls from
@@ -90,7 +115,7 @@ index a98f1b1..0e84da5 100644
    // the two ring cycles that decide whether it takes effect before reg_req
    // rises or after the register block has captured the word. A write held
    // at the reset is lost without a response; it has landed whole if the
-@@ -3259,14 +3269,20 @@ module dalby_dfs_tb;
+@@ -3259,14 +3279,20 @@ module dalby_dfs_tb;
      return coarse[phase - 18];
    endfunction
  
@@ -114,7 +139,7 @@ index a98f1b1..0e84da5 100644
    endfunction
  
    task automatic run_ring_reset_sweep();
-@@ -3476,16 +3492,24 @@ module dalby_dfs_tb;
+@@ -3476,16 +3502,24 @@ module dalby_dfs_tb;
    // use, and urgency margins of more than a line, so that lines turn urgent
    // while their reads are picked.
    // Four planes of 240 bursts at CREDIT 15 with no credit moves and a margin
@@ -141,7 +166,7 @@ index a98f1b1..0e84da5 100644
      for (int plane = 0; plane < 4; plane++) begin
        program_plane(plane, 27'h09_0000 + 27'(plane) * 27'h1_0040, 18'd240, 10'd240);
      end
-@@ -3511,7 +3535,7 @@ module dalby_dfs_tb;
+@@ -3511,7 +3545,7 @@ module dalby_dfs_tb;
      rd_limit = 1'b1;
      bring_up();
      ring_write(REG_CREDIT, urgency_steady_credit ? 32'h00FF_000C : 32'h0004_000F);
@@ -150,7 +175,7 @@ index a98f1b1..0e84da5 100644
      program_plane(0, 27'h09_0000, 18'd240, 10'd160);
      program_plane(1, 27'h0A_0040, 18'd240, 10'd80);
      program_plane(2, 27'h0B_0080, 18'd240, 10'd16);
-@@ -3526,14 +3550,14 @@ module dalby_dfs_tb;
+@@ -3526,14 +3560,14 @@ module dalby_dfs_tb;
      // Every plane starts again at full width, with the credit split evenly
      // and a smaller margin, which grows again a line later
      ring_write(REG_CTRL, 32'h0);
@@ -167,7 +192,7 @@ index a98f1b1..0e84da5 100644
      #(100.0);
      urgency_hold = 1'b0;
      wait_line_start(110);
-@@ -3547,7 +3571,8 @@ module dalby_dfs_tb;
+@@ -3547,7 +3581,8 @@ module dalby_dfs_tb;
    // bursts a line from column 0 of bank 13 (rank 0, bank group 3, bank 1),
    // a line of one descriptor that is all tail. It is enabled 300 pixel
    // clocks before line 601, so that the line is urgent from its first read
@@ -177,7 +202,7 @@ index a98f1b1..0e84da5 100644
    // lines of the other planes are not. The tail's RDs must then follow each
    // other every four cycles, and the line must meet its deadline, which one
    // RD in 16 cycles would miss.
-@@ -3690,6 +3715,84 @@ module dalby_dfs_tb;
+@@ -3690,6 +3725,84 @@ module dalby_dfs_tb;
      ring_write(REG_CTRL, 32'hF);
      wait_line_start(108);
      wait_lines(0.05);
@@ -187,8 +212,8 @@ index a98f1b1..0e84da5 100644
 +  // Pop order of the ring heads. CREDIT 5 splits 2, 2 and 1 over planes 0
 +  // to 2, so at every line start plane 2 begins a line one before the line
 +  // that planes 0 and 1 begin. Planes 0 and 1 read 128 and 96 bursts a line
-+  // from bank group 0 of ranks 0 and 1, one descriptor in each of rings 0
-+  // to 6, and plane 2 reads 32 bursts, in ring 7, 5 and then 3 at the three
++  // from bank 0 of bank groups 0 to 3 of rank 0 and 0 to 2 of rank 1, one
++  // descriptor in each of rings 0 to 6, and plane 2 reads 32 bursts, in ring 7, 5 and then 3 at the three
 +  // line starts checked. A window quota of zero holds the new descriptors
 +  // in their rings over the line start, so that plane 2's head is due a
 +  // line before every other head when the quota returns. The ring with the
@@ -262,7 +287,7 @@ index a98f1b1..0e84da5 100644
    endtask
  
    // Until the display shows a position
-@@ -3778,7 +3881,12 @@ module dalby_dfs_tb;
+@@ -3778,7 +3891,12 @@ module dalby_dfs_tb;
    // 2's line 105 is out of its credit until the scan line advances. A plane
    // that gains a line must read the line it reaches before the scan line
    // advances, because from then on the line is within its old credit.
@@ -276,7 +301,7 @@ index a98f1b1..0e84da5 100644
  
    // The receiver of a move at the blanking of a line reads the line that
    // its new credit reaches before the next line starts
-@@ -3830,7 +3938,7 @@ module dalby_dfs_tb;
+@@ -3830,7 +3948,7 @@ module dalby_dfs_tb;
      // Stall, then the move while later lines of the others are unread
      wait_display(102, 60);
      ready_hold = 1'b1;
@@ -285,7 +310,7 @@ index a98f1b1..0e84da5 100644
      ready_hold = 1'b0;
      wait_display(102, H_ACTIVE - 1);
      for (int plane = 0; plane < 4; plane++) begin
-@@ -3869,15 +3977,29 @@ module dalby_dfs_tb;
+@@ -3869,15 +3987,29 @@ module dalby_dfs_tb;
    // bank 13 at the crossing, the controller refreshes rank 0 right after a
    // RD once tRAS allows it, and later the other requester precharges the
    // bank after one of our RDs and opens another row. SCHED carries the
@@ -320,7 +345,7 @@ index a98f1b1..0e84da5 100644
      int          bank = 13;
      int          guard;
      int          lead;
-@@ -3892,7 +4014,6 @@ module dalby_dfs_tb;
+@@ -3892,7 +4024,6 @@ module dalby_dfs_tb;
      int          after_refresh = -1;
      int          before_change = -1;
      int          change_loss = -1;
@@ -328,7 +353,7 @@ index a98f1b1..0e84da5 100644
      int          further_change;
      logic [16:0] row;
      logic [18:0] difference;
-@@ -3901,7 +4022,7 @@ module dalby_dfs_tb;
+@@ -3901,7 +4032,7 @@ module dalby_dfs_tb;
      string       side;
  
      if ($value$plusargs("margin=%s", margin_name)) begin
@@ -337,7 +362,7 @@ index a98f1b1..0e84da5 100644
      end
      rd_limit = 1'b1;
      timed_fixups = 1'b1;
-@@ -3996,12 +4117,7 @@ module dalby_dfs_tb;
+@@ -3996,12 +4127,7 @@ module dalby_dfs_tb;
      row_change = latest(t_ras() + 1 + t_rp() + 1, t_rc() + 1) + t_rcd() + 1;
      refresh_cost = t_rfc_ab() + 1 + 4 + t_rcd() + 1;
  
@@ -351,7 +376,7 @@ index a98f1b1..0e84da5 100644
      foreach (case_executed[index]) begin
        if (after_crossing < 0 && case_executed[index] >= crossing) begin
          after_crossing = case_executed[index] - crossing;
-@@ -4398,7 +4514,7 @@ module dalby_dfs_tb;
+@@ -4398,7 +4524,7 @@ module dalby_dfs_tb;
      end
      standard_planes(27'h3_8000, 18'd240);
  
