@@ -255,3 +255,21 @@ out.
      - 0 (sampled windows)
      - 8,520.7
      - grade-1ghz-1.rst
+   * - release 1.2 with the grade's bench patch, clean clone at 1b85244
+     - whole sign-off: SIGNOFF PASS, 30 passed, record written
+     - +72.8
+     - 0
+     - +14.5
+     - 2 edges by 1 track
+     - 0 (sampled windows)
+     - 8,520.7
+     - grade-1ghz-2.rst
+   * - release run of release 1.2 on the same layout
+     - release bars: SIGNOFF PASS, 31 passed, record 20 of 20
+     - +72.8
+     - 0
+     - +14.5
+     - 2 edges by 1 track
+     - 0 (sampled windows)
+     - 8,520.7
+     - grade-1ghz-2.rst

@@ -18,9 +18,10 @@ dalby_dfs,synth_cells,51145
 dalby_dfs,timed_endpoints,39116
 dalby_dfs,wire_length_um,381618
 dalby_dfs_1ghz,bench_commands_per_cycle,1
-dalby_dfs_1ghz,bench_cycles_per_read,4.032
-dalby_dfs_1ghz,bench_deadline_margin,2156
+dalby_dfs_1ghz,bench_cycles_per_read,4.021
+dalby_dfs_1ghz,bench_deadline_margin,1940
 dalby_dfs_1ghz,bench_missed_deadlines,0
+dalby_dfs_1ghz,bench_tail_read_spacing,4
 dalby_dfs_1ghz,cell_area_um2,8520.71
 dalby_dfs_1ghz,core_area_um2,23816.4
 dalby_dfs_1ghz,die_area_um2,24506.9
@@ -29,7 +30,7 @@ dalby_dfs_1ghz,exceptions,32
 dalby_dfs_1ghz,hold_slack_ns,0.014528
 dalby_dfs_1ghz,max_delays_ns,12.683
 dalby_dfs_1ghz,period_ns,1
-dalby_dfs_1ghz,power_mw,59.4644
+dalby_dfs_1ghz,power_mw,59.4662
 dalby_dfs_1ghz,setup_slack_ns,0.072826
 dalby_dfs_1ghz,synth_cells,51732
 dalby_dfs_1ghz,timed_endpoints,39288
