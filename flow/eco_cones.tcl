@@ -1,4 +1,5 @@
-# Functional ECO on the routed database: per-plane underrun flags
+# Functional ECO on the routed database: the changed registers take their
+# data cones from the patched netlist
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
@@ -6,7 +7,7 @@ load_design eco_start.odb eco_start.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
-set prefix eco1_
+set prefix $::env(ECO_PREFIX)
 
 # Start state
 # Every net's pins and every cell's status are kept, so that the nets whose
@@ -70,7 +71,7 @@ while { [gets $cones line] >= 0 } {
     gate { lappend gates [lrange $fields 1 2] }
     input { lappend inputs [lrange $fields 1 3] }
     flop { lappend flops [lrange $fields 1 end] }
-    target { lappend targets [lrange $fields 1 2] }
+    target { lappend targets [lrange $fields 1 3] }
     default { utl::error FLW 950 "Unknown line in the cone file: $line" }
   }
 }
@@ -176,8 +177,8 @@ foreach input $inputs {
 # data nets of the changed registers are kept for the sweep below.
 set old_data {}
 foreach target $targets {
-  lassign $target name reference
-  set iterm [[find_inst $name] findITerm D]
+  lassign $target name pin reference
+  set iterm [[find_inst $name] findITerm $pin]
   set old [$iterm getNet]
   if { $old != "NULL" } {
     lappend old_data [$old getName]
@@ -290,6 +291,42 @@ for { set round 0 } { $round < 20 } { incr round } {
   }
 }
 
+# A new buffer between two nets of high fanout takes the mean of its driver
+# and loads all the same
+foreach inst $new_insts {
+  if { [dict get $location [$inst getName]] != {} } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if { $name == [$inst getName] } {
+        continue
+      }
+      if { [dict exists $location $name] } {
+        set point [dict get $location $name]
+      } else {
+        set point [centre [$other getInst]]
+      }
+      if { $point != {} } {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+      }
+    }
+  }
+  if { ![llength $xs] } {
+    utl::error FLW 960 "New cell [$inst getName] connects to no placed cell."
+  }
+  dict set location [$inst getName] [list [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] \
+    [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]]
+}
+
 # Clock and scan-enable of each new register from the nearest register of
 # its module on the same clock
 proc distance { from to } {
@@ -323,75 +360,77 @@ foreach flop $flops {
 # Scan
 # The new registers join the chain of the register block after its register
 # nearest to them, in order of a short path from there.
-set first [find_inst [lindex $new_flops 0]]
-set here [dict get $location [$first getName]]
-set candidates {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![string match u_regs.* $name] || [$inst findITerm SI] == "NULL" || [lsearch -exact $new_flops $name] >= 0 } {
-    continue
+if { [llength $new_flops] } {
+  set first [find_inst [lindex $new_flops 0]]
+  set here [dict get $location [$first getName]]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match u_regs.* $name] || [$inst findITerm SI] == "NULL" || [lsearch -exact $new_flops $name] >= 0 } {
+      continue
+    }
+    lappend candidates [list [distance $here [centre $inst]] $inst]
   }
-  lappend candidates [list [distance $here [centre $inst]] $inst]
-}
 
-# The next scan input after the anchor, through any buffers on the way
-proc next_scan_input { flop } {
-  set nets [list [[$flop findITerm QN] getNet]]
-  while { [llength $nets] } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if { [[$iterm getMTerm] getName] == "SI" } {
-        return $iterm
-      }
-      if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} $master] } {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+  # The next scan input after the anchor, through any buffers on the way
+  proc next_scan_input { flop } {
+    set nets [list [[$flop findITerm QN] getNet]]
+    while { [llength $nets] } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if { [[$iterm getMTerm] getName] == "SI" } {
+          return $iterm
+        }
+        if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} $master] } {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
     }
+    return ""
   }
-  return ""
-}
 
-# The anchor is no synchroniser stage, whose first stage must feed only the
-# second, and no chain's last register, whose output goes to a scan port.
-set anchor ""
-foreach candidate [lsort -integer -index 0 $candidates] {
-  set inst [lindex $candidate 1]
-  if { [regexp {_sync\.stage} [$inst getName]] } {
-    continue
-  }
-  set successor [next_scan_input $inst]
-  if { $successor != "" && ![regexp {_sync\.stage} [[$successor getInst] getName]] } {
-    set anchor $inst
-    break
-  }
-}
-if { $anchor == "" } {
-  utl::error FLW 958 "No register of the register block can take the new registers after it."
-}
-set chain_net [$successor getNet]
-set remaining $new_flops
-set point [centre $anchor]
-while { [llength $remaining] } {
-  set best ""
-  foreach name $remaining {
-    set span [distance $point [dict get $location $name]]
-    if { $best == "" || $span < $best_span } {
-      set best $name
-      set best_span $span
+  # The anchor is no synchroniser stage, whose first stage must feed only the
+  # second, and no chain's last register, whose output goes to a scan port.
+  set anchor ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set inst [lindex $candidate 1]
+    if { [regexp {_sync\.stage} [$inst getName]] } {
+      continue
+    }
+    set successor [next_scan_input $inst]
+    if { $successor != "" && ![regexp {_sync\.stage} [[$successor getInst] getName]] } {
+      set anchor $inst
+      break
     }
   }
-  set remaining [lsearch -all -inline -not -exact $remaining $best]
-  set inst [find_inst $best]
-  [$inst findITerm SI] connect $chain_net
-  set chain_net [reference_net [list new $best QN]]
-  set point [dict get $location $best]
-  utl::report "ECO scan: $best"
+  if { $anchor == "" } {
+    utl::error FLW 958 "No register of the register block can take the new registers after it."
+  }
+  set chain_net [$successor getNet]
+  set remaining $new_flops
+  set point [centre $anchor]
+  while { [llength $remaining] } {
+    set best ""
+    foreach name $remaining {
+      set span [distance $point [dict get $location $name]]
+      if { $best == "" || $span < $best_span } {
+        set best $name
+        set best_span $span
+      }
+    }
+    set remaining [lsearch -all -inline -not -exact $remaining $best]
+    set inst [find_inst $best]
+    [$inst findITerm SI] connect $chain_net
+    set chain_net [reference_net [list new $best QN]]
+    set point [dict get $location $best]
+    utl::report "ECO scan: $best"
+  }
+  $successor disconnect
+  $successor connect $chain_net
+  utl::report "ECO scan: after [$anchor getName], before [[$successor getInst] getName]"
 }
-$successor disconnect
-$successor connect $chain_net
-utl::report "ECO scan: after [$anchor getName], before [[$successor getInst] getName]"
 
 # Legal places
 # Fillers come out only in the tiles of 12 um by four rows around the new
