@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/latency.mk
 include tools/dft.mk
 include tools/eco.mk
+include tools/eco2.mk
 include tools/grade.mk
 
 SIGNOFF_CONFIG := signoff/dalby_dfs.toml

@@ -2,7 +2,7 @@
 #
 # The patched RTL and bench live in a copy under build/eco1/src. gatesyn
 # synthesizes that copy (the netlist that the ECO's equivalence check reads),
-# and laypnr runs flow/eco_underrun.tcl on release 1.0's 6_final.odb, then the
+# and laypnr runs flow/eco_cones.tcl on release 1.0's 6_final.odb, then the
 # flow's own final stage.
 
 ECO := eco1
@@ -73,14 +73,14 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 eco-layout: $(ECO_LAYOUT)/final.def
 
-$(ECO_LAYOUT)/5_route.odb: $(ECO_DIR)/cones.tsv flow/eco_underrun.tcl $(LAYOUT_DIR)/final.def
+$(ECO_LAYOUT)/5_route.odb: $(ECO_DIR)/cones.tsv flow/eco_cones.tcl $(LAYOUT_DIR)/final.def
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports $(ECO_LAYOUT)/objects
 	cp $(LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT)/eco_start.odb
 	cp $(LAYOUT_DIR)/6_final.sdc $(ECO_LAYOUT)/eco_start.sdc
 	cp $(LAYOUT_DIR)/2_floorplan.def $(ECO_LAYOUT)/2_floorplan.def
 	cp $(FUNC_SDC) $(ECO_LAYOUT)/$(notdir $(FUNC_SDC))
-	ECO_CONES=$(abspath $(ECO_DIR)/cones.tsv) $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_underrun.tcl) \
+	ECO_CONES=$(abspath $(ECO_DIR)/cones.tsv) ECO_PREFIX=eco1_ $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_cones.tcl) \
 	  RUN_LOG_NAME_STEM=5_eco > /dev/null || { tail -30 $(ECO_LAYOUT)/logs/5_eco.log; exit 1; }
 	grep -E '^ECO (sweep|cells|nets)' $(ECO_LAYOUT)/logs/5_eco.log
 	test -s $@
