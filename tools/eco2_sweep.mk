@@ -11,6 +11,10 @@ ECO2_SWEEP_LAST ?= 1.200
 ECO2_SWEEP_STEP ?= 0.001
 ECO2_SWEEP_FIX := tests/cases/restart_fix_reversed_bad.patch
 
+# The race: a RD of the new epoch at the addresses of the old next line, 400
+# lines on, as double_restart's scoreboard and restart_sweep's check name it
+ECO2_SWEEP_SYMPTOM := RD of plane [0-3] line [0-9]+ (epoch [01] )?at burst address 0x[0-9a-f]+, (outside the line.s [0-9]+ bursts|which is in line [0-9]+, not in line)
+
 eco2_sweep_label = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb eco $(ECO2_SWEEP_PATCH) || echo ' with changes')
 eco2_sweep_name = $$(echo $(1) | sed 's/^+test=//; s/:/_/g')
 
