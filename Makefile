@@ -45,8 +45,8 @@ signoff: all gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Continuous integration: the sign-off command on the RTL and bench, the unit
-# tests of the reset synchroniser and of the ring-head latency, the new run of
-# release 1.1 on its patched copy, then the flow
+# tests of the reset synchroniser and of the ring-head latency, the new runs of
+# releases 1.1 and 1.3 on their patched copies, then the flow
 # through global placement, its own checks and the equivalence proof
 ci:
 	$(MAKE) -C model test
@@ -54,6 +54,7 @@ ci:
 	$(MAKE) reset-sync reset-sync-cases
 	$(MAKE) ring-latency ring-latency-cases
 	$(MAKE) eco-bench
+	$(MAKE) eco2-bench
 	$(MAKE) place
 	$(MAKE) layout-check
 	$(MAKE) vt-mix
