@@ -31,7 +31,7 @@ diff --git a/tb/dalby_dfs_tb.sv b/tb/dalby_dfs_tb.sv
      define_register(REG_CTRL, 32'h0, 32'h0000_000F, 1'b1);
      define_register(REG_MISSED, 32'h0, 32'h0000_FFFF, 1'b0);
      define_register(REG_COMMANDS, 32'h0, 32'hFFFF_FFFF, 1'b0);
-@@ -4261,6 +4261,200 @@
+@@ -4261,6 +4261,216 @@
      read_counters();
    endtask
  
@@ -51,7 +51,9 @@ diff --git a/tb/dalby_dfs_tb.sv b/tb/dalby_dfs_tb.sv
 +  localparam int          RACE_WIDTH = 32;
 +  localparam logic [17:0] RACE_STRIDE = 18'd1024;
 +  // Core cycles from the first restart to the second at the first step,
-+  // eight cycles after plane 3's pick (three planes of 13 cycles and one more)
++  // eight cycles after plane 3's pick (three planes of 13 cycles and one more).
++  // Rounding to whole pixel clocks makes it seven to nine, so the pick falls
++  // on step 7, 8 or 9.
 +  localparam int          RACE_DISTANCE = 48;
 +
 +  bit race_watch = 1'b0;
@@ -142,9 +144,16 @@ diff --git a/tb/dalby_dfs_tb.sv b/tb/dalby_dfs_tb.sv
 +  endtask
 +
 +  // The core clock held low for whole periods more after its next falling
-+  // edge, which keeps its phase against the other clocks
++  // edge, which keeps its phase against the other clocks. No ring access may
++  // be open meanwhile, since the register handshake counts on core_clk being
++  // 7 to 30 times faster than ring_clk.
 +  task automatic hold_core_clock(input int periods);
 +    real low = core_low_ns;
++    for (int slot = 0; slot < 256; slot++) begin
++      if (op_open(slot)) begin
++        fail($sformatf("step %0d: core clock held while a ring access to 0x%03h is open", race_step, op_addr[slot][11:0]));
++      end
++    end
 +    @(posedge core_clk);
 +    #(core_high_ns / 2.0);
 +    core_low_ns = low + real'(periods) * core_ns;
@@ -164,6 +173,7 @@ diff --git a/tb/dalby_dfs_tb.sv b/tb/dalby_dfs_tb.sv
 +    int  far;
 +    int  first_cycle;
 +    real first_ns;
++    real release_ns;
 +    bring_up();
 +    race_epoch = '{-1, -1, -1, -1};
 +    race_bursts = '{0, 0, 0, 0};
@@ -211,7 +221,13 @@ diff --git a/tb/dalby_dfs_tb.sv b/tb/dalby_dfs_tb.sv
 +        @(posedge pix_clk);
 +      end
 +      hold_core_clock(step);
-+      #(first_ns + real'(distance - RESET_DONE_EDGE + 1) * PIX_NS + 0.3 - $realtime);
++      release_ns = first_ns + real'(distance - RESET_DONE_EDGE + 1) * PIX_NS + 0.3;
++      if (release_ns < $realtime) begin
++        fail($sformatf("step %0d: the core clock's hold ends %0.1f ns after the second pixel reset's release is due, too late for a core period of %0.3f ns",
++                       step, $realtime - release_ns, core_ns));
++        return;
++      end
++      #(release_ns - $realtime);
 +      pix_rst_n = 1'b1;
 +      wait (!restart_after_reset);
 +      race_line = line;
@@ -232,7 +248,7 @@ diff --git a/tb/dalby_dfs_tb.sv b/tb/dalby_dfs_tb.sv
    // A short core reset against a register write. The host writes a value
    // into CTRL, then writes another, and a core reset pulse of 0.5 to 60 ns
    // falls at one of many times around the node's reg_req of that write:
-@@ -4825,6 +5019,7 @@
+@@ -4825,6 +5035,7 @@
          "second_row_change": run_second_row_change();
          "frame_wrap": run_frame_wrap();
          "double_restart": run_double_restart();
