@@ -10,8 +10,9 @@ set results $::env(RESULTS_DIR)
 set prefix $::env(ECO_PREFIX)
 
 # Start state
-# Every net's pins and every cell's status are kept, so that the nets whose
-# pins change can be routed again and the unchanged cells locked.
+# Every net's pins and wiring and every cell's status are kept, so that the
+# nets whose pins change can be routed again, the unchanged cells locked and
+# the unchanged wires checked.
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -23,9 +24,34 @@ proc net_pins { net } {
   lsort $pins
 }
 
+proc net_wiring { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return {}
+  }
+  set shapes {}
+  set shape_itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shape_itr begin $wire
+  while { [$shape_itr next $shape] } {
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      if { $via == "NULL" } {
+        set via [$shape getVia]
+      }
+      lappend shapes "[$via getName] [$shape getViaXY]"
+    } else {
+      lappend shapes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
+  }
+  lsort $shapes
+}
+
 set start_pins [dict create]
+set start_wiring [dict create]
 foreach net [$block getNets] {
   dict set start_pins [$net getName] [net_pins $net]
+  dict set start_wiring [$net getName] [net_wiring $net]
 }
 set start_status [dict create]
 set start_place [dict create]
@@ -550,13 +576,278 @@ close $listing
 utl::report "ECO cells: $added added, [llength $removed] removed"
 orfs_write_db $results/eco_placed.odb
 
-# Detailed routing of the changed nets, around the released wiring
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-if { [repair_antennas] } {
-  detailed_route {*}$route_args
+# Held wiring
+# The router rewires neighbours of the nets it routes even when their wires
+# are FIXED or dont_touch, but it never moves a special net. Every net that
+# keeps its wire is made special for the route, with its shapes copied as
+# special wires, and takes its own wire back after.
+proc hold_wires { } {
+  global block
+  set held [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire == "NULL" } {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shape_itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shape_itr begin $wire
+    while { [$shape_itr next $shape] } {
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    dict set held [$net getName] $wire
+  }
+  utl::report "ECO nets held: [dict size $held]"
+  return $held
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+proc release_wires { held } {
+  global block
+  dict for {name wire} $held {
+    set net [$block findNet $name]
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# New cells in the way
+# A new cell is moved when the held wires shut in its pins or when it sits at
+# a violation of its own nets. A copy of its master keeps the old site until
+# the route is clean, so that the legalizer takes the cell elsewhere.
+proc move_new_cells { names } {
+  global block blockers start_status
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || [dict exists $start_status $name] } {
+      utl::error FLW 961 "The held wires shut in $name, a cell of the release."
+    }
+    set blocker [odb::dbInst_create $block [$inst getMaster] eco_route_block[llength $blockers]]
+    $blocker setOrient [$inst getOrient]
+    $blocker setLocation {*}[$inst getLocation]
+    $blocker setPlacementStatus FIRM
+    lappend blockers $blocker
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  lock_unchanged 1
+  detailed_placement
+  lock_unchanged 0
+}
+
+# New cells on the routed nets of each violation, within half a micron
+proc cells_at_violations { report } {
+  global block start_status
+  set unit [$block getDbUnitsPerMicron]
+  set margin [expr { $unit / 2 }]
+  set names {}
+  set violations 0
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {srcs: (.*)} $line -> sources] } {
+      set insts {}
+      foreach source $sources {
+        if { [regexp {^iterm:([^/]+)/} $source -> name] } {
+          lappend insts [$block findInst $name]
+        } elseif { [regexp {^net:(.+)$} $source -> name] } {
+          set net [$block findNet $name]
+          if { $net != "NULL" && ![$net isSpecial] } {
+            foreach iterm [$net getITerms] {
+              lappend insts [$iterm getInst]
+            }
+          }
+        }
+      }
+    }
+    if { ![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1] } {
+      continue
+    }
+    incr violations
+    foreach inst $insts {
+      if { $inst == "NULL" || [dict exists $start_status [$inst getName]]
+           || [string match eco_route_block* [$inst getName]] } {
+        continue
+      }
+      set box [$inst getBBox]
+      if { [$box xMax] >= $x0 * $unit - $margin && [$box xMin] <= $x1 * $unit + $margin
+           && [$box yMax] >= $y0 * $unit - $margin && [$box yMin] <= $y1 * $unit + $margin } {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  close $file
+  list $violations [lsort -unique $names]
+}
+
+# Detailed routing of the nets without wires
+# Each trial stops after 12 iterations, by which the violations at cells in
+# the way no longer fall. The last route runs to the end.
+proc route_open_nets { } {
+  global block blockers
+  set blockers {}
+  set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
+  for { set round 1 } { $round <= 12 } { incr round } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args -droute_end_iter 12 } message]
+    set route_log [utl::teeStringEnd]
+    if { $failed } {
+      if { $message ne "DRT-0073" } {
+        error $message
+      }
+      set names [lsort -unique [lmap {match name} [regexp -all -inline {No access point for ([^/ ]+)/} $route_log] { set name }]]
+      utl::report "ECO route $round: pins without access on [join $names]"
+    } else {
+      lassign [cells_at_violations $drc_report] violations names
+      utl::report "ECO route $round: $violations violations, new cells moved: [join $names]"
+      if { !$violations || ![llength $names] } {
+        break
+      }
+    }
+    move_new_cells $names
+  }
+  foreach blocker $blockers {
+    odb::dbInst_destroy $blocker
+  }
+  detailed_route {*}$route_args
+  if { [repair_antennas] } {
+    detailed_route {*}$route_args
+  }
+  set violations [lindex [cells_at_violations $drc_report] 0]
+  if { $violations } {
+    utl::error FLW 962 "The ECO's route ends with $violations violations."
+  }
+  set routed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      incr routed
+    }
+  }
+  utl::report "ECO nets routed: $routed, cells moved for room: [llength $blockers]"
+}
+
+# Release 1.1's ECO routes around the released wiring and lets the router
+# rewire neighbours, as it was signed off. Later ECOs hold every net whose
+# pins did not change.
+set hold [expr { [info exists ::env(ECO_HOLD_WIRES)] && $::env(ECO_HOLD_WIRES) }]
+if { !$hold } {
+  # Detailed routing of the changed nets, around the released wiring
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  if { [repair_antennas] } {
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+} else {
+  set held [hold_wires]
+  route_open_nets
+  release_wires $held
+
+  # Timing repair on the routed wires
+  # The detours around the held wires cost the new cones more than their
+  # global routes showed. The new cells are repaired on the extracted wires,
+  # and only the nets that this changes are routed again, for up to three
+  # rounds until the setup margin is met. Timing takes the extracted wires
+  # only from a SPEF file.
+  proc net_cells { net } {
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend cells "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend cells [$bterm getName]
+    }
+    lsort $cells
+  }
+
+  define_process_corner -ext_model_index 0 X
+  for { set round 1 } { $round <= 3 } { incr round } {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/eco_route.spef
+    read_spef $::env(OBJECTS_DIR)/eco_route.spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    set slack [sta::worst_slack -max]
+    utl::report "ECO repair round $round: worst setup slack $slack"
+    if { $slack >= $::env(SETUP_SLACK_MARGIN) } {
+      break
+    }
+
+    set routed_cells [dict create]
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if { [dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net] } {
+        $net setDoNotTouch 1
+      } elseif { [$net getWire] != "NULL" } {
+        dict set routed_cells $name [net_cells $net]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if { [dict exists $start_status [$inst getName]] } {
+        $inst setDoNotTouch 1
+      }
+    }
+    lock_unchanged 1
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    detailed_placement
+    lock_unchanged 0
+    foreach inst [$block getInsts] {
+      $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+      $net setDoNotTouch 0
+    }
+    moved_cells "repair on routed wires"
+    set rerouted 0
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if { [dict exists $routed_cells $name] && [dict get $routed_cells $name] ne [net_cells $net] } {
+        if { [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+      }
+    }
+    utl::report "ECO nets to route again: $rerouted"
+
+    set held [hold_wires]
+    route_open_nets
+    release_wires $held
+  }
+  if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] } {
+    utl::error FLW 963 "The ECO leaves antenna violations."
+  }
+}
+
+# Wiring of the release
+set rewired {}
+dict for {name wiring} $start_wiring {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [dict get $start_pins $name] eq [net_pins $net] && [net_wiring $net] ne $wiring } {
+    lappend rewired $name
+  }
+}
+utl::report "ECO check after routing: [llength $rewired] nets of the release rewired [lrange $rewired 0 4]"
+if { $hold && [llength $rewired] } {
+  utl::error FLW 964 "The ECO rewired [llength $rewired] nets of the release."
+}
 
 # Fill, and the database for the final stage
 filler_placement -prefix ${prefix}FILLER_ $::env(FILL_CELLS)
