@@ -84,7 +84,7 @@ $(ECO2_LAYOUT)/5_route.odb: $(ECO2_DIR)/cones.tsv flow/eco_cones.tcl $(ECO_LAYOU
 	cp $(ECO_LAYOUT)/6_final.sdc $(ECO2_LAYOUT)/eco_start.sdc
 	cp $(ECO_LAYOUT)/2_floorplan.def $(ECO2_LAYOUT)/2_floorplan.def
 	cp $(FUNC_SDC) $(ECO2_LAYOUT)/$(notdir $(FUNC_SDC))
-	ECO_CONES=$(abspath $(ECO2_DIR)/cones.tsv) ECO_PREFIX=eco2_ $(eco2_orfs) run RUN_SCRIPT=$(abspath flow/eco_cones.tcl) \
+	ECO_CONES=$(abspath $(ECO2_DIR)/cones.tsv) ECO_PREFIX=eco2_ ECO_HOLD_WIRES=1 $(eco2_orfs) run RUN_SCRIPT=$(abspath flow/eco_cones.tcl) \
 	  RUN_LOG_NAME_STEM=5_eco > /dev/null || { tail -30 $(ECO2_LAYOUT)/logs/5_eco.log; exit 1; }
 	grep -E '^ECO (sweep|cells|nets)' $(ECO2_LAYOUT)/logs/5_eco.log
 	test -s $@
@@ -109,9 +109,23 @@ eco2_make = $(MAKE) --no-print-directory -o $(ECO2_LAYOUT)/final.def -o $(ECO2_L
 	DFT_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')" \
 	HANDOFF_DIR=$(ECO2_HANDOFF_DIR) HANDOFF_CONFIG=$(ECO2_CONFIG)
 
+# Wiring of release 1.1 kept: no net whose pins did not change is rewired.
+# The cases target compares release 1.1 with release 1.0, whose ECO let the
+# router rewire nets of release 1.0, and must fail.
+.PHONY: eco2-wiring eco2-wiring-cases
+eco2-wiring: eco2-wiring-cases
+	$(PYTHON) scripts/compare_def_nets.py $(ECO_LAYOUT)/final.def $(ECO2_LAYOUT)/final.def
+
+eco2-wiring-cases:
+	@mkdir -p $(ECO2_DIR)
+	@if $(PYTHON) scripts/compare_def_nets.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def > $(ECO2_DIR)/wiring_cases.log; then \
+	  echo "The wiring check passed release 1.1 against release 1.0 (see $(ECO2_DIR)/wiring_cases.log)"; exit 1; fi
+	@head -1 $(ECO2_DIR)/wiring_cases.log
+	@echo "The wiring check fails release 1.1 against release 1.0 as expected."
+
 .PHONY: eco2-checks eco2-signoff eco2-handoff eco2-picture
 eco2-checks: gds eco-gds eco2-gds
-	$(MAKE) --no-print-directory eco2-bench
+	$(MAKE) --no-print-directory eco2-bench eco2-wiring
 	$(eco2_make) layout-check-final vt-mix-routed
 	$(eco2_make) scan-shift reset-x reset-x-routed
 	$(eco2_make) views abstract-check
