@@ -53,3 +53,21 @@ dalby_dfs_eco1,setup_slack_ns,0.056184
 dalby_dfs_eco1,synth_cells,51318
 dalby_dfs_eco1,timed_endpoints,39158
 dalby_dfs_eco1,wire_length_um,383717
+dalby_dfs_eco2,bench_commands_per_cycle,1
+dalby_dfs_eco2,bench_cycles_per_read,4.021
+dalby_dfs_eco2,bench_deadline_margin,1449
+dalby_dfs_eco2,bench_missed_deadlines,0
+dalby_dfs_eco2,bench_tail_read_spacing,4
+dalby_dfs_eco2,cell_area_um2,8472.37
+dalby_dfs_eco2,core_area_um2,23816.4
+dalby_dfs_eco2,die_area_um2,24506.9
+dalby_dfs_eco2,excepted_endpoints,19282
+dalby_dfs_eco2,exceptions,32
+dalby_dfs_eco2,hold_slack_ns,0.01105
+dalby_dfs_eco2,max_delays_ns,12.794
+dalby_dfs_eco2,period_ns,1.111
+dalby_dfs_eco2,power_mw,55.8166
+dalby_dfs_eco2,setup_slack_ns,0.056184
+dalby_dfs_eco2,synth_cells,51238
+dalby_dfs_eco2,timed_endpoints,39159
+dalby_dfs_eco2,wire_length_um,388631
