@@ -900,6 +900,96 @@ mutant run.
        plan lists it.
      - The verification plan, grade section.
 
+Review of the restart ECO, release 1.3
+--------------------------------------
+
+Release 1.3 takes the fix of R46 into release 1.1 as an ECO on its routed
+database and raises ID to 0x0DF5_0004 (run record "Restart race ECO,
+release 1.3"). A reviewer with no part in the change read the ECO script,
+the cone list, the frozen table's exceptions and the bench patch against
+release 1.1's bench and the specification. The reviewer compared release
+1.1's and 1.3's final DEF files cell by cell and net by net, derived the
+registers that the patch changes from the RTL, checked every cell function
+that the cone matcher equates in the slow libraries, and swept
+``restart_sweep`` with a probe of the multiplier's picks from 0.70 to 3.0
+ns. R60 and R61 came from the ECO's own runs before the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R60
+     - The first cone list named the multiplier's registers, its clock
+       gate and ``reg_rdata[2:1]`` only. The pick also loads the copy of
+       STRIDE in planes 1 to 3, whose next state changes when a lower plane
+       restarts, and the sign-off's equivalence check failed 54 registers.
+     - serious
+     - The 54 ``stride_seen`` registers are on the list (120 in all).
+       Plane 0's keeps its next state, because its own restart already wins
+       over the load.
+     - The sign-off's equivalence check (every register of the final
+       netlist against the patched synthesis).
+   * - R61
+     - The script's seed placement stopped on six copied ``BUFx24`` cells
+       whose every net had more than 40 pins.
+     - minor
+     - The cones leave synthesis buffers out, and a cell without a start
+       point takes the mean of all its pins.
+     - The ECO stage as run (one cell placed that way).
+   * - R62
+     - The router rewired 96 nets of release 1.1 whose pins did not change,
+       four clock nets among them (``clknet_leaf_31_core_clk``,
+       ``clknet_0__009872_``, ``clknet_leaf_1__010002_``,
+       ``clknet_leaf_2__009981_``). The frozen table and the script's own
+       check look at cells only, and the sign-off counted 1,384 nets
+       rerouted against 1,288 whose pins changed or that are new. Release
+       1.1's ECO had rewired 17 nets of release 1.0 the same way.
+     - moderate
+     - Release 1.3's ECO holds every net whose pins did not change as
+       special wires while the router runs, moves new cells that are in the
+       way, repairs the new cones on the routed wires, and stops if a net of
+       the release was rewired. Release 1.1 stays as signed off, listed as
+       open.
+     - The ECO stage's wiring check and ``make eco2-wiring`` (0 of 59,803
+       nets rewired), which fails release 1.1 against release 1.0 (17).
+   * - R63
+     - ``restart_sweep`` stopped in the simulator on a negative delay at
+       core periods of 0.855 ns and below, where the hold outlasts the
+       planned release.
+     - minor
+     - The run fails with that cause. Both release periods lie well above.
+     - A run at 0.850 ns.
+   * - R64
+     - The comment on the first step's distance said eight cycles after the
+       pick, and the probe measured nine at 1.111 ns.
+     - editorial
+     - The comment gives seven to nine, so the pick falls on step 7, 8 or
+       9.
+     - The patch as committed.
+   * - R65
+     - ``restart_sweep`` does not itself confirm that a step lands on the
+       pick.
+     - minor
+     - None in the run. A probe put exactly one step (7, 8 or 9) on the
+       pick at every period from 0.70 to 3.0 ns, and the run fails without
+       the fix at all 151 periods of the sweep.
+     - The fault ``restart_fix_reversed`` and
+       ``make eco2-period-sweep-cases``.
+   * - R66
+     - The run holds ``core_clk`` low for up to 15 periods, which the
+       specification does not describe, and the register handshake counts
+       on ``core_clk`` being 7 to 30 times faster than ``ring_clk``.
+     - minor
+     - The hold is a stretched low phase, the pixel side is in reset, and
+       the hold now fails if a ring access is open. The verification plan
+       says so.
+     - A run with a write forked just before a hold fails.
+
 Findings of the protocol models
 -------------------------------
 

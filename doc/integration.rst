@@ -284,11 +284,11 @@ lockup latches. A top level that joins chains of different clocks must add
 its own. Each chain inverts once per flop, so its polarity at ``scan_out``
 depends on its length. The lengths and polarities of the stitched chains come
 with the hand-off views (641 to 648 flops on ``core_clk``, 123 on ``pix_clk``
-and 119 on ``ring_clk`` in release 1.0). In release 1.1 chain 1 holds the ten
-registers of the UNDERRUN change as well, 657 flops with the same polarity,
-and every other chain is as in release 1.0. The eight flops with an
-asynchronous reset, two in each of the four reset synchronisers, are the only
-flops outside the chains.
+and 119 on ``ring_clk`` in release 1.0). In releases 1.1 and 1.3 chain 1
+holds the ten registers of the UNDERRUN change as well, 657 flops with the
+same polarity, and every other chain is as in release 1.0. The eight flops
+with an asynchronous reset, two in each of the four reset synchronisers, are
+the only flops outside the chains.
 
 The top level ties ``scan_en`` and ``test_mode`` low in functional use.
 For shift it drives both high and runs every clock at up to 100 MHz. The
@@ -470,3 +470,41 @@ Scaled whole by 10/9 for the faster SRAMs, which bounds it from above, it is
 at most 8.5 mV (1.21%) on VDD and 9.9 mV (1.41%) on VSS. The 3% limit then
 leaves the top level 12.5 mV on VDD and 11.1 mV on VSS for its grid up to
 and along the straps, where release 1.1 left 13.4 and 12.8 mV.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 900 MHz hand-off for integration. It is release 1.1's
+function with the restart race fixed as in the grade (the Dalby-DFS design
+review, R46), made as an ECO on release 1.1's routed database (the
+Dalby-DFS specification, section Release 1.3). Releases 1.0 and 1.1 keep the
+race.
+
+The only change that a top level sees in function is the ID register,
+which reads 0x0DF5_0004. Nothing changes at the pins, in the port budgets,
+in the scan chains or in the power grid. The views of release 1.3 give the
+pin and strap tables of release 1.1 and its latency table but for one
+figure: the latest ``core_clk`` arrival at a register in the slow model is
+210 ps, against 208 ps (``make integration-tables`` on both releases' views;
+the clock tree's cells and wires are release 1.1's). The outline, every pin
+with its layer, place and order, the SRAM places and the clock tree are
+release 1.1's. No flop is added, so the chains keep release 1.1's lengths
+and polarities. The register map and every other reset value are release
+1.1's as well, and a driver written for release 1.1 needs only to accept the
+new ID.
+
+Cells inside the block did change, so the layout and the timing model are
+release 1.3's own. The top level therefore swaps release 1.1's views for
+those of ``build/handoff/dalby_dfs-1.3``, which ``make eco2-handoff``
+collects, and keeps ``core_clk`` at 1,111 ps. The sign-off figures of
+release 1.3 (``make eco2-signoff`` in a clean clone at commit 35f8fa2) are
+these:
+
+=============================== ============== =====================
+figure                          release 1.1    release 1.3
+=============================== ============== =====================
+setup, hold (ps)                +56.2, +11.1   +56.2, +11.1
+power at TT, workload (mW)      55.8           55.8
+IR drop VDD, VSS                1.08%, 1.17%   1.08%, 1.17%
+top level's share left (mV)     13.4, 12.8     13.4, 12.8
+=============================== ============== =====================

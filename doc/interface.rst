@@ -340,8 +340,9 @@ Registers
 Registers are 32 bits wide, in the ``core_clk`` domain, at byte addresses
 within the node. Bits not listed read as zero and ignore writes. The reset
 values serve a 4K60 scanout on LPDDR5 at 900 MHz, and in the 1 GHz grade
-(release 1.2) at 1 GHz; the planes start disabled. Where the grade differs,
-the table gives its value after that of releases 1.0 and 1.1.
+(release 1.2) at 1 GHz; the planes start disabled. Release 1.3 has release
+1.1's reset values except for ID. Where the grade differs, the table gives
+its value after that of releases 1.0, 1.1 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +356,11 @@ the table gives its value after that of releases 1.0 and 1.1.
    * - 0x000
      - ID
      - RO
-     - 0x0DF5_0001 (1.0), 0x0DF5_0002 (1.1), 0x0DF5_0003 (1.2)
+     - 0x0DF5_0001 (1.0), 0x0DF5_0002 (1.1), 0x0DF5_0003 (1.2),
+       0x0DF5_0004 (1.3)
      - [31:16] block identifier 0x0DF5, [15:0] release: 0x0001 for release
-       1.0, 0x0002 for release 1.1, 0x0003 for the 1 GHz grade
+       1.0, 0x0002 for release 1.1, 0x0003 for the 1 GHz grade, 0x0004 for
+       release 1.3
    * - 0x004
      - CTRL
      - RW
@@ -460,9 +463,9 @@ clock, never shorter in ns than before, and keeps the others: tRCD 19, tRAS
 tRFCpb 140 and tRFCab 280 cycles, a line period of 7,407 cycles, 1.684 core
 cycles per pixel clock and an urgency margin of 423 cycles. tRFCab needs a
 ninth bit at 1 GHz (280 ns of LPDDR5's all-bank refresh), which only the
-grade has. A driver that runs release 1.0 or 1.1 at another clock must write
-these registers for that clock before it enables a plane, and neither can
-count tRFCab above 255 cycles.
+grade has. A driver that runs release 1.0, 1.1 or 1.3 at another clock must
+write these registers for that clock before it enables a plane, and none of
+them can count tRFCab above 255 cycles.
 
 The reset urgency margin allows, in the last few hundred cycles before a
 line's deadline, one row change and one all-bank refresh on the bank that
@@ -498,7 +501,7 @@ The flags follow the same condition as MISSED, so they share its limits. A
 plane that is disabled still finishes the line in progress, and that line can
 set its flag. A line that a restart cuts short is dropped with its
 descriptors and sets no flag, even if the display then underran. Addresses
-0x018 and 0x01C stay outside the map in both releases.
+0x018 and 0x01C stay outside the map in every release.
 
 A register written while the block uses it takes effect as follows: a plane's
 BASE, STRIDE and WIDTH at the next line that its generator starts; TIMING0 and
@@ -547,6 +550,12 @@ more than one from the line that the block extrapolates. At a restart the
 plane's epoch bit toggles, its descriptors of the old epoch are dropped
 without a command, and its generator starts again at the snapshot's line plus
 one. Bursts of lines up to the snapshot's line are then not fetched.
+
+Releases 1.0 and 1.1 break this rule when a plane restarts in the cycle in
+which the block starts forming its line offset (the Dalby-DFS design review,
+R46). The RDs that follow carry the new epoch and the new lines, but read the
+bursts of the line that the plane would have begun next without the restart,
+and of the lines after it. Releases 1.2 and 1.3 are fixed.
 
 Fetch-ahead credit
 ~~~~~~~~~~~~~~~~~~

@@ -721,16 +721,17 @@ R + 17 cycles, as 384 does at 900 MHz. A further row change by another
 requester costs about 157 cycles at 1 GHz (139 at 900 MHz) and a further row
 of the same bank about 84 (75).
 
-Two changes of the grade are not about the clock. A plane that restarts in
-the cycle in which the idle offset multiplier picks it loaded its old next
-line, because only a plane already in the multiplier dropped its result on a
+Two changes of the grade are not about the clock. A plane that restarts in the
+cycle in which the idle offset multiplier picks it loaded its old next line,
+because only a plane already in the multiplier dropped its result on a
 restart. The descriptors then carried the new epoch with another line's
 addresses. The grade holds a restarting plane out of the pick for that cycle.
-Releases 1.0 and 1.1 keep the race (the Dalby-DFS design review, R46). The
-reset synchroniser's test bypass (``test_mode & arst_n``) has a net of its
-own, which synthesis keeps, because at 1,000 ps synthesis folded it into the
-logic behind the synchroniser, and the raw reset pin then reached thousands
-of flops through gates that ``test_mode`` does not control.
+Releases 1.0 and 1.1 keep the race (the Dalby-DFS design review, R46), and
+release 1.3 takes the same fix at 900 MHz (below). The reset synchroniser's
+test bypass (``test_mode & arst_n``) has a net of its own, which synthesis
+keeps, because at 1,000 ps synthesis folded it into the logic behind the
+synchroniser, and the raw reset pin then reached thousands of flops through
+gates that ``test_mode`` does not control.
 
 The snapshot crossing ages a position by 5.37 to 6.37 core cycles at 1 GHz,
 and the generator still stamps it with its arrival less 6, so a deadline
@@ -738,6 +739,49 @@ can be up to 0.4 cycles late from the crossing alone. GUARD (64 cycles)
 covers that. The ring node's quiet time and stretch keep their ns figures
 within the bounds of section Ring node, because ``ring_clk`` stays 10 times
 slower than ``core_clk``.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.1 with the restart race fixed (the Dalby-DFS design
+review, R46). It keeps release 1.1's function and clock (900 MHz, 1.111 ns),
+its UNDERRUN register and all of its reset values, so tRFCab stays in
+TIMING1[15:8], where 252 cycles fit. The fix is the grade's. A plane that
+restarts in a cycle does not request the offset multiplier in that cycle, and
+the multiplier takes it one cycle later with its new next line (section
+Restarts). ID reads 0x0DF5_0004, so that software can tell release 1.3 from
+release 1.1 (0x0DF5_0002) and from the grade (0x0DF5_0003). Nothing else
+changes.
+
+Release 1.3 is made as a functional ECO on release 1.1's routed database, as
+release 1.1 was made on release 1.0's. Its RTL and bench changes are patches,
+applied after release 1.1's to a copy of the source. The patched RTL is
+synthesized, and the cones of the registers whose next state changes are
+brought in from that netlist:
+
+=================================== =========================================
+registers                           why their next state changes
+=================================== =========================================
+offset multiplier (63 registers)    its start and pick follow the planes'
+and its clock gate's enable         requests, which a restart now masks
+copy of STRIDE in planes 1 to 3     loaded at the multiplier's pick, which
+                                    can now go to them in a cycle in which a
+                                    lower plane restarts
+register read data, bits 2:1        the ID's release field
+=================================== =========================================
+
+Plane 0's copy of STRIDE keeps its next state, because its own restart
+already kept it from loading at the pick. Only the new cells are placed, and
+only the nets whose pins changed are routed, around the wiring of every
+other net, which is held as it was. Nothing of release 1.1 moves, is resized
+or is clocked differently, and no register is added. The pins, their order, the outline, the placement of
+release 1.1's cells, the clock tree, the SRAM places and the power grid are
+therefore release 1.1's, and so are the scan chains.
+
+``make eco2-gds`` builds the layout, ``make eco2-signoff`` signs it off and
+``make eco2-handoff`` collects ``build/handoff/dalby_dfs-1.3``. Release 1.3
+is the 900 MHz hand-off for integration. Releases 1.0 and 1.1 keep the race,
+which stays listed as open for them.
 
 .. include:: spec_constraints.rst
 

@@ -270,6 +270,14 @@ The generator starts again at ``scan_line`` + 1, with that line's deadline,
 and forms the line offset before it begins. Lines up to ``scan_line`` are not
 fetched.
 
+A plane that already waits for the shared multiplier when it restarts is not
+picked in its restart cycle, because its next line is still the old one in
+that cycle. The multiplier takes it one cycle later with the new line, and a
+multiplication already under way for the plane is dropped. Releases 1.0 and
+1.1 could pick the plane in that cycle and built its new lines on the old
+line's offset (the Dalby-DFS design review, R46). The 1 GHz grade (release
+1.2) and release 1.3 have the fix.
+
 Resets
 ~~~~~~
 

@@ -19,9 +19,11 @@ alone, from registers at their reset values. Sign-off allows twelve runs, so
 the runs added since, ``ring_reset_sweep``, ``workload_seeds``,
 ``late_events``, ``tail_bank``, the three runs on planes enabled and
 disabled in mid-frame, ``refresh_reopen``, ``rebalance_behind``,
-``second_row_change`` and ``underrun`` (release 1.1), follow related runs
-in the list: ``core_reset:short_core_reset:long_core_reset``,
-``pixel_reset:double_restart``, ``ring_reset:ring_reset_sweep``,
+``second_row_change``, ``underrun`` (release 1.1) and ``restart_sweep``
+(release 1.3), follow related runs in the list:
+``core_reset:short_core_reset:long_core_reset``,
+``pixel_reset:double_restart`` (``pixel_reset:double_restart:restart_sweep``
+in release 1.3), ``ring_reset:ring_reset_sweep``,
 ``jump:frame_wrap``, ``saturation:workload_seeds``,
 ``conflict:late_events:refresh_reopen``,
 ``disable:reenable:rebalance_behind``,
@@ -507,8 +509,9 @@ Runs
        others); writes to read-only registers; a request right behind
        another; slots for another node. Then RECENT at work (below).
      - error responses, retry, pass-through, no best-effort ACT of a row
-       activated within RECENT_CYCLES; from release 1.1 ID 0x0DF5_0002 and
-       UNDERRUN a register that reads 0 after writes of ones
+       activated within RECENT_CYCLES; from release 1.1 ID 0x0DF5_0002
+       (0x0DF5_0004 in release 1.3) and UNDERRUN a register that reads 0
+       after writes of ones
      -
    * - ``underrun``
      - Release 1.1. After ``registers``. Plane 2 reads one burst a line and
@@ -552,6 +555,13 @@ Runs
      - no old descriptor issued for a line of the new restart, no RD of an
        earlier restart after a later one, next line in time
      - R9, R11, R16
+   * - ``restart_sweep``
+     - Release 1.3. After ``double_restart``. A second restart in each of 16
+       consecutive cycles around the offset multiplier's pick of plane 3
+       (section Release 1.3).
+     - epoch, line and addresses of every RD of plane 3 after the second
+       restart, 1,024 RDs checked
+     - R46
    * - ``short_core_reset``
      - After ``core_reset``, without display traffic. 108 CTRL writes, each after a write of
        another value, with a core reset of 0.5, 2, 5.6, 12, 30 or 60 ns from
@@ -1346,6 +1356,126 @@ own bench patch". Not checked for the grade, beyond the list below:
   relies on an empty window when the quota returns, which the bench can't
   see at the ports; the port is idle for over 1,000 cycles before.
 
+Release 1.3
+-----------
+
+Release 1.3 runs release 1.1's bench (the bench with the underrun patch)
+with one more patch, ``eco/restart/bench.patch``, applied after release
+1.1's to the release's copy, at 1.111 ns. The patch changes the expected ID
+and adds one run. Every other case, check, seed and tolerance stays as it
+was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 23 23
+
+   * - hunk
+     - what changes
+     - release 1.1
+     - release 1.3
+   * - register table (ID)
+     - reset value of ID
+     - 0x0DF5_0002
+     - 0x0DF5_0004
+   * - plusargs list
+     - ``restart_sweep`` chained after ``double_restart``
+     - ``+test=pixel_reset:double_restart``
+     - ``+test=pixel_reset:double_restart:restart_sweep``
+   * - ``restart_sweep``
+     - the new run (below)
+     -
+     -
+
+``restart_sweep`` puts a restart into the cycle in which the offset
+multiplier picks the restarted plane, the race of R46. At a first pixel
+reset four planes, each 32 bursts wide, restart, and the multiplier takes
+them in turn with plane 3 last, 40 cycles after the restart. A second pixel
+reset restarts the planes 400 lines back. It is released 48 core periods
+after the first, rounded to whole pixel clocks. The run has 16 steps. At each
+step the bench holds ``core_clk`` low for one period more while the pixel
+side is in reset, so the second restart reaches the core one cycle earlier
+than in the step before, and the phase between the clocks stays the same.
+Before each step one low phase of ``core_clk`` is stretched to align it to
+``pix_clk``. No ring access is open while the clock is held, since the
+register handshake counts on ``core_clk`` being 7 to 30 times faster than
+``ring_clk``, and the run fails if one is (seen with a write forked just
+before a hold). At core periods of 0.855 ns and below the hold would outlast
+the second reset's release, and the run fails with that cause (seen at 0.850
+ns). From 0.860 ns up it runs as described.
+
+Both restarts pass the same synchronisers, so their distance in core cycles
+does not depend on the synchronisers' latency. At any period from 1.000 to
+1.200 ns the 16 steps cover consecutive cycles from 7 to 9 cycles after
+plane 3's pick to 6 to 8 cycles before it. At 1.111 ns they run from 9 cycles
+after the pick to 6 before, and step 9 falls on the pick.
+
+Every RD of plane 3 after the second restart must carry that restart's
+epoch, be of one of the two lines that the restart begins, and read that
+line's addresses. At the end 1,024 RDs of plane 3 must have been checked
+(16 steps of two lines of 32 bursts), or the run fails. On release 1.1's RTL
+the step on the pick fails, with line 601's bursts read for line 201:
+
+.. code-block:: text
+
+   restart_sweep: step 9: RD of plane 3 line 201 epoch 1 at burst address
+   0x0396460, which is in line 601, not in line 201 (0x0332460 to 0x033247f)
+
+The run takes 11 us of simulated time and 0.4 s in Verilator. The
+``pixel_reset`` entry goes from 4.6 to 5.3 s, and the twelve entries take
+48.4 s at 1.111 ns, still over the 40 seconds that sign-off allows for all
+runs together.
+
+Both changed expectations are seen to fail on a bad input, as faults of the
+release's sign-off configuration (``[[fault]]``), planted in a copy of the
+project and rebuilt by ``make eco2-src``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - fault
+     - what it plants
+     - fails
+   * - ``restart_fix_reversed``
+     - the RTL patch without the fix
+     - the ``pixel_reset`` entry, in ``restart_sweep`` with the message
+       above
+   * - ``restart_release_1_1_id``
+     - ID 0x0DF5_0002
+     - ``registers:underrun`` ("registers: ring read of 0x000 gave
+       0x0df50002, expected 0x0df50004") and
+       ``ring_reset:ring_reset_sweep``
+
+``make eco2-period-sweep`` runs the entries
+``pixel_reset:double_restart`` and ``ring_reset:ring_reset_sweep`` and
+``restart_sweep`` alone on release 1.3's RTL, at every period from 1.050 to
+1.200 ns in steps of 1 ps (151 periods each). It uses the grade's harness
+patch, which writes PIXEL for each period. ``make eco2-period-sweep-cases``
+runs ``double_restart`` and ``restart_sweep`` on the RTL without the fix,
+and passes only if each of them fails with the race at one period or more.
+
+==================== ======================== ========================
+run                  release 1.3, periods     without the fix, periods
+                     passed                   with the race
+==================== ======================== ========================
+``double_restart``   151 of 151               14 of 151
+``restart_sweep``    151 of 151               151 of 151
+``ring_reset_sweep`` 151 of 151               not run
+==================== ======================== ========================
+
+With the harness's PIXEL, ``double_restart`` without the fix meets the race
+at 1.111 ns as well (among its 14 periods). At PIXEL's reset value it misses
+it there by one cycle, which is how release 1.1 passed it. The figures are
+from the run record "Restart race ECO, release 1.3". The limits of
+``restart_sweep`` are listed below.
+
+Release 1.3's sign-off measured its own coverage and mutants: 99.3% of lines
+and 97.4% of branches, and 26 of 30 and 20 of 20 mutants caught. The
+survivors are 3, 5, 10 and 11, those of release 1.1 (section Mutants), so
+no new survivor needs a test. Every entry and its gate-level run passed on
+release 1.3's netlists, with the throughput figures of release 1.1 (4.021
+cycles per read, one command per cycle, no missed deadline).
+
 What is not checked
 -------------------
 
@@ -1388,3 +1518,9 @@ What is not checked
   ports show.
 * The scan ports stay at 0. Scan is covered by the shift simulation on the
   netlist.
+* ``restart_sweep`` (release 1.3) restarts all four planes from a pixel
+  reset. A restart by a jump of the scanout position or by enabling a plane
+  again goes through the same logic, but no run places one on the
+  multiplier's pick.
+* ``restart_sweep`` moves the second restart by holding ``core_clk`` low
+  for up to 15 periods, a stimulus that the bench had not used before.
