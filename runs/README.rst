@@ -273,3 +273,39 @@ out.
      - 0 (sampled windows)
      - 8,520.7
      - grade-1ghz-2.rst
+   * - restart ECO, first run
+     - ECO stage: seed placement stopped on copied buffers
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco-restart.rst
+   * - restart ECO, 66 registers
+     - ECO, sign-off equivalence failed (54 registers)
+     - +56.2
+     - 0
+     - +11.1
+     - not read
+     - 0 (router)
+     -
+     - eco-restart.rst
+   * - restart ECO, 120 registers, plain route
+     - ECO, equivalence, frozen and timing passed; 96 release nets rewired
+     - +56.2
+     - 0
+     - +11.1
+     - not read
+     - 0 (router)
+     -
+     - eco-restart.rst
+   * - restart ECO, released wiring held
+     - whole sign-off of release 1.3 in a clean clone: SIGNOFF PASS; release bars: SIGNOFF PASS, record 20 of 20
+     - +56.2
+     - 0
+     - +11.1
+     - not read
+     - 0 (sampled windows)
+     - 8,472.4
+     - eco-restart.rst

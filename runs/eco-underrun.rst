@@ -62,7 +62,8 @@ registers' synchronous reset are copies, because the release's reset gating
 was rebuilt at layout and none of its structure matches. The list goes to the
 layout script in ``build/eco1/cones.tsv``.
 
-Layout. ``flow/eco_underrun.tcl`` runs on release 1.0's ``6_final.odb``:
+Layout. ``flow/eco_underrun.tcl`` (since release 1.3 ``flow/eco_cones.tcl``)
+runs on release 1.0's ``6_final.odb``:
 
 #. Global routes of the released wiring, then an incremental session.
 #. The copied gates and the new registers go in. The new registers are SDFH
