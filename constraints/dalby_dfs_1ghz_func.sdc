@@ -28,9 +28,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only, which is used at every corner, so
-# their own delays and checks take 10% each way instead of 5%.
+# their own delays take 10% each way instead of 5%, and their setup and hold
+# values are raised by 10%. The timer scales a hold value by the early factor.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 
 # Boundary
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

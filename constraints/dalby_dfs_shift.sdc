@@ -21,7 +21,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only, which is used at every corner, so
-# their own delays and checks take 10% each way instead of 5%.
+# their own delays take 10% each way instead of 5%. Their setup and hold
+# values are those of the view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 
