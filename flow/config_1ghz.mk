@@ -1,4 +1,4 @@
-# Dalby-DFS layout settings of the 1 GHz grade (release 1.2)
+# Dalby-DFS layout settings of the 1 GHz grade
 #
 # Release 1.0's settings (flow/config.mk), with the grade's changes below.
 # The grade takes release 1.1's slot: the same outline, pins, macros and
@@ -10,6 +10,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Every signal pin goes where release 1.1's final layout has it, and the pin
 # placer does not run.
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins_frozen.tcl
+
+# The deadline mends added about 3,300 to 4,000 cells, so the cells take 58.6
+# to 59% of the frozen core. At 60% they fill a little over half of the free
+# rows beside the SRAMs, and the 7 to 9% that the tree and the repairs add
+# keeps them within the placement density.
+export CORE_UTILIZATION_LIMIT = 0.60
 export PINS_REFERENCE_DEF ?= $(PROJECT_DIR)/build/eco1/layout/final.def
 
 # Placement

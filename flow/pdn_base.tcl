@@ -96,10 +96,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.032 -pitch [expr { 40 * $row_height
   -offset [expr { 10.5 * $row_height }] -extend_to_boundary
 # A rail stack as wide as a wide strap would close the M3 and M5 tracks under
 # the strap over the whole height, and the rails draw little current, so the
-# stacks keep to a few cut columns. Under a strap wider than 0.288 um the
-# stock V6 array puts its cuts 34 nm apart, where the DRC deck asks for 45 nm
-# (V6.S.1), so the stacks take the single bar cut that the 0.288 um straps get.
-add_pdn_connect -grid core -layers {M1 M7} -max_columns $::env(PDN_RAIL_VIA_COLUMNS) -dont_use_vias {M7_M6}
+# stacks keep to a few cut columns. Every M7 strap is 0.288 um wide, the one
+# width for which the stack's V6 is a single bar cut. Under a wider strap the
+# V6 array puts its cuts 34 nm apart, where the DRC deck asks for 45 nm.
+add_pdn_connect -grid core -layers {M1 M7} -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
 
 # The stock via arrays between M6 and M7 put cuts 34 nm apart, and the DRC deck
 # asks for 45 nm between V6 cuts. A 78 nm cut pitch leaves 46 nm.
