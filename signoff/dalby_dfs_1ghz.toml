@@ -20,7 +20,7 @@ sdc = ["constraints/dalby_dfs_1ghz_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dalby_dfs_shift.sdc"]
+sdc = ["constraints/dalby_dfs_base_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

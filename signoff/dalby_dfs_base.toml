@@ -1,13 +1,13 @@
 # Release 1.4: the tape-out base of the 900 MHz block, a new layout of release
 # 1.3's function with its grid fed at the feed points, decoupling and spare cells
 include = ["signoff/dalby_dfs.limits.toml", "signoff/dalby_dfs.crossings.toml", "signoff/dalby_dfs_base.sources.toml"]
-design = "build/eco2/src/design.json"
+design = "build/base/src/design.json"
 
 [vars]
 layout = "build/base/layout"
 
 [files]
-synth = "build/eco2/synth/dalby_dfs.v"
+synth = "build/base/synth/dalby_dfs.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
@@ -16,11 +16,11 @@ lef = ["build/platform/asap7/lef/asap7_tech_7m.lef", "build/platform/asap7/lef/a
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dalby_dfs_func.sdc"]
+sdc = ["constraints/dalby_dfs_base_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dalby_dfs_shift.sdc"]
+sdc = ["constraints/dalby_dfs_base_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -3,13 +3,13 @@
 # its frozen check is run; a real fix would take release 1.4's sources, goals
 # and GDS as well.
 include = ["signoff/dalby_dfs.limits.toml", "signoff/dalby_dfs.crossings.toml"]
-design = "build/eco2/src/design.json"
+design = "build/base/src/design.json"
 
 [vars]
 layout = "build/base/metal_trial"
 
 [files]
-synth = "build/eco2/synth/dalby_dfs.v"
+synth = "build/base/synth/dalby_dfs.v"
 def = "$layout/final.def"
 
 [platform]
@@ -17,11 +17,11 @@ lef = ["build/platform/asap7/lef/asap7_tech_7m.lef", "build/platform/asap7/lef/a
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dalby_dfs_func.sdc"]
+sdc = ["constraints/dalby_dfs_base_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dalby_dfs_shift.sdc"]
+sdc = ["constraints/dalby_dfs_base_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
