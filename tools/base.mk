@@ -1,15 +1,21 @@
 # Release 1.4: the tape-out base of the 900 MHz block
 #
-# A new layout of release 1.3's function in release 1.3's slot, with a grid
-# fed at the outline and the mesh rows, decoupling cells and spare cells. The
-# netlist is gatesyn's synthesis of release 1.3's patched RTL at 1111 ps (the
-# one that release 1.3's ECO took its cones from), and laypnr lays it out with
-# the release's scripts and the settings in flow/config_base.mk.
+# A new layout in release 1.3's slot, with a grid fed at the outline and the
+# mesh rows, decoupling cells and spare cells. The source is release 1.3's
+# RTL and bench with the patches of eco/mend, in a copy under build/base/src.
+# gatesyn synthesizes it at 1111 ps by the release's script, with the base's
+# own constraints, and laypnr lays it out with the release's scripts and the
+# settings in flow/config_base.mk.
 
 BASE := base
 BASE_DIR := build/$(BASE)
+BASE_SRC := $(BASE_DIR)/src
+BASE_PATCHES := $(ECO2_PATCHES) eco/mend/rtl.patch eco/mend/id_base.patch eco/mend/bench.patch
+BASE_FUNC_SDC := constraints/dalby_dfs_$(BASE)_func.sdc
+BASE_LAYOUT_SDC := constraints/dalby_dfs_$(BASE)_layout.sdc
+BASE_SHIFT_SDC := constraints/dalby_dfs_$(BASE)_shift.sdc
 BASE_LAYOUT := $(BASE_DIR)/layout
-BASE_NETLIST := $(ECO2_DIR)/synth/$(DESIGN_TOP).v
+BASE_NETLIST := $(BASE_DIR)/synth/$(DESIGN_TOP).v
 BASE_CONFIG := signoff/dalby_dfs_$(BASE).toml
 BASE_REFERENCE_DEF := $(ECO2_LAYOUT)/final.def
 BASE_HANDOFF_DIR := build/handoff/$(DESIGN_TOP)-1.4
@@ -21,15 +27,46 @@ BASE_FLOW_FILES := flow/config_base.mk flow/pins_frozen.tcl flow/pdn_base.tcl fl
 # two rows of the redistribution mesh's vias
 FEED_ROWS := 41.22,82.44
 
+# Patched copy of release 1.3's RTL, bench and design file
+.PHONY: base-src base-synth
+base-src: $(BASE_SRC)/design.json
+
+$(BASE_SRC)/design.json: $(BASE_PATCHES) $(RTL_FILES) tb/dalby_dfs_tb.sv design.json
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)
+	cp -r rtl tb design.json $(BASE_SRC)/
+	for patch in $(BASE_PATCHES); do \
+	  patch -d $(BASE_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + f for f in d["bench"]["files"]]; \
+	  d["flow"]["sdc"] = [sys.argv[3]]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(BASE_SRC)/ $(BASE_FUNC_SDC)
+
+# Synthesis of the patched RTL, by the release's script and settings
+base-synth: $(BASE_NETLIST)
+
+$(BASE_NETLIST): $(BASE_SRC)/design.json $(BASE_LAYOUT_SDC) $(BASE_FUNC_SDC) tools/synth.tcl scripts/vt_mix.py $(TECH_LEF)
+	rm -rf $@ $(@D)/stages
+	mkdir -p $(@D)
+	SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$<"))["files"]))')" \
+	  WINDOW_DEPTH= SYNTH_SDC=$(BASE_LAYOUT_SDC) SYNTH_RESETS="$(RESET_PORTS)" \
+	  gatesyn --run-record $(@D)/run.json tools/synth.tcl 2> $(@D)/synth.log || { tail -20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/vt_mix.py $@ > $(@D)/cell_count.txt || { cat $(@D)/cell_count.txt; rm -f $@; exit 1; }
+	cat $(@D)/cell_count.txt
+
 base_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(BASE_LAYOUT) \
-	LAYOUT_NETLIST=$(BASE_NETLIST) \
+	LAYOUT_NETLIST=$(BASE_NETLIST) LAYOUT_SDC=$(BASE_LAYOUT_SDC) FUNC_SDC=$(BASE_FUNC_SDC) \
+	SHIFT_SDC=$(BASE_SHIFT_SDC) VIEWS_SDC=constraints/dalby_dfs_$(BASE)_views.sdc \
 	LAYOUT_CONFIG=flow/config_$(BASE).mk LAYOUT_CONFIG_FILES="flow/config.mk flow/config_$(BASE).mk" \
 	LAYOUT_EXTRA_INPUTS="$(BASE_FLOW_FILES) $(BASE_REFERENCE_DEF)" \
 	PINS_REFERENCE_DEF=$(abspath $(BASE_REFERENCE_DEF)) \
 	LAYOUT_CHECK_ARGS="--reference $(BASE_REFERENCE_DEF) --reference-parts macros --supply-pin-layers M6,M7 --straps-to-outline" \
 	PLACED_NETLIST=$(BASE_LAYOUT)/3_place.v \
 	DFT_DIR=$(BASE_DIR)/dft DFT_SYNTH_NETLIST=$(BASE_NETLIST) \
-	DFT_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')" \
+	DFT_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BASE_SRC)/design.json"))["files"]))')" \
 	HANDOFF_DIR=$(BASE_HANDOFF_DIR) HANDOFF_CONFIG=$(BASE_CONFIG)
 
 .PHONY: base-place base-groute base-gds
@@ -42,12 +79,12 @@ base-groute: $(BASE_NETLIST) $(BASE_REFERENCE_DEF)
 base-gds: $(BASE_NETLIST) $(BASE_REFERENCE_DEF)
 	$(base_make) gds
 
-# The placed netlist against release 1.3's RTL, as for release 1.0
-BASE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+# The placed netlist against the base's RTL, as for release 1.0
+BASE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BASE_SRC)/design.json"))["files"]))')
 .PHONY: base-equiv
 base-equiv: RTL_FILES = $(BASE_RTL_FILES)
 base-equiv: $(BASE_NETLIST) $(BASE_LAYOUT)/3_place.def
-	$(call eqcheck_job,$(BASE)-place,$(BASE_LAYOUT)/3_place.v,$(ECO2_DIR)/synth/stages,scan_out)
+	$(call eqcheck_job,$(BASE)-place,$(BASE_LAYOUT)/3_place.v,$(BASE_DIR)/synth/stages,scan_out)
 
 # Feed points of the routed grid, against the sign-off's sources
 .PHONY: base-feed base-feed-cases
@@ -86,11 +123,31 @@ base-spares-cases:
 	grep -q 'has no known function' $(BASE_DIR)/spare_list_unknown.log
 	@echo "The spare list fails its bad cases as expected."
 
+# SRAM setup and hold values in both modes and at the slow and fast corners,
+# against the views' values raised by 10%. Release 1.3's constraints, which
+# leave them as the views give them, must fail.
+sram_check_corners = --corner slow $(call views_libs,SS) --corner fast $(call views_libs,FF)
+sram_check = $(PYTHON) scripts/sram_checks.py --netlist $(1) --top $(DESIGN_TOP) $(2) $(sram_check_corners) --out $(3)
+
+.PHONY: base-sram-checks sram-checks-cases
+base-sram-checks: base-gds sram-checks-cases
+	$(call sram_check,$(BASE_LAYOUT)/6_final.v,--mode func $(BASE_FUNC_SDC) --mode shift $(BASE_SHIFT_SDC),$(BASE_DIR)/sram_checks) \
+	  > $(BASE_DIR)/sram_checks.txt || { cat $(BASE_DIR)/sram_checks.txt; exit 1; }
+	grep -E '^(FAIL|SRAM)|addr_in' $(BASE_DIR)/sram_checks.txt
+
+sram-checks-cases: eco2-gds
+	@mkdir -p $(ECO2_DIR)
+	@if $(call sram_check,$(ECO2_LAYOUT)/6_final.v,--mode func $(FUNC_SDC) --mode shift $(SHIFT_SDC),$(ECO2_DIR)/sram_checks) \
+	    > $(ECO2_DIR)/sram_checks.txt; then \
+	  echo "The SRAM check passed release 1.3's constraints"; exit 1; fi
+	grep -q '^FAIL func.slow fakeram_256x64/we_in hold: view 50.00 ps, constrained 50.00 ps' $(ECO2_DIR)/sram_checks.txt
+	@echo "The SRAM check fails release 1.3's constraints as expected."
+
 # The base's own checks and its sign-off, through the same targets as release
 # 1.0's, given its folders
 .PHONY: base-checks base-signoff base-handoff base-picture base-tables
 base-checks: base-gds
-	$(MAKE) --no-print-directory base-feed base-spares base-equiv
+	$(MAKE) --no-print-directory base-feed base-spares base-equiv base-sram-checks
 	$(base_make) layout-check-final vt-mix-routed
 	$(base_make) scan-shift reset-x reset-x-routed
 	$(base_make) views abstract-check
@@ -172,7 +229,7 @@ base-metal-trial: base-gds flow/spare_trial.tcl
 	TRIAL_SPARE=$(BASE_TRIAL_SPARE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/config_$(BASE).mk) OPENROAD_EXE=$(PNR_EXE) \
 	  PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) SYNTH_NETLIST_FILES=$(abspath $(BASE_NETLIST)) \
-	  SDC_FILE=$(abspath $(LAYOUT_SDC)) WORK_HOME=$(base_trial_results) RESULTS_DIR=$(base_trial_results) \
+	  SDC_FILE=$(abspath $(BASE_LAYOUT_SDC)) WORK_HOME=$(base_trial_results) RESULTS_DIR=$(base_trial_results) \
 	  LOG_DIR=$(base_trial_results)/logs REPORTS_DIR=$(base_trial_results)/reports \
 	  OBJECTS_DIR=$(base_trial_results)/objects \
 	  run RUN_SCRIPT=$(abspath flow/spare_trial.tcl) RUN_LOG_NAME_STEM=trial > /dev/null \

@@ -27,6 +27,7 @@ $(TECH_LEF): flow/setup_platform.py
 # depth given on the command line goes to a trial folder of its own.
 SYNTH_TOP ?= $(DESIGN_TOP)
 FUNC_SDC := constraints/dalby_dfs_func.sdc
+SHIFT_SDC := constraints/dalby_dfs_shift.sdc
 LAYOUT_SDC ?= constraints/dalby_dfs_layout.sdc
 ifeq ($(SYNTH_TOP)$(filter command line,$(origin WINDOW_DEPTH)),$(DESIGN_TOP))
 SYNTH_DIR := build/synth

@@ -1,9 +1,9 @@
-# Release 1.2: the 1 GHz grade of release 1.1
+# Release 1.5: the 1 GHz grade
 #
-# A new implementation of release 1.1's function at a core_clk period of
-# 1000 ps, on release 1.1's outline, pins, macros and power grid. The source
-# is release 1.0's RTL and bench with release 1.1's patches and the grade's
-# own RTL patches, if any, in a copy under build/1ghz/src. gatesyn
+# A new implementation of release 1.1's function, with the grade's own
+# patches and those of eco/mend, at a core_clk period of 1000 ps, on release
+# 1.1's outline, pins, macros and power grid. The source is release 1.0's RTL
+# and bench with those patches in a copy under build/1ghz/src. gatesyn
 # synthesizes it at the grade's period, and laypnr lays it out with the
 # release's scripts and the grade's settings in flow/config_1ghz.mk.
 
@@ -11,7 +11,8 @@ GRADE := 1ghz
 GRADE_DIR := build/$(GRADE)
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_PERIOD_NS := 1.0
-GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/$(GRADE)/*.patch))
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/$(GRADE)/*.patch)) \
+	eco/mend/rtl.patch eco/mend/id_grade.patch eco/mend/bench_1ghz.patch
 GRADE_FUNC_SDC := constraints/dalby_dfs_$(GRADE)_func.sdc
 GRADE_LAYOUT_SDC := constraints/dalby_dfs_$(GRADE)_layout.sdc
 GRADE_CONFIG := signoff/dalby_dfs_$(GRADE).toml
@@ -69,13 +70,14 @@ GRADE_LAYOUT := $(GRADE_DIR)/layout
 GRADE_REFERENCE_DEF := $(ECO_LAYOUT)/final.def
 grade_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE_LAYOUT) \
 	LAYOUT_NETLIST=$(GRADE_DIR)/synth/$(DESIGN_TOP).v LAYOUT_SDC=$(GRADE_LAYOUT_SDC) FUNC_SDC=$(GRADE_FUNC_SDC) \
+	SHIFT_SDC=constraints/dalby_dfs_base_shift.sdc \
 	LAYOUT_CONFIG=flow/config_$(GRADE).mk LAYOUT_CONFIG_FILES="flow/config.mk flow/config_$(GRADE).mk" \
 	LAYOUT_EXTRA_INPUTS="flow/pins_frozen.tcl $(GRADE_REFERENCE_DEF)" \
 	PINS_REFERENCE_DEF=$(abspath $(GRADE_REFERENCE_DEF)) LAYOUT_CHECK_ARGS="--reference $(GRADE_REFERENCE_DEF)" \
 	VIEWS_SDC=constraints/dalby_dfs_$(GRADE)_views.sdc PLACED_NETLIST=$(GRADE_LAYOUT)/3_place.v \
 	DFT_DIR=$(GRADE_DIR)/dft DFT_SYNTH_NETLIST=$(GRADE_DIR)/synth/$(DESIGN_TOP).v \
 	DFT_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')" \
-	HANDOFF_DIR=build/handoff/$(DESIGN_TOP)-1.2 HANDOFF_CONFIG=$(GRADE_CONFIG)
+	HANDOFF_DIR=build/handoff/$(DESIGN_TOP)-1.5 HANDOFF_CONFIG=$(GRADE_CONFIG)
 
 .PHONY: grade-place grade-groute grade-gds
 grade-place: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_REFERENCE_DEF)
@@ -98,10 +100,18 @@ grade-equiv: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_LAYOUT)/3_place.def
 # releases', given its folders
 .PHONY: grade-signoff grade-checks grade-handoff grade-picture grade-tables
 grade-checks: grade-gds
+	$(MAKE) --no-print-directory grade-sram-checks
 	$(grade_make) layout-check-final vt-mix-routed
 	$(grade_make) scan-shift reset-x reset-x-routed
 	$(grade_make) views abstract-check
 	$(MAKE) --no-print-directory grade-equiv grade-ring-latency
+
+# SRAM setup and hold values, as for the base
+.PHONY: grade-sram-checks
+grade-sram-checks: grade-gds sram-checks-cases
+	$(call sram_check,$(GRADE_LAYOUT)/6_final.v,--mode func $(GRADE_FUNC_SDC) --mode shift constraints/dalby_dfs_base_shift.sdc,$(GRADE_DIR)/sram_checks) \
+	  > $(GRADE_DIR)/sram_checks.txt || { cat $(GRADE_DIR)/sram_checks.txt; exit 1; }
+	grep -E '^(FAIL|SRAM)|addr_in' $(GRADE_DIR)/sram_checks.txt
 
 grade-signoff: grade-checks
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

@@ -4,7 +4,7 @@ HANDOFF_DIR ?= build/handoff/$(DESIGN_TOP)
 HANDOFF_MODES = func shift
 HANDOFF_CONFIG ?= signoff/dalby_dfs.toml
 handoff_mode_sdc_func = $(FUNC_SDC)
-handoff_mode_sdc_shift = constraints/$(DESIGN_TOP)_shift.sdc
+handoff_mode_sdc_shift = $(SHIFT_SDC)
 
 handoff_lefs = $(addprefix $(LAYOUT_PLATFORM)/lef/,asap7_tech_7m.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_64x28.lef)

@@ -60,7 +60,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: constraints/$(DESIGN_TOP)_shift.sdc
+$(VIEWS_DIR)/$(DESIGN_TOP)_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
