@@ -13,9 +13,12 @@ Ports
 
 Every input of the ``dp_``, ``mc_`` and ``rr_`` interfaces is registered in
 its clock domain by the first flop behind the pin, on an ungated clock branch,
-and every output comes straight from such a flop. The resets, ``scan_en``,
-``test_mode`` and ``strap_node_id`` are not registered at the pin: the resets
-enter their synchronisers, and the others are static in each mode.
+except ``mc_cmd_ready``, which also moves the command port's queue, and
+``rr_in_valid``, ``rr_in_kind`` and ``rr_in_addr``, which also decide the ring
+node's take and its outgoing slot. Every output comes straight from a flop on
+an ungated branch. The resets, ``scan_en``, ``test_mode`` and
+``strap_node_id`` are not registered at the pin: the resets enter their
+synchronisers, and the others are static in each mode.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +220,10 @@ bits     field
 [39:35]  column of the burst (RD); the entry's next column otherwise
 [34:33]  plane
 [32:21]  line
-[20:2]   deadline of the line, in core cycles modulo 2^19
-[1]      the line was urgent when the command was picked
+[20:2]   deadline of the line, in core cycles modulo 2^19, counted
+         from the core reset (1 in the first cycle after it)
+[1]      the line's class when the command was picked (1 urgent), from
+         inputs up to 21 cycles old; a line starts not urgent
 [0]      plane epoch
 ======== ========================================================
 
@@ -253,7 +258,9 @@ cycle, every bank state change on the channel that is not one of the block's
 own commands executed as issued: another requester's ACT and PRE, a PREA
 (as one close event for each bank that it closed), per-bank and all-bank
 refresh, and the final state of every fix-up (below), the block's own ACT
-included. The event carries the bank's resulting state.
+included. The event carries the bank's resulting state. The controller
+presents the event of a change at most 4 cycles after the change, and the
+urgency margins assume this.
 
 ====== ================= ====================================================
 kind   name              effect on the block's state of the bank
@@ -294,13 +301,14 @@ above is an error of the block.
 
 The controller also reports, as an event, the bank state that every such
 command leaves when it executes, whether it needed a fix-up or not, and holds
-``mc_cmd_ready`` low while it has no room to queue such a report. Without
-that report the block could apply its own command before an event that the
-controller executed earlier, and end with the wrong state. For example, the
-block transfers ACT R to a bank that another requester has just opened on
-row Z; the controller holds it, precharges the bank for the other requester
-(reported as a close event), and then executes ACT R as issued. The open
-event for row R that follows brings the block into step.
+``mc_cmd_ready`` low while it has no room to queue such a report. A report of
+one of the block's commands that executed as issued opens no window for a
+fix-up. Without that report the block could apply its own command before an
+event that the controller executed earlier, and end with the wrong state. For
+example, the block transfers ACT R to a bank that another requester has just
+opened on row Z; the controller holds it, precharges the bank for the other
+requester (reported as a close event), and then executes ACT R as issued. The
+open event for row R that follows brings the block into step.
 
 Register ring
 -------------
@@ -313,8 +321,10 @@ a slot passes a node in exactly one cycle. A request is for this node when
 * A request for this node, arriving while the node holds no request, is taken
   off the ring: the outgoing slot is empty in its place.
 * The response carries the request's address, kind 2 (done) or 3 (error), and
-  the read data (for a write, the data written). It is put into the first
-  empty slot that arrives once the response is ready.
+  the read data (for a write, the data written). An error response carries
+  the request's data instead, or the read data of a read completed before the
+  core reset. The response is put into the first empty slot that arrives once
+  it is ready.
 * A request for this node arriving while the node still holds a request or a
   response is passed on unchanged. The requester sees its request come back
   and sends it again.
@@ -357,10 +367,11 @@ its value after that of releases 1.0, 1.1 and 1.3.
      - ID
      - RO
      - 0x0DF5_0001 (1.0), 0x0DF5_0002 (1.1), 0x0DF5_0003 (1.2),
-       0x0DF5_0004 (1.3)
+       0x0DF5_0004 (1.3), 0x0DF5_0005 (1.4), 0x0DF5_0006 (1.5)
      - [31:16] block identifier 0x0DF5, [15:0] release: 0x0001 for release
-       1.0, 0x0002 for release 1.1, 0x0003 for the 1 GHz grade, 0x0004 for
-       release 1.3
+       1.0, 0x0002 for release 1.1, 0x0003 for the 1 GHz grade of release
+       1.2, 0x0004 for release 1.3, 0x0005 for release 1.4, 0x0006 for the
+       1 GHz grade of release 1.5
    * - 0x004
      - CTRL
      - RW
@@ -450,7 +461,11 @@ its value after that of releases 1.0, 1.1 and 1.3.
      - [9:0] bursts per line (1 to 1023; 0 fetches nothing)
 
 tRCD and tRAS must be at least 2 cycles, because the entries' row-hit bits
-follow the open row one cycle after the ready bits. The reset values give
+follow the open row one cycle after the ready bits. The block sends a PRE to
+a bank only once both tRCD and tRAS have passed since its ACT. In releases
+1.0 to 1.3 a PRE waits for tRAS alone, so with tRAS below tRCD two lines on
+different rows of one bank can close each other's row before its RD, for
+ever. The reset values give
 tRCD 17, tRAS 38, tRP 17 and tRC 55 cycles, tRFCpb 126
 and tRFCab 252 cycles, a line period of 6,666 cycles, 1.516 core cycles per
 pixel clock, 2,160 active of 2,250 total lines, eight lines of credit, a
@@ -469,14 +484,21 @@ them can count tRFCab above 255 cycles.
 
 The reset urgency margin allows, in the last few hundred cycles before a
 line's deadline, one row change and one all-bank refresh on the bank that
-holds the line's last reads. A controller that may change that bank more
-often for another requester needs about 145 cycles more margin for each
-further change, and planes placed so that several lines end on one bank need
-about 75 cycles more for each further row (the Dalby-DFS specification,
-section Throughput). With the 1 GHz grade's bank timing these are at least
-157 and 84 cycles (the specification, section The 1 GHz grade). The 1.0
-documents gave 75 cycles for a further change
-as well, which is too few, because a change in the middle of the line's
+holds the line's last reads. It covers a controller that refreshes all banks
+of a rank at once, the two ranks at least 3,000 cycles apart, and changes a
+bank for another requester at most once in 2,000 cycles and not while one of
+the block's commands to it is queued in the controller. Per-bank refresh is
+not covered. The first row change costs as much as a further one (below) when
+the line's RDs are already in the port, and the reset margin then leaves
+R - 54 cycles for a line with R reads left on that bank. Its last RD can then
+go up to 54 - R cycles after its deadline less GUARD, which MISSED and UNDERRUN
+count. A controller that may change that bank more often for another requester
+needs about 145 cycles more margin for each further change, and planes placed
+so that several lines end on one bank need about 75 cycles more for each
+further row (the Dalby-DFS specification, section Throughput). With the 1 GHz
+grade's bank timing these are at least 157 and 84 cycles (the specification,
+section The 1 GHz grade). The 1.0 documents gave 75 cycles for a further
+change as well, which is too few, because a change in the middle of the line's
 reads races with the block's own commands.
 
 UNDERRUN tells the display driver which planes missed a line (release 1.1).
@@ -500,17 +522,18 @@ that needs every event reads MISSED before and after the clear.
 The flags follow the same condition as MISSED, so they share its limits. A
 plane that is disabled still finishes the line in progress, and that line can
 set its flag. A line that a restart cuts short is dropped with its
-descriptors and sets no flag, even if the display then underran. Addresses
-0x018 and 0x01C stay outside the map in every release.
+descriptors and sets no flag, even if the display then underran. A line whose
+last RD was picked before the restart completes and is counted if it is late.
+Addresses 0x018 and 0x01C stay outside the map in every release.
 
 A register written while the block uses it takes effect as follows: a plane's
 BASE, STRIDE and WIDTH at the next line that its generator starts; TIMING0 and
-TIMING1 for counters started after the write; SCHED, RECENT and GUARD from the
-next cycle; PIXEL and FRAME at the next snapshot; CREDIT at the next change of
-the enabled planes. A plane that is enabled starts at the next snapshot as
-after a restart (below). A plane that is disabled finishes the line in
-progress and then generates no further descriptors; those already generated
-are still issued.
+TIMING1 for counters started after the write; SCHED and RECENT from the next
+cycle, GUARD for lines begun from the next cycle; PIXEL and FRAME at the next
+snapshot; CREDIT at the next change of the enabled planes. A plane that is
+enabled starts at the next snapshot as after a restart (below). A plane that
+is disabled finishes the line in progress and then generates no further
+descriptors; those already generated are still issued.
 
 Fetch behaviour
 ---------------
@@ -535,7 +558,21 @@ plus the line period for each line ahead, less GUARD. The product of
 are counted modulo the total line count. A line's deadline is
 missed when its last RD is transferred after its deadline; MISSED counts
 such lines by the block's own estimate, and a testbench judges by the true
-deadline.
+deadline. The block takes a line's estimate when it begins the line, from
+the latest snapshot's start and line period, so a PIXEL value applies to
+every line begun after the snapshot that brings it. A line begun at or behind
+the scanout line takes the scanout line's start, less GUARD.
+
+A line whose deadline is 131,072 (2^17) or more core cycles past, which only
+a long stall of ``mc_cmd_ready`` brings, stays urgent, is read, and is
+counted by MISSED when its last RD is transferred, however long the stall.
+Its commands still carry its deadline modulo 2^19. Releases 1.0 to 1.3 keep
+each plane's next deadline as a running sum, so a change of the line period
+while planes run leaves the lines already counted ahead with the old period,
+and in them a deadline 2^18 or more cycles away, ahead or behind, compares
+with the wrong sign. With a pixel clock below 594 MHz the estimate can be late by up
+to twice the core cycles per pixel clock, less 2, and GUARD must be larger
+than that.
 
 Snapshots and restarts
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -555,14 +592,18 @@ Releases 1.0 and 1.1 break this rule when a plane restarts in the cycle in
 which the block starts forming its line offset (the Dalby-DFS design review,
 R46). The RDs that follow carry the new epoch and the new lines, but read the
 bursts of the line that the plane would have begun next without the restart,
-and of the lines after it. Releases 1.2 and 1.3 are fixed.
+and of the lines after it. Releases 1.2 to 1.5 are fixed.
 
 Fetch-ahead credit
 ~~~~~~~~~~~~~~~~~~
 
 Each enabled plane holds credit in whole lines, at least one, and the credits
 of the enabled planes add up to the CREDIT total. A plane generates line L
-only while L is no more than its credit ahead of the current scanout line.
+only while L is no more than its credit ahead of the current scanout line,
+and while L's distance ahead times the line period is below 126,976 core
+cycles (141 us at 900 MHz, 127 us at 1 GHz). With a line period of 20,000
+cycles (720p60 at 900 MHz) that allows six lines ahead, whatever the
+credit.
 When the set of enabled planes changes, the total is split again equally among
 them, the remainder going to the lowest-numbered planes; a disabled plane
 holds none.
@@ -576,10 +617,11 @@ holds more than one line. Ties go to the lower-numbered plane.
 The first snapshot after a reset moves no credit, since it has no earlier
 blanking flag to compare with. The CREDIT total must be at least the number
 of enabled planes: with a smaller total, the planes beyond it hold no credit
-and fetch nothing.
+and fetch each line only once scanout has reached it.
 
 A read of plane p and line L is in credit while L is no more than plane p's
-credit ahead of the current scanout line.
+credit ahead of the current scanout line, or while a line that began after it,
+with a deadline not later, is urgent.
 
 Order of service
 ~~~~~~~~~~~~~~~~
@@ -589,9 +631,9 @@ first, then reads within credit, then best-effort activates. A line is urgent
 when its deadline minus the current cycle is no more than the planned read
 interval times the reads still to issue for that line, for every line with a
 deadline not later and for every line that the block began before it, plus
-the urgency margin. The order among commands that
-are ready in the same cycle is otherwise free; it is described in the
-specification.
+the urgency margin (deadlines here are the block's estimates, as carried in
+the commands). The order among commands that are ready in the same cycle is
+otherwise free; it is described in the specification.
 
 Resets
 ------
@@ -640,7 +682,8 @@ Scan and test
 
 ``scan_en`` and ``test_mode`` are low in functional use. With ``test_mode``
 high a reset port releases its domain at once, bypassing the synchroniser,
-and asserts the reset two clock edges after it falls. With ``scan_en`` high every clock gate is open and the SRAM
+and the domain clears at the third clock edge after the pin falls, as in
+functional mode. With ``scan_en`` high every clock gate is open and the SRAM
 chip enables are held low.
 
 Where requests meet

@@ -145,7 +145,11 @@ and is registered in the pick register. Only the compare with the pick
 register's bank and the grant lie inside the loop, and the tracker's counters
 and the entries' ready flops are not clock gated. Each entry's copy of its bank
 state, from which its hit bit comes, is the tracker's state of the cycle
-before. For that reason tRCD and tRAS must be at least two cycles.
+before. For that reason tRCD and tRAS must be at least two cycles. An open
+bank is ready for a PRE only once its tRCD count has run out as well as its
+tRAS count. With tRAS below tRCD the PRE of another line's row would
+otherwise be the bank's only ready command before the RD of the row just
+opened, and two rows of one bank would close each other for ever.
 
 A picked command keeps its bank not ready until it is transferred, and the
 bank's counters start at the transfer. The controller executes our commands in
@@ -265,9 +269,17 @@ The total stays within 5R + margin for every R of 1 or more when the margin is
 at least 367 - R, so at most 366 cycles. The reset margin of 384 leaves R + 17
 cycles, 18 for a line with one read left and 49 for a tail of 32, which also
 covers a RD of a line that is not urgent slipping into the port before the
-hold rule applies (up to 16 cycles). A per-bank refresh (tRFCpb 126) costs
-less than the all-bank one. The margin of 256 that the block had before
-covered the row change but not the refresh on top of it.
+hold rule applies (up to 16 cycles). A per-bank refresh (tRFCpb 126) is
+shorter, but it is not covered. The controller executes in transfer order, so
+a command of ours to a bank that a per-bank refresh has just taken holds every
+later one, to every bank. In workload runs with per-bank refresh at the LPDDR5
+rate, 3 of 80 missed the display at the reset margin, by up to 482 cycles.
+With the margin raised by one further change 2 of 60 missed, and with two, 1
+of 200 (the first line after the enable, by 74 cycles). With all-bank
+refreshes and another requester's changes kept within the bounds that the
+Dalby-DFS interface gives under the SCHED register, every deadline was met.
+The margin of 256 that the block had before covered the row change but not the
+refresh on top of it.
 
 The table allows one row change and one refresh in that stretch, and nothing
 more. A further change of the bank by another requester costs more than the
@@ -316,9 +328,24 @@ row that is already open, and its report restarts tRCD, so the next RD comes
 20 cycles after the fixed-up one. That costs 7 cycles more than the table
 allows, and only when a RD follows the fixed-up one (R of 2 or more). The
 reset margin still covers one row change and one refresh, with R + 10 cycles
-left instead of R + 17. With two to five reads left, and a RD of another
-line slipping in before the hold rule as well, the line can then end up to
-four cycles after its deadline less GUARD, which GUARD covers.
+left instead of R + 17, when the change comes before the line's RDs reach the
+port. With two to five reads left, and a RD of another line slipping in
+before the hold rule as well, the line can then end up to four cycles after
+its deadline less GUARD, which GUARD covers.
+
+The first row change costs as much as a further one when the line's RDs are
+already in the port. Suppose the controller takes the line's PRE and ACT but
+holds its RDs until the line crosses the urgency limit, and in that cycle
+another requester opens another row of the bank. The RDs already picked
+arrive out of date and are fixed up, and our PRE, picked once we have seen
+the change, closes the fixed-up row again, which is the race above. With 139
+in place of 75 and the refresh race's 7 cycles, the total of the first table
+becomes
+21 + 139 + 4(R - 1) + 275 + 7 = 438 + 4R, and the reset margin leaves
+5R + 384 - (438 + 4R) = R - 54 cycles. The last RD then goes up to 54 - R
+cycles after the line's deadline less GUARD, 22 for a tail of 32 and 38 with
+a RD of another line slipped in as well. MISSED and UNDERRUN count such a
+line, and GUARD covers the tail of 32.
 
 Each further row of the same bank among the last reads can cost a row change
 again (75 cycles), for example when two planes' lines end on one bank (57
@@ -327,10 +354,34 @@ layout that brings such cases needs a margin raised by at least 139 cycles
 for each further change and 75 for each further row, which SCHED allows up
 to 65,535 cycles. The interface states this under the SCHED register.
 
-Deadlines are compared modulo 2^19. A signed difference reaches 2^18 = 262,144
-cycles, 39 line times, and a plane is never more than 15 lines ahead, so a
-live descriptor always compares correctly. A restart drops every descriptor
-that could age past that range.
+Deadline range
+~~~~~~~~~~~~~~
+
+Deadlines are 19-bit counts of core cycles, and every comparison is a 19-bit
+difference, which has the right sign up to 2^18 = 262,144 cycles. Legal
+settings reach further ahead (a line period of 65,535 cycles times 15 lines of
+credit), and a stall of ``mc_cmd_ready`` leaves lines behind by any amount, so
+both ends are bounded:
+
+* A plane begins a line only while its distance ahead of ``scan_line`` times
+  the line period is below 126,976 cycles, besides its credit. A line at or
+  behind ``scan_line`` gets a deadline that has just passed. Every line
+  therefore begins with a deadline between 131,072 cycles behind ``now``
+  (a line period and GUARD of 65,535 each) and 126,976 ahead.
+* The urgency stage visits each line of the table every 16 cycles. A line
+  found 2^17 = 131,072 or more cycles past its deadline is held. A held line
+  is urgent, comes before every line that is not held in the line order, and
+  its ring heads come first in the rings' pick. The deadlines of the lines
+  that are not held lie within 131,090 cycles behind and 126,976 ahead of
+  ``now``, so any two of them compare correctly.
+* Each slot of the command port marks its command aged once its deadline is
+  2^17 cycles past, and a command of a held line is aged when pushed. The last
+  RD of an aged command counts as late, however long the port stalls.
+
+At 4K60 with the reset values the horizon is 19 lines, so the credit of 8
+binds. At 720p60 (a line period of 20,000 cycles) it allows six lines ahead.
+A line's deadline field in the commands is its deadline modulo 2^19 even when
+it is held.
 
 The line table holds 16 lines, which covers each plane's current line and
 twelve lines of credit. With a CREDIT total above 12 the generator waits for a
@@ -480,6 +531,15 @@ PIXEL ratio of 388/256 (1.5156) is above 900/594 (1.5152) and the line period
 of 6,666 cycles is below the true 6,666.7. The reset GUARD of 64 cycles
 therefore covers the estimate with about 60 cycles to spare.
 
+A slower pixel clock makes a snapshot older than the 6 cycles that the stamp
+allows for, because its two pixel clocks through the port and holding
+registers take longer. With P core cycles per pixel clock, the block's
+deadline before GUARD is taken off can lie up to 2P - 2 cycles after the
+display's, 1 cycle at 594 MHz and 131 at 13.5 MHz (P = 66.7). There the reset
+GUARD of 64 leaves the block's deadline 67 cycles after the display's, and a
+line that is late at the display is not counted. The Dalby-DFS interface
+gives the resulting rule for GUARD in section Deadlines.
+
 A register access crosses twice, once for the request and once for the
 acknowledge, and each side holds its word still while the other samples it.
 Section Ring node above gives the timeline of a read.
@@ -518,9 +578,12 @@ port                        period outside inside clock  flop  left    use
 ``rr_out_*`` out            10,000 5,000   4,967  35     75    4,857   35
 =========================== ====== ======= ====== ====== ===== ======= =====
 
-``mc_cmd_ready`` is the one input that does more than load a flop. It moves
-the command port's queue up, so it fans out to the select of about 260 flops
-in the output register and the three skid entries. Those registers hold by a
+``mc_cmd_ready`` and the ring inputs ``rr_in_valid``, ``rr_in_kind`` and
+``rr_in_addr`` do more than load a flop. The ring inputs decide the node's
+take and its outgoing slot, in the half cycle that their budget leaves
+(section Ring node). ``mc_cmd_ready`` moves the command port's queue up, so it
+fans out to the select of about 260 flops in the output register and the three
+skid entries. Those registers hold by a
 select rather than a clock gate, which keeps them on the ungated branch. The
 use of 130 ps in the table was estimated for half that fan-out. The first
 placement of the full netlist met setup on every ``core_clk`` path, this one
@@ -718,8 +781,9 @@ total                                                406 + 4R
 
 The margin must be at least 406 - R. The grade's reset margin of 423 leaves
 R + 17 cycles, as 384 does at 900 MHz. A further row change by another
-requester costs about 157 cycles at 1 GHz (139 at 900 MHz) and a further row
-of the same bank about 84 (75).
+requester, or a first one that finds the line's RDs in the port, costs about
+157 cycles at 1 GHz (139 at 900 MHz) and a further row of the same bank about
+84 (75).
 
 Two changes of the grade are not about the clock. A plane that restarts in the
 cycle in which the idle offset multiplier picks it loaded its old next line,
@@ -739,6 +803,11 @@ can be up to 0.4 cycles late from the crossing alone. GUARD (64 cycles)
 covers that. The ring node's quiet time and stretch keep their ns figures
 within the bounds of section Ring node, because ``ring_clk`` stays 10 times
 slower than ``core_clk``.
+
+Release 1.5 is the grade with release 1.4's three mends and its SRAM check
+derate, laid out afresh in the same slot. ID reads 0x0DF5_0006. At 1 GHz the
+fetch horizon of 126,976 cycles is 127 us, 17 lines at 4K60. Release 1.2
+keeps the old deadline sum, the 19-bit range and the PRE rule of release 1.3.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -795,8 +864,17 @@ grid is built and signed off for the points where the chip can feed it
 (section Power grid and IR drop), the rows carry decoupling cells, and spare
 cells are spread over the core for metal-only fixes (sections Decoupling
 cells and Spare cells). The scan chains and clock tree are built afresh, so
-their lengths and latencies are release 1.4's own. ID still reads
-0x0DF5_0004, because the function is release 1.3's.
+their lengths and latencies are release 1.4's own.
+
+Release 1.4's function is release 1.3's with three mends: deadlines are
+formed when a line begins, from the current start and line period (section
+Deadline estimate); the deadline range is bounded at both ends (section
+Deadline range); and an open bank takes no PRE before tRCD (section Units and
+pipeline). Its constraints raise the SRAMs' setup and hold values by 10%
+(section Timing budgets). ID reads 0x0DF5_0005. The source is release 1.3's
+with the patches of ``eco/mend``, synthesized afresh. The mends add about
+3,950 cells, so the cells take 58.5% of the frozen core at the floorplan,
+within the release's limit of 60%.
 
 ``make base-gds`` builds the layout, ``make base-signoff`` signs it off with
 ``signoff/dalby_dfs_base.toml`` and ``make base-handoff`` collects
@@ -1084,8 +1162,8 @@ third edge of its clock after the pin falls, all at the same edge. If the pin
 rises just after edge k, the synchroniser releases at edge k + 4, and from
 edge k + 5 on the domain works normally. We call edge k + 5 the first cycle
 after the reset. With
-``test_mode`` high the pin releases the domain at once and clears it two
-edges after it falls.
+``test_mode`` high the pin releases the domain at once, and the domain clears
+at the third edge after the pin falls, as in functional mode.
 
 Three data words that cross with a handshake have no reset: the held
 snapshot, the ring node's request word and the register block's response

@@ -36,8 +36,11 @@ domain (chains 0 to 13 on ``core_clk``, 14 on ``pix_clk``, 15 on
 
 Both modes derate every cell and net by 5% early and late. The two SRAM
 macros come with a typical view only, which stands in at the slow and the
-fast corner. Their cell delays and checks are derated by 10% instead. Any
-slack that rests on an SRAM path is therefore an estimate.
+fast corner. Their cell delays are derated by 10% instead, and their setup
+and hold values are raised by 10% (``-cell_check``, with the early factor
+for hold, because the timer scales a hold value by it). Releases 1.0 to 1.3
+derate the delays only. Any slack that rests on an SRAM path is
+therefore an estimate.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -200,8 +203,9 @@ clocks stand still.
 The check traces the raw reset through logic, with ``test_mode`` at 0. The
 bypass in ``dfs_reset_sync`` is therefore written as
 ``assert_sync | (test_mode & arst_n)``. In test mode the pin then releases
-the domain at once and asserts the reset two edges after it falls, when the
-retiming flops have taken the cleared value. A multiplexer was built by
+the domain at once, and the output falls after the second edge after the pin
+falls, when the retiming flops have taken the cleared value, so the domain
+clears at the third edge, as in functional mode. A multiplexer was built by
 synthesis with its
 consensus term (to keep the output free of glitches from the asynchronous
 inputs), and through that term the raw reset still reached all 7,333 flops

@@ -95,18 +95,20 @@ FRAME registers are sampled when a snapshot is accepted.
 Between snapshots ``scan_line`` advances when ``now`` reaches the line's start
 plus the line period, and wraps from total lines minus one to 0. When a
 snapshot's line is the extrapolated line or one either side, the snapshot
-replaces the start and line, and the difference between the new start and the
-extrapolated one is passed to the fetch generator as a correction. Any other
-snapshot restarts the planes (below).
+replaces the start and line, and the fetch generator is told of the
+correction. Any other snapshot restarts the planes (below).
 
 The deadline of line L is
 
    deadline(L) = start + (L - scan_line) x line period - GUARD
 
-counting L - scan_line modulo total lines. No multiplier is needed for it.
-Each plane keeps the deadline of its next line without GUARD, adds the line
-period when it begins a line and adds every correction, and GUARD is taken off
-when the line begins.
+counting L - scan_line modulo total lines. Each plane keeps its next line's
+distance ahead of ``scan_line``, and forms the deadline from the current start
+and line period when it begins the line, with a 5 x 16-bit product. A line
+period brought by a snapshot therefore applies to every line begun after it.
+A line at or behind ``scan_line`` takes the distance 0, so its deadline is the
+current line's start less GUARD, which has passed. GUARD is taken when the
+line begins.
 
 As an example take the 4K60 reset values: a line period of 6,666 cycles, a
 PIXEL ratio of 388/256 = 1.516 core cycles per pixel and GUARD of 64. A
@@ -124,8 +126,11 @@ deadline of line 104, + 4 x 6,666 - 64       225,079
 ============================================ ===========================
 
 If a later snapshot shows that line 101 started 3 cycles after 205,145, the
-start that the extrapolation expects, the correction is +3 and every plane's
-next deadline moves 3 cycles later.
+start that the extrapolation expects, every line begun after it gets a
+deadline 3 cycles later. If the display shortens its lines to 3,000 pixels
+and PIXEL follows with a line period of 4,548 cycles, line 104 begun after
+that snapshot, with line 101 in scanout, gets the new start plus 3 x 4,548
+less GUARD.
 
 Descriptor generation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -136,7 +141,8 @@ plane begins its next line when all of these hold:
 
 * the plane is enabled and not waiting for a restart,
 * the line is no more than the plane's credit ahead of ``scan_line`` (a plane
-  that has fallen behind ``scan_line`` may always begin),
+  that has fallen behind ``scan_line`` may always begin), and its distance
+  times the line period is below 126,976 cycles,
 * ``line_start_ready`` is high, and
 * no correction arrives in that cycle.
 
@@ -219,10 +225,14 @@ on the insertion bus four cycles after the generator presents it.
 
 Every cycle the rings whose ``ring_allow`` bit is set and whose head is ready
 compare head deadlines pairwise, modulo 2^19, and the ring whose deadline is
-earliest goes, ties to the lower ring number. Its head leaves the head buffer
-and is on ``ins_*`` in the next cycle. If no ring beats all others, which
-needs deadlines more than 2^18 cycles apart, the lowest ready ring goes, so
-the rings never stall.
+earliest goes, ties to the lower ring number. A head of a held line (section
+Deadline range) comes before every head that is not held, whatever its
+deadline, because it may have waited in the SRAM for longer than the 19-bit
+difference can show. The sequencer gives the rings, for each plane, the
+newest line that it holds, and a head of that plane is held when its line is
+not after that one within half a frame. Every pair of heads is then ordered,
+and the winner's head leaves the head buffer and is on ``ins_*`` in the next
+cycle.
 
 A head whose epoch differs from its plane's current epoch is dropped from the
 head buffer without ``ring_allow``, one per ring and cycle, and a write of an

@@ -19,7 +19,8 @@ empty, and the node keeps the request's kind, address and data. While the
 node holds a request or a response, further requests for it go past
 unchanged. The response goes into the first empty incoming slot once it is
 ready. It carries the request's address and the read data, or the request's
-own data for a write or an error.
+own data for a write. An error response carries the request's data, or the
+read data of a read completed before the core reset.
 
 A read with the ring otherwise empty goes as follows, counting ring edges
 from the one that takes the request.
@@ -276,8 +277,8 @@ edge and others after it, and a port could then offer half a command. If the
 pin falls between edges j - 1 and j, the output falls after edge j + 1, and
 if the pin rises between edges k and k + 1, the output rises after edge
 k + 4. A pulse of any length keeps the output low for at least two cycles.
-With ``test_mode`` high the output rises with the pin and falls two edges
-after it. The two cleared flops of
+With ``test_mode`` high the output rises with the pin and falls after the
+second edge, as in functional mode. The two cleared flops of
 each instance are the design's only flops with an asynchronous reset and the
 only ones that are not scan flops.
 
