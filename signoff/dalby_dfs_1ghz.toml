@@ -1,5 +1,5 @@
-# Release 1.2: the 1 GHz grade of release 1.1, a new implementation on the same
-# outline, pins and macros
+# Release 1.5: the 1 GHz grade, release 1.1's function with the grade's and the
+# mends' patches, a new implementation on release 1.1's outline, pins and macros
 include = ["signoff/dalby_dfs.limits.toml", "signoff/dalby_dfs.crossings.toml"]
 design = "build/1ghz/src/design.json"
 
@@ -124,7 +124,7 @@ fails = "bench:run/test=core_reset_short_core_reset_long_core_reset,period_ns=1.
 
 [[fault]]
 name = "grade_id"
-patch = "tests/cases/grade_id_bad.patch"
+patch = "tests/cases/mend_id_grade_bad.patch"
 build = "make grade-src"
 fails = "bench:run/test=ring_reset_ring_reset_sweep,period_ns=1.0"
 
@@ -138,13 +138,13 @@ fails = "bench:run/test=workload,period_ns=1.0"
 name = "grade_timing0"
 patch = "tests/cases/grade_timing0_bad.patch"
 build = "make grade-src"
-fails = "bench:run/test=registers_underrun,period_ns=1.0"
+fails = "bench:run/test=registers_underrun_far_ahead,period_ns=1.0"
 
 [[fault]]
 name = "grade_trfcab_eight_bits"
 patch = "tests/cases/grade_trfcab_bad.patch"
 build = "make grade-src"
-fails = "bench:run/test=registers_underrun,period_ns=1.0"
+fails = "bench:run/test=registers_underrun_far_ahead,period_ns=1.0"
 
 [[fault]]
 name = "grade_quiet_time"
@@ -163,7 +163,7 @@ says = "second_row_change: plane 0 line 704: deadline passed"
 name = "grade_timing_written"
 patch = "tests/cases/grade_timing_written_bad.patch"
 build = "make grade-src"
-fails = "bench:run/test=backpressure,seed=2,period_ns=1.0"
+fails = "bench:run/test=backpressure_long_stall,seed=2,period_ns=1.0"
 
 [[fault]]
 name = "grade_credit_gain_lost"
@@ -184,3 +184,35 @@ name = "grade_pop_order"
 patch = "tests/cases/grade_pop_order_bad.patch"
 build = "make grade-src"
 fails = "bench:run/test=startup_tail_bank_credit_cut_second_row_change,period_ns=1.0"
+
+# Faults of the mends: without them each of the mends' runs fails, and the PRE
+# rule without its tRCD term fails short_tras
+[[fault]]
+name = "mends_reversed_line_period"
+patch = "tests/cases/mend_reversed_grade_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=jump_frame_wrap_line_period_change,period_ns=1.0"
+
+[[fault]]
+name = "mends_reversed_far_ahead"
+patch = "tests/cases/mend_reversed_grade_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=registers_underrun_far_ahead,period_ns=1.0"
+
+[[fault]]
+name = "mends_reversed_long_stall"
+patch = "tests/cases/mend_reversed_grade_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=backpressure_long_stall,seed=2,period_ns=1.0"
+
+[[fault]]
+name = "mends_reversed_short_tras"
+patch = "tests/cases/mend_reversed_grade_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=conflict_late_events_refresh_reopen_short_tras,seed=3,period_ns=1.0"
+
+[[fault]]
+name = "mend_pre_rule_without_trcd"
+patch = "tests/cases/mend_pre_rule_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=conflict_late_events_refresh_reopen_short_tras,seed=3,period_ns=1.0"

@@ -124,17 +124,48 @@ min = 0.0462
 figure = "hold_slack_ns"
 min = 0.0001
 
-# Faults of release 1.3's patches: the RTL with the race fix taken out fails
-# the restart_sweep run, and the RTL with release 1.1's ID fails the runs
-# that read ID
+# Faults of the release's patches: the RTL without the race fix fails the
+# restart_sweep run, without the mends each of the mends' runs fails, the PRE
+# rule without its tRCD term fails short_tras, and release 1.3's ID fails the
+# runs that read ID
 [[fault]]
 name = "restart_fix_reversed"
 patch = "tests/cases/restart_fix_reversed_bad.patch"
-build = "make eco2-src"
+build = "make base-src"
 fails = "bench:run/test=pixel_reset_double_restart_restart_sweep"
 
 [[fault]]
-name = "restart_release_1_1_id"
-patch = "tests/cases/restart_id_bad.patch"
-build = "make eco2-src"
-fails = "bench:run/test=registers_underrun"
+name = "mends_reversed_line_period"
+patch = "tests/cases/mend_reversed_base_bad.patch"
+build = "make base-src"
+fails = "bench:run/test=jump_frame_wrap_line_period_change"
+
+[[fault]]
+name = "mends_reversed_far_ahead"
+patch = "tests/cases/mend_reversed_base_bad.patch"
+build = "make base-src"
+fails = "bench:run/test=registers_underrun_far_ahead"
+
+[[fault]]
+name = "mends_reversed_long_stall"
+patch = "tests/cases/mend_reversed_base_bad.patch"
+build = "make base-src"
+fails = "bench:run/test=backpressure_long_stall,seed=2"
+
+[[fault]]
+name = "mends_reversed_short_tras"
+patch = "tests/cases/mend_reversed_base_bad.patch"
+build = "make base-src"
+fails = "bench:run/test=conflict_late_events_refresh_reopen_short_tras,seed=3"
+
+[[fault]]
+name = "mend_pre_rule_without_trcd"
+patch = "tests/cases/mend_pre_rule_bad.patch"
+build = "make base-src"
+fails = "bench:run/test=conflict_late_events_refresh_reopen_short_tras,seed=3"
+
+[[fault]]
+name = "mend_release_1_3_id"
+patch = "tests/cases/mend_id_base_bad.patch"
+build = "make base-src"
+fails = "bench:run/test=registers_underrun_far_ahead"
