@@ -147,7 +147,7 @@ sram-checks-cases: eco2-gds
 # 1.0's, given its folders
 .PHONY: base-checks base-signoff base-handoff base-picture base-tables
 base-checks: base-gds
-	$(MAKE) --no-print-directory base-feed base-spares base-equiv base-sram-checks
+	$(MAKE) --no-print-directory base-feed base-spares base-equiv base-sram-checks base-mend-bench
 	$(base_make) layout-check-final vt-mix-routed
 	$(base_make) scan-shift reset-x reset-x-routed
 	$(base_make) views abstract-check
@@ -296,3 +296,36 @@ base-feed-currents-cases:
 	  echo "The feed currents were read from a source off the grid"; exit 1; fi
 	grep -q 'holds no grid node' $(BASE_DIR)/feed/currents_bad.log
 	@echo "The feed-current script stops on a source off the grid as expected."
+
+# The mends' own runs, one at a time in Verilator: on the release's patched
+# source they pass, and on the same source without eco/mend/rtl.patch each
+# of them must fail. $(1) folder, $(2) patches, $(3) period in ns, $(4) pass
+# or fail
+MEND_RUNS := line_period_change short_tras far_ahead long_stall
+define mend_bench
+rm -rf $(1)/src && mkdir -p $(1)/src $(1)/verilator && cp -r rtl tb design.json $(1)/src/ && \
+for patch in $(2); do patch -d $(1)/src -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done && \
+files=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)/src/design.json"))["files"]))') && \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(SIM_JOBS) \
+    --top-module $(SIM_TOP) -Mdir $(1)/verilator/obj -o $(abspath $(1))/verilator/$(SIM_TOP) \
+    $$(for f in $$files; do echo $(1)/src/$$f; done) $(SIM_MODELS) $(1)/src/tb/dalby_dfs_tb.sv \
+    > $(1)/verilator/build.log 2>&1 || { grep -E '^%Error' $(1)/verilator/build.log | head -20; exit 1; }; \
+$(sim_clock); failed=0; wrong=0; \
+for name in $(MEND_RUNS); do \
+    log=$(1)/verilator/$$name.log; start=$$(date +%s%N); \
+    timeout $(SIM_TIMEOUT) $(1)/verilator/$(SIM_TOP) +test=$$name +period_ns=$(3) > $$log 2>&1; status=$$?; \
+    seconds=$$(sim_seconds $$start); before=$$failed; \
+    $(sim_judge); \
+    if [ $(4) = fail ] && [ $$failed -eq $$before ]; then wrong=$$((wrong + 1)); fi; \
+    if [ $(4) = pass ] && [ $$failed -ne $$before ]; then wrong=$$((wrong + 1)); fi; \
+done; \
+[ $$wrong -eq 0 ] || { echo "$$wrong of the mends' runs did not $(4) in $(1)"; exit 1; }
+endef
+
+BASE_BEFORE_PATCHES := $(filter-out eco/mend/rtl.patch,$(BASE_PATCHES))
+
+.PHONY: base-mend-bench
+base-mend-bench: $(BASE_PATCHES) $(SIM_MODELS)
+	@$(call mend_bench,$(BASE_DIR)/mend_after,$(BASE_PATCHES),$(SIM_PERIOD),pass)
+	@$(call mend_bench,$(BASE_DIR)/mend_before,$(BASE_BEFORE_PATCHES),$(SIM_PERIOD),fail)
+	@echo "The mends' runs pass on release 1.4's RTL and fail without the mends."

@@ -100,7 +100,7 @@ grade-equiv: $(GRADE_DIR)/synth/$(DESIGN_TOP).v $(GRADE_LAYOUT)/3_place.def
 # releases', given its folders
 .PHONY: grade-signoff grade-checks grade-handoff grade-picture grade-tables
 grade-checks: grade-gds
-	$(MAKE) --no-print-directory grade-sram-checks
+	$(MAKE) --no-print-directory grade-sram-checks grade-mend-bench
 	$(grade_make) layout-check-final vt-mix-routed
 	$(grade_make) scan-shift reset-x reset-x-routed
 	$(grade_make) views abstract-check
@@ -169,3 +169,10 @@ grade-bench-run: $(GRADE_BENCH_BIN)
 	[ $$failed -eq 0 ]
 
 include tools/grade_sweep.mk
+
+# The mends' own runs at the grade's period, as for release 1.4
+.PHONY: grade-mend-bench
+grade-mend-bench: $(GRADE_PATCHES) $(SIM_MODELS)
+	@$(call mend_bench,$(GRADE_DIR)/mend_after,$(GRADE_PATCHES),$(GRADE_PERIOD_NS),pass)
+	@$(call mend_bench,$(GRADE_DIR)/mend_before,$(filter-out eco/mend/rtl.patch,$(GRADE_PATCHES)),$(GRADE_PERIOD_NS),fail)
+	@echo "The mends' runs pass on the grade's RTL and fail without the mends."

@@ -190,7 +190,7 @@ layout-reference-cases:
 	    --reference $$reference; test $$? -eq 1 || exit 1; \
 	done > $(LAYOUT_DIR)/reference_bad.log
 	sed -n 's/^FAIL \(reference\.[^:]*\):.*/\1/p' $(LAYOUT_DIR)/reference_bad.log | diff - tests/cases/reference_bad.expected
-	grep -q '^FAIL outline.utilisation: .*, at most 58% in the reference.s outline$$' $(LAYOUT_DIR)/reference_bad.log
+	grep -q '^FAIL outline.utilisation: .*, at most 60% in the reference.s outline$$' $(LAYOUT_DIR)/reference_bad.log
 	$(LAYOUT_PYTHON) scripts/check_layout.py --config tests/cases/layout_include_bad.mk \
 	  --platform $(LAYOUT_PLATFORM) --floorplan tests/cases/reference.def \
 	  --placed tests/cases/reference.def > $(LAYOUT_DIR)/layout_include_bad.log; test $$? -eq 2
