@@ -47,7 +47,8 @@ signoff: all gds
 
 # Continuous integration: the sign-off command on the RTL and bench, the unit
 # tests of the reset synchroniser and of the ring-head latency, the new runs of
-# releases 1.1 and 1.3 on their patched copies, the spare list's bad cases,
+# releases 1.1, 1.3 and 1.4 on their patched copies (1.4's also without its
+# mends, where they must fail), the spare list's bad cases,
 # then the flow through global placement, its own checks and the equivalence
 # proof
 ci:
@@ -57,6 +58,7 @@ ci:
 	$(MAKE) ring-latency ring-latency-cases
 	$(MAKE) eco-bench
 	$(MAKE) eco2-bench
+	$(MAKE) base-mend-bench
 	$(MAKE) base-spares-cases
 	$(MAKE) place
 	$(MAKE) layout-check
