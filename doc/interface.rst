@@ -603,7 +603,7 @@ only while L is no more than its credit ahead of the current scanout line,
 and while L's distance ahead times the line period is below 126,976 core
 cycles (141 us at 900 MHz, 127 us at 1 GHz). With a line period of 20,000
 cycles (720p60 at 900 MHz) that allows six lines ahead, whatever the
-credit.
+credit, and from a line period of 63,488 cycles one line.
 When the set of enabled planes changes, the total is split again equally among
 them, the remainder going to the lowest-numbered planes; a disabled plane
 holds none.

@@ -230,9 +230,9 @@ Deadline range) comes before every head that is not held, whatever its
 deadline, because it may have waited in the SRAM for longer than the 19-bit
 difference can show. The sequencer gives the rings, for each plane, the
 newest line that it holds, and a head of that plane is held when its line is
-not after that one within half a frame. Every pair of heads is then ordered,
-and the winner's head leaves the head buffer and is on ``ins_*`` in the next
-cycle.
+not after that one within half a frame. Held heads go among themselves by
+ring number. Every pair of heads is then ordered, and the winner's head
+leaves the head buffer and is on ``ins_*`` in the next cycle.
 
 A head whose epoch differs from its plane's current epoch is dropped from the
 head buffer without ``ring_allow``, one per ring and cycle, and a write of an
