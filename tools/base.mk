@@ -31,7 +31,7 @@ FEED_ROWS := 41.22,82.44
 .PHONY: base-src base-synth
 base-src: $(BASE_SRC)/design.json
 
-$(BASE_SRC)/design.json: $(BASE_PATCHES) $(RTL_FILES) tb/dalby_dfs_tb.sv design.json
+$(BASE_SRC)/design.json: $(BASE_PATCHES) $(RTL_FILES) tb/dalby_dfs_tb.sv design.json tools/base.mk
 	rm -rf $(BASE_SRC)
 	mkdir -p $(BASE_SRC)
 	cp -r rtl tb design.json $(BASE_SRC)/

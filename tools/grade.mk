@@ -23,7 +23,7 @@ GRADE_CONFIG := signoff/dalby_dfs_$(GRADE).toml
 # +period_ns on every bench entry
 grade-src: $(GRADE_SRC)/design.json
 
-$(GRADE_SRC)/design.json: $(GRADE_PATCHES) $(RTL_FILES) tb/dalby_dfs_tb.sv design.json
+$(GRADE_SRC)/design.json: $(GRADE_PATCHES) $(RTL_FILES) tb/dalby_dfs_tb.sv design.json tools/grade.mk
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r rtl tb design.json $(GRADE_SRC)/
