@@ -1211,12 +1211,161 @@ found while writing the integration notes, and R88 by the sign-off.
        each rail stack's V6 as an array of cuts 34 nm apart, where the deck
        asks for 45 nm. Found by the sign-off, not by the review.
      - serious
-     - Open. Leaving the stock V6 array rule out (commit 8a6e24e) made
-       pdngen take the kit's fixed VIA67 arrays, whose cuts are also 34 nm
-       apart, under every strap (17,458 markers). The next layout keeps
-       every M7 strap at 0.288 um, the width that gets the bar cut.
-     - The sign-off's drc check of release 1.4 (commit 8a6e24e), which
-       fails; ``signoff/pending``.
+     - Every M7 strap is 0.288 um wide, the width for which pdngen gives the
+       rail stack the kit's single bar V6, and the stock V6 rule is allowed
+       again. Leaving that rule out (commit 8a6e24e) had made pdngen take
+       the kit's fixed VIA67 arrays, whose cuts are also 34 nm apart, under
+       every strap (17,458 markers).
+     - The sign-off's drc check of release 1.4 (run record "Deadline mends,
+       releases 1.4 and 1.5"), with no V6 marker.
+
+Review of the deadline mends, releases 1.4 and 1.5
+--------------------------------------------------
+
+Releases 1.4 and 1.5 carry three mends of the RTL and one of the
+constraints (specification, sections "Release 1.4, the tape-out base" and
+"The 1 GHz grade"). R89 to R92 are the four faults as they were found against the Dalby-DFS
+interface and the specification, each with its mend. R93 and R94 come from a
+reviewer with no part in the mends, who read the RTL patch and the new text
+of the interface (sections Deadlines, Fetch-ahead credit and Registers) and
+of the specification (sections Deadline range, Deadline estimate,
+Descriptor generation and Request rings), worked cases through the mended
+RTL, and built the failing ones in a scratch copy of release 1.4's bench
+and, for R94, in a bench of the deadline and fetch generators alone. The
+mends held in every other case tried: a stall of 360,000 cycles with a jump
+in its middle, so that the planes restart while lines of the old epoch are
+held and the new lines pass 2^17 cycles late (every late line read within
+four lines, MISSED 108 as the bench counts); a stall of 300,000 cycles
+across the end of a frame with every line active, so that the held lines
+run from line 2248 to line 4; the overload of R91, with no gap over 17
+cycles between commands in 1.6 M cycles; and, by reading, the cycles around
+``scan_advance``, ``scan_retreat`` and ``start_shift_valid``, a restart in a
+tick cycle, the port's aged bit through pops and pushes in every slot,
+``held_line`` across restarts, the 16-cycle visit, the horizon of 19 lines
+at 4K60, 17 in the grade and six at 720p60, the PRE rule with lines of both
+classes (an urgent line's PRE can still close a row that a line in credit
+opened, once, by the order of classes), and the SRAM derate, which the
+layout and view constraints take from the functional ones. The findings
+were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R89
+     - Reset values, four 4K60 planes running. The display shortens its
+       lines to 3,000 pixels in mid-line and PIXEL follows with the matching
+       period about 90 ns later. Every line begun after that carried a
+       deadline 3,600 to 10,800 cycles after the display's, for as long as
+       the planes ran, because each plane kept its next deadline as a
+       running sum in which the lines already counted ahead kept the old
+       period. With a jump as well, two planes' copies of one line differed
+       by 2,518 cycles.
+     - serious
+     - A line's deadline is formed when the line begins, as the scanout
+       line's start plus its distance ahead times the current line period,
+       less GUARD. A line at or behind the scanout line takes the distance
+       0. The running sum and its correction are gone.
+     - ``line_period_change``, which fails on releases 1.3 and 1.2.
+   * - R90
+     - TIMING0 with tRCD 37 and tRAS 2, and two planes of STRIDE 0 and
+       WIDTH 1 on two rows of one bank. After each ACT the other row's PRE
+       became ready at tRAS, before the RD at tRCD, so the two rows closed
+       each other and no RD went in 30 line periods.
+     - serious
+     - An open bank takes no PRE until tRCD has passed as well as tRAS.
+     - ``short_tras``, which fails on releases 1.3 and 1.2.
+   * - R91
+     - Every deadline comparison is a 19-bit difference, whose sign is
+       wrong from 2^18 cycles. Ahead: at 720p60 (a line period of 20,000
+       cycles) with CREDIT 14 or 15, lines 280,000 cycles ahead read as
+       past, MISSED counted 2 lines (5 in the grade) and 20 to 38% of the
+       far RDs were urgent. Behind: after a stall of 290,000 to 320,000
+       cycles the old lines read as far ahead and out of credit, and the
+       block sent nothing for up to 233,000 cycles. An overload of four
+       planes on four rows of one bank, a burst a line of 60 cycles, did
+       the same for 60,000 cycles.
+     - serious
+     - A line begins only while its distance ahead times the line period is
+       below 126,976 cycles. A line found 2^17 cycles past its deadline is
+       held: it is urgent, comes first in the line order, and its ring heads
+       go first in the rings' pick. The command port marks a command aged at
+       2^17 cycles past, and MISSED counts an aged last RD.
+     - ``far_ahead`` and ``long_stall``, which fail on releases 1.3 and
+       1.2. Both pass without the held heads' priority in the rings' pick,
+       so that part is not covered.
+   * - R92
+     - The SRAM macros' setup and hold values took no derate. The
+       functional, shift and 1 GHz constraints gave ``-cell_delay`` alone on
+       the two SRAM lib cells, so the checks at SS and FF were the typical
+       view's, against the 10% that the constraints' comment and the
+       specification state.
+     - moderate
+     - ``set_timing_derate -early 1.10`` and ``-late 1.10`` with
+       ``-cell_check`` on the SRAM lib cells of the three constraint files.
+       The early factor raises a hold value, because the timer scales a
+       hold check by it.
+     - ``scripts/sram_checks.py`` (``make base-sram-checks`` and
+       ``make grade-sram-checks``), whose cases fail release 1.3's
+       constraints (``make sram-checks-cases``).
+   * - R93
+     - A plane's count of lines ahead stops at its floor of -4,096 while
+       scanout goes on, and only a restart puts it right. Once the block has
+       caught up by that count, the plane's lines lie far from the scanout
+       line for good, every line is read at the wrong time, and MISSED and
+       UNDERRUN stay silent, because the deadline fields carry the same
+       wrong count. At 4K60 with the reset values, one plane of WIDTH 240
+       and a stall of 4,400 lines (29.3 M cycles, 33 ms): the count reaches
+       the floor after about 4,110 lines, and after catching up the plane
+       reads 271 lines behind the scanout line while its count says 9
+       ahead. None of the next 48 lines is read within 12 line periods
+       before the display reaches it, and MISSED does not move. With lines
+       of 145 cycles, WIDTH 4 and a stall of 5,000 lines the plane reads 856
+       lines behind, with 288 of 288 lines late. The overload of R91 gets
+       there without a stall: after 1.6 M cycles every plane's count is at
+       the floor, and with planes 1 to 3 then disabled plane 0 reads 537
+       lines behind the scanout line, with 398 of 398 lines late and MISSED
+       unchanged. The count and its floor are release 1.3's, but the
+       generator now forms every deadline from the count.
+     - serious
+     - Open. A plane whose count reaches the floor, or falls more than half
+       a frame behind, should restart as after a jump, and the interface
+       should say that the lines skipped are neither read nor counted.
+     - No run. The review's scratch runs of the three cases fail on
+       release 1.4.
+   * - R94
+     - The deadline generator takes a new line period from PIXEL when it
+       accepts the snapshot, and its position nine cycles later. A tick in
+       between adds the new period to ``scan_start``, although
+       ``next_line_time`` was formed with the old one, so a longer period
+       puts ``scan_start`` after ``now``, and a line begun in those cycles
+       lies further ahead than the horizon allows. PIXEL ratio 8, lines of
+       20,000 cycles, one plane with credit 2: the display's line 2 lasts
+       60,000 cycles, and PIXEL's period of 60,000 lands 24 cycles before
+       the extrapolated end of line 2 at 20,000 cycles, so that its
+       snapshot is accepted 4 cycles before that end. ``scan_start``
+       becomes 39,997 cycles later than ``now`` and line 5 begins 159,933
+       cycles before its deadline, which is right for the display. A
+       snapshot accepted up to seven cycles before the tick does it.
+       Section Deadline range bounds a line's deadline at 126,976 cycles
+       ahead, which is then exceeded by the increase of the period, up to
+       about 190,000 cycles in all. Against a line more than 72,000 cycles
+       past and not yet held (a stall), such a line compares with the wrong
+       sign in the line order and the rings' pick. No failure at the ports
+       was found, since the far line is neither urgent nor counted and the
+       late line is urgent either way.
+     - minor
+     - Open. PIXEL and FRAME should take effect at the apply rather than at
+       the accept, so that a tick uses the period that ``next_line_time``
+       was formed with, and the derivation in section Deadline range should
+       then hold as written.
+     - No run. The review's bench of the deadline and fetch generators
+       shows it.
 
 Findings of the protocol models
 -------------------------------

@@ -1476,8 +1476,48 @@ no new survivor needs a test. Every entry and its gate-level run passed on
 release 1.3's netlists, with the throughput figures of release 1.1 (4.021
 cycles per read, one command per cycle, no missed deadline).
 
+Releases 1.4 and 1.5
+--------------------
+
+Release 1.4's bench is release 1.3's with ``eco/mend/bench.patch``, and
+release 1.5's is the grade's with ``eco/mend/bench_1ghz.patch``. Both make
+the display timing a run's own (4K60 unless the run sets another), let the
+scoreboard tell a deadline field more than 2^18 cycles away from its wrap,
+and let lines pass their deadline unread and be judged when they are read.
+Four runs join existing entries, so each bench keeps twelve:
+
+======================= ================================= ======================================
+run (entry)             case                              judged
+======================= ================================= ======================================
+``line_period_change``  4K60, four planes; the display    every plane's deadline fields from the
+(``jump``)              shortens its lines to 3,000       next snapshot on, within the bench's
+                        pixels, PIXEL follows 90 ns       tolerance; again with a jump to line
+                        later                             600 and lines of 2,200 pixels
+``short_tras``          tRCD 37, tRAS 2; two planes of    no PRE closes a row that our ACT opened
+(``conflict``)          WIDTH 1 on two rows of one bank   before a RD of it; every line read
+``far_ahead``           720p60, one plane, CREDIT 15,     no RD of a line five or more ahead is
+(``registers``)         WIDTH 8 to 80                     urgent; MISSED and UNDERRUN stay 0; no
+                                                          line begins more than 126,976 cycles
+                                                          before its deadline
+``long_stall``          four 4K planes, window quota 1    commands at most 1,000 cycles apart
+(``backpressure``)      to 5, one stall of 300,000        after the stall; every late line read;
+                        cycles                            MISSED and UNDERRUN as the bench counts
+======================= ================================= ======================================
+
+Each of the four fails on its release's RTL without ``eco/mend/rtl.patch``
+(``make base-mend-bench``, ``make grade-mend-bench``, and the sign-off's
+faults), and ``short_tras`` also fails with the PRE rule alone taken out.
+The SRAM check derate is judged by ``scripts/sram_checks.py`` on the routed
+netlists, not by the bench.
+
 What is not checked
 -------------------
+
+* Releases 1.4 and 1.5: the deadline field of a line begun at or behind the
+  scanout line, which carries that line's start rather than its own
+  deadline; a stall or overload that takes a plane more than 4,096 lines
+  behind (design review, R93); and a PIXEL intake within nine cycles of a
+  line tick (R94).
 
 * A pixel reset long enough for stale deadlines to wrap (39 line times) is
   longer than a run may take, so only the short and the 300-cycle resets are
