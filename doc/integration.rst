@@ -424,8 +424,8 @@ same pin, strap and latency tables as release 1.0's, except that the
 smallest clock tree delay of the typical model is 127 ps instead of 126 ps,
 and the same IR drop.
 
-The 1 GHz grade (release 1.2)
------------------------------
+The 1 GHz grade (releases 1.2 and 1.5)
+--------------------------------------
 
 Release 1.2 runs release 1.1's function with ``core_clk`` at 1 GHz. It takes
 release 1.1's slot unchanged: the outline, every pin with its layer and
@@ -475,6 +475,19 @@ at most 8.5 mV (1.21%) on VDD and 9.9 mV (1.41%) on VSS. The 3% limit then
 leaves the top level 12.5 mV on VDD and 11.1 mV on VSS for its grid up to
 and along the straps, where release 1.1 left 13.4 and 12.8 mV.
 
+Release 1.5 is the grade with release 1.4's deadline mends and its SRAM
+check derate, laid out afresh in the same slot (Dalby-DFS specification,
+section The 1 GHz grade). ID reads 0x0DF5_0006, and a driver sees the same
+three changes in behaviour as in release 1.4 (section Release 1.4 below),
+with a fetch horizon of 127 us. Pins, port budgets, reset values and the
+grid are release 1.2's. Its views, collected by ``make grade-handoff`` in
+``build/handoff/dalby_dfs-1.5``, give their own latency table (``make
+grade-tables`` once ``make grade-checks`` has built them); the table above
+is release 1.2's. Its sign-off gave setup
++70.1 ps, hold +14.2 ps, 59.4 mW at TT and 1.15% and 1.27% of drop fed over
+every strap pin. It passes every check but the mutants (see the README), so
+release 1.2 stays the grade's hand-off until release 1.5 is signed off.
+
 Release 1.3
 -----------
 
@@ -516,31 +529,36 @@ top level's share left (mV)     13.4, 12.8     13.4, 12.8
 Release 1.4, the tape-out base
 ------------------------------
 
-Release 1.4 is release 1.3's function (ID 0x0DF5_0004) in release 1.3's
-slot, laid out afresh with a supply grid signed off from its real feed
-points, decoupling cells and spare cells (the Dalby-DFS specification,
-sections Power grid and IR drop, Decoupling cells and Spare cells). It is
-not signed off yet (its sign-off's DRC failed in the grid, see the README),
-so release 1.3 stays the 900 MHz hand-off, and this section tells a top
-level what changes when release 1.4 takes its place. The outline, every
-signal pin with its layer, place and
-order, and the SRAM places and orientations are release 1.3's (the
-sign-off's frozen check and the project's layout check hold them). The
-register map, port budgets and clocks are release 1.3's.
+Release 1.4 is the 900 MHz block for masks. It is release 1.3's function with
+the deadline mends (ID 0x0DF5_0005; the Dalby-DFS specification, section
+Release 1.4) in release 1.3's slot, laid out afresh with a supply grid signed
+off from its real feed points, decoupling cells and spare cells (sections
+Power grid and IR drop, Decoupling cells and Spare cells). The outline,
+every signal pin with its layer, place and order, and the SRAM places and
+orientations are release 1.3's (the sign-off's frozen check and the
+project's layout check hold them). The register map, port budgets and clocks
+are release 1.3's. A driver sees three changes in behaviour: a PIXEL value
+written while the planes run applies to every line begun after the next
+snapshot, a plane fetches no line more than 126,976 cycles (141 us) before
+its deadline, and a line left far behind by a stall of ``mc_cmd_ready`` is
+still read and counted (Dalby-DFS interface, sections Deadlines and
+Fetch-ahead credit). Its sign-off passes every check but the mutants, which
+stand in the pending list (see the README), so release 1.3 stays the
+900 MHz hand-off until release 1.4 is signed off.
 
 Feed points. The block's grid is signed off with its supply entering at the
 feed points alone, so the top level must feed every one of them:
 
-* each M7 strap end at the north and south outline (120 per net),
+* each M7 strap end at the north and south outline (130 per net),
 * each M6 strap end at the west and east outline (15 on VDD, 14 on VSS),
 * each M7 strap at y = 41.22 um and y = 82.44 um, where the vias of the
-  chip's redistribution mesh must land (120 per net).
+  chip's redistribution mesh must land (130 per net).
 
 The hand-off table ``dalby_dfs_feed_points.tsv`` gives every point (net,
 layer, kind, x, y in um). At the sign-off's load the block draws about
-79 mA per rail. With every point held at the supply, the rows take 53 mA
-(0.44 mA a point on average, at most 1.37 mA at (61.3, 41.2) um over a ring
-SRAM), the M7 ends 26 mA (0.21 mA a point) and the M6 ends 0.2 mA in all;
+80 mA per rail. With every point held at the supply, the rows take 54 mA
+(0.41 mA a point on average, at most 1.38 mA at (96.2, 41.2) um over a ring
+SRAM), the M7 ends 26 mA (0.20 mA a point) and the M6 ends 0.3 mA in all;
 the hand-off folder's ``dalby_dfs_feed_currents.tsv`` gives each point's
 current. The static IR limit of 3% is split: the
 block takes at most 2% (14 mV) from these points to its cells, and the top
@@ -548,15 +566,15 @@ level must keep its own drop from the chip's supply to every point within 1%
 (7 mV) on each rail. The specification's budget for that is about
 0.05 ohm per rail for the paths that all points share (bumps and mesh) and
 2.5 ohm for each point's own path (section IR drop). Release 1.4's own drop
-is 1.42% (9.9 mV) on VDD and 1.31% (9.2 mV) on VSS. Fed at the outline ends
-alone, it would be 4.10% and 3.96%, over the whole limit, so the top level
-needs the mesh's rows.
+is 1.50% (10.5 mV) on VDD and 1.40% (9.8 mV) on VSS, worst at the upper
+64 x 28 SRAM. Fed at the outline ends alone, it would be 4.28% and 4.16%,
+over the whole limit, so the top level needs the mesh's rows.
 
 What the top level changes from release 1.3:
 
 * Supply pins. The M7 straps now run from the south outline to the north,
   and the supply pins are their ends at the north and south outline (a
-  32 nm stub of the strap's width at each end, 60 straps of each net) and
+  32 nm stub of the strap's width at each end, 65 straps of each net) and
   the ends of the M6 straps at the west and east outline (32 x 32 nm). In
   release 1.3 the pins were the M7 straps over nearly the whole height. The
   abstract blocks M7 over the whole block, so the vias of the
@@ -582,11 +600,11 @@ net, layer count width (um) pitch (um) x (um)             band
 ========== ===== ========== ========== ================== ================================
 VDD, M7    38    0.288      2.688      2.128 to 101.584   ring SRAMs and the band between
 VDD, M7    4     0.288      4.864      106.640 to 121.232 logic between the SRAM columns
-VDD, M7    7     0.544      2.048      126.736 to 139.024 64 x 28 SRAMs
+VDD, M7    12    0.288      1.152      126.928 to 139.600 64 x 28 SRAMs
 VDD, M7    11    0.288      4.992      143.824 to 193.744 logic east of the small SRAMs
 VSS, M7    38    0.288      2.688      3.472 to 102.928   ring SRAMs and the band between
 VSS, M7    4     0.288      4.864      109.072 to 123.664 logic between the SRAM columns
-VSS, M7    7     0.544      2.048      127.760 to 140.048 64 x 28 SRAMs
+VSS, M7    12    0.288      1.152      127.504 to 140.176 64 x 28 SRAMs
 VSS, M7    11    0.288      4.992      146.320 to 196.240 logic east of the small SRAMs
 VDD, M6    11    0.032      10.8       whole width        every 40 rows, from y = 3.915 um
 VSS, M6    11    0.032      10.8       whole width        every 40 rows, from y = 9.315 um
@@ -594,8 +612,8 @@ VSS, M6    11    0.032      10.8       whole width        every 40 rows, from y 
 
 .. include:: integration_latency_base.rst
 
-The sign-off figures of release 1.4 (run record "Tape-out base, release
-1.4") against release 1.3's:
+The sign-off figures of release 1.4 (run record "Deadline mends, releases
+1.4 and 1.5") against release 1.3's:
 
 .. list-table::
    :header-rows: 1
@@ -606,13 +624,13 @@ The sign-off figures of release 1.4 (run record "Tape-out base, release
      - release 1.4
    * - setup, hold (ps)
      - +56.2, +11.1
-     - +97.9, +10.3
+     - +54.0, +14.5
    * - power at TT, workload (mW)
      - 55.8
-     - 55.6
+     - 56.1
    * - IR drop from the feed points, VDD and VSS
      - 5.21%, 6.93%
-     - 1.42%, 1.31%
+     - 1.50%, 1.40%
    * - top level's share of the 3% (mV)
      - none left
      - 7.0 on each rail

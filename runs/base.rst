@@ -9,6 +9,10 @@ whose cones release 1.3's ECO took), and the flow is release 1.0's with the
 settings of ``flow/config_base.mk``. Releases 1.0 to 1.3 and the 1 GHz grade
 keep their RTL, scripts and final layouts.
 
+The layout that goes to masks differs from the one described here: every M7
+strap is 0.288 um wide, and the function has the deadline mends (run record
+"Deadline mends, releases 1.4 and 1.5").
+
 The figures below come from the runs named with them. Release 1.4's come
 from commit 8a6e24e, the trials of its grid from 9e5726f, and the first
 layouts' from 11d1603. IR figures are from the sign-off's ``ir`` check
