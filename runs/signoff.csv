@@ -22,37 +22,37 @@ dalby_dfs_1ghz,bench_cycles_per_read,4.021
 dalby_dfs_1ghz,bench_deadline_margin,1940
 dalby_dfs_1ghz,bench_missed_deadlines,0
 dalby_dfs_1ghz,bench_tail_read_spacing,4
-dalby_dfs_1ghz,cell_area_um2,8520.71
+dalby_dfs_1ghz,cell_area_um2,9003.53
 dalby_dfs_1ghz,core_area_um2,23816.4
 dalby_dfs_1ghz,die_area_um2,24506.9
-dalby_dfs_1ghz,excepted_endpoints,19342
+dalby_dfs_1ghz,excepted_endpoints,19306
 dalby_dfs_1ghz,exceptions,32
-dalby_dfs_1ghz,hold_slack_ns,0.014528
+dalby_dfs_1ghz,hold_slack_ns,0.014219
 dalby_dfs_1ghz,max_delays_ns,12.683
 dalby_dfs_1ghz,period_ns,1
-dalby_dfs_1ghz,power_mw,59.4662
-dalby_dfs_1ghz,setup_slack_ns,0.072826
-dalby_dfs_1ghz,synth_cells,51732
-dalby_dfs_1ghz,timed_endpoints,39288
-dalby_dfs_1ghz,wire_length_um,393152
+dalby_dfs_1ghz,power_mw,59.3845
+dalby_dfs_1ghz,setup_slack_ns,0.070138
+dalby_dfs_1ghz,synth_cells,55029
+dalby_dfs_1ghz,timed_endpoints,39216
+dalby_dfs_1ghz,wire_length_um,414105
 dalby_dfs_base,bench_commands_per_cycle,1
 dalby_dfs_base,bench_cycles_per_read,4.021
 dalby_dfs_base,bench_deadline_margin,1449
 dalby_dfs_base,bench_missed_deadlines,0
 dalby_dfs_base,bench_tail_read_spacing,4
-dalby_dfs_base,cell_area_um2,8498.7
+dalby_dfs_base,cell_area_um2,8953.07
 dalby_dfs_base,core_area_um2,23816.4
 dalby_dfs_base,die_area_um2,24506.9
-dalby_dfs_base,excepted_endpoints,19278
+dalby_dfs_base,excepted_endpoints,19240
 dalby_dfs_base,exceptions,32
-dalby_dfs_base,hold_slack_ns,0.010287
+dalby_dfs_base,hold_slack_ns,0.014503
 dalby_dfs_base,max_delays_ns,12.794
 dalby_dfs_base,period_ns,1.111
-dalby_dfs_base,power_mw,55.5568
-dalby_dfs_base,setup_slack_ns,0.09788
-dalby_dfs_base,synth_cells,51238
-dalby_dfs_base,timed_endpoints,39157
-dalby_dfs_base,wire_length_um,390054
+dalby_dfs_base,power_mw,56.0794
+dalby_dfs_base,setup_slack_ns,0.054017
+dalby_dfs_base,synth_cells,55191
+dalby_dfs_base,timed_endpoints,39084
+dalby_dfs_base,wire_length_um,428405
 dalby_dfs_eco1,bench_commands_per_cycle,1
 dalby_dfs_eco1,bench_cycles_per_read,4.021
 dalby_dfs_eco1,bench_deadline_margin,1449
