@@ -394,3 +394,23 @@ out.
      - 17,458 (sampled windows)
      - 8,385.8 (8,498.7 with the spare cells)
      - base.rst
+   * - release 1.4 with the deadline mends, every M7 strap 0.288 um
+     - sign-off in a clean clone (commit 3cb4101): mutants (83.3%) and four
+       faults failed, every other check passed, goals met
+     - +54.0
+     - 0
+     - +14.5
+     - 288 tracks
+     - 0 (sampled windows)
+     - 8,953.1 with the spare cells
+     - mend.rst
+   * - release 1.5, the 1 GHz grade with the deadline mends
+     - sign-off in a clean clone (commit 3cb4101): mutants (83.3%) and four
+       faults failed, every other check passed, goals met
+     - +70.1
+     - 0
+     - +14.2
+     - 1 track
+     - 0 (sampled windows)
+     - 9,003.5
+     - mend.rst
