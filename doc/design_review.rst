@@ -1245,8 +1245,10 @@ tick cycle, the port's aged bit through pops and pushes in every slot,
 at 4K60, 17 in the grade and six at 720p60, the PRE rule with lines of both
 classes (an urgent line's PRE can still close a row that a line in credit
 opened, once, by the order of classes), and the SRAM derate, which the
-layout and view constraints take from the functional ones. The findings
-were these.
+layout and view constraints take from the functional ones. R95 and R96,
+the second case of R93 and R94's case at the ports come from a further review of the same releases
+against the interface, with the cases built in a copy of their bench. The
+findings were these.
 
 .. list-table::
    :header-rows: 1
@@ -1331,13 +1333,19 @@ were these.
        the floor, and with planes 1 to 3 then disabled plane 0 reads 537
        lines behind the scanout line, with 398 of 398 lines late and MISSED
        unchanged. The count and its floor are release 1.3's, but the
-       generator now forms every deadline from the count.
+       generator now forms every deadline from the count. Second case: a
+       display of 100 x 600 pixels at 594 MHz, one plane of WIDTH 4 and
+       STRIDE 4, and a stall of 4,600 to 5,400 line periods after 20 lines.
+       From 1,500 line periods after the release every RD was of a line 18 to
+       298 lines behind the display's line, or 35 to 244 ahead, by the
+       stall's length, on both releases, and MISSED did not move.
      - serious
-     - Open. A plane whose count reaches the floor, or falls more than half
-       a frame behind, should restart as after a jump, and the interface
-       should say that the lines skipped are neither read nor counted.
-     - No run. The review's scratch runs of the three cases fail on
-       release 1.4.
+     - A plane more than half a frame behind the scanout line goes on at the
+       line after it, with its epoch unchanged, once it has written its
+       current line. Its lines already begun are read and counted, and the
+       interface says that the lines skipped are neither read nor counted.
+       The count's floor is then never used.
+     - ``far_behind``, which fails without the mend on both releases.
    * - R94
      - The deadline generator takes a new line period from PIXEL when it
        accepts the snapshot, and its position nine cycles later. A tick in
@@ -1356,16 +1364,58 @@ were these.
        ahead, which is then exceeded by the increase of the period, up to
        about 190,000 cycles in all. Against a line more than 72,000 cycles
        past and not yet held (a stall), such a line compares with the wrong
-       sign in the line order and the rings' pick. No failure at the ports
-       was found, since the far line is neither urgent nor counted and the
-       late line is urgent either way.
+       sign in the line order and the rings' pick. Its failure at the ports
+       is the early fetch itself: a pixel clock of one eighth
+       of the core clock, lines of 2,500 pixels (20,000 cycles), one plane
+       with CREDIT 2, the display's line N lasting 60,000 cycles and PIXEL's
+       new period taken 15 to 30 cycles before the extrapolated end of line
+       N. Line N + 3 sent its first command 159,976 to 159,992 cycles before
+       the display showed it, on both releases, in about half of the tries.
      - minor
-     - Open. PIXEL and FRAME should take effect at the apply rather than at
-       the accept, so that a tick uses the period that ``next_line_time``
-       was formed with, and the derivation in section Deadline range should
-       then hold as written.
-     - No run. The review's bench of the deadline and fetch generators
-       shows it.
+     - PIXEL and FRAME are taken at the accept and come into use at the
+       apply, with the snapshot's line and start, so a tick in between adds
+       the period that ``next_line_time`` was formed with.
+     - ``period_tick``, which fails without the mend on both releases.
+   * - R95
+     - The reset margin's count when a row change finds the line's RDs in
+       the port leaves out what an all-bank refresh among them costs. One
+       plane with CREDIT 1, each line one descriptor of 32 bursts in one
+       bank. The controller takes the line's PRE and ACT but holds its RDs
+       until the line crosses the urgency limit, another requester opens
+       another row of the bank in that cycle, an all-bank refresh follows
+       the line's 2nd to 20th RD, and events come 1 to 4 cycles after their
+       changes. In 100 runs the last RD went up to 47 cycles after the
+       line's deadline less GUARD at 900 MHz, 64 of them beyond the 22 that
+       the specification gave, and up to 64 in the grade, at the display's
+       deadline within half a cycle, where the grade's count gave 31. The
+       fix-up after the refresh is reported as an event, so every RD picked
+       before that report reached the picks may be out of date, and each
+       report of the state such a RD leaves restarts tRCD. The RDs after the
+       refresh came 35 cycles later than one every four cycles (52 in the
+       grade), where the specification counted 7.
+     - moderate
+     - The specification (sections Throughput and The 1 GHz grade) and the
+       interface (SCHED) give 35 and 52 cycles for the refresh in that case:
+       a tail of 32 ends up to 50 cycles after its deadline less GUARD at
+       900 MHz and 76 in the grade, 12 after the display's deadline, and
+       the grade needs a margin of 435 to keep it before the display.
+     - No run of the project's bench builds the case.
+   * - R96
+     - The display moves to a mode with more lines before FRAME is written.
+       A display of 900 x 402 lines at 594 MHz, one plane with CREDIT 8,
+       running for 4 lines. The display jumps in mid-line to line 661 of a
+       mode of 1,200 lines, and the driver then writes PIXEL and FRAME for
+       it, the second write completing about 380 ns after the jump. The
+       jump's snapshot restarted the plane at line 0, not 662, because its
+       restart line wraps at the old total of 402. After the writes every
+       snapshot agreed with the extrapolated line, so nothing restarted the
+       plane again, and it read line k while the display showed line
+       661 + k. The deadline follows the plane's count and the address its
+       line number, so the deadlines looked met and MISSED did not move.
+     - serious
+     - A snapshot that brings a new total line count restarts every enabled
+       plane, at the snapshot's line plus one under the new total.
+     - ``mode_jump``, which fails without the mend on both releases.
 
 Findings of the protocol models
 -------------------------------

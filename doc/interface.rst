@@ -489,10 +489,16 @@ of a rank at once, the two ranks at least 3,000 cycles apart, and changes a
 bank for another requester at most once in 2,000 cycles and not while one of
 the block's commands to it is queued in the controller. Per-bank refresh is
 not covered. The first row change costs as much as a further one (below) when
-the line's RDs are already in the port, and the reset margin then leaves
-R - 54 cycles for a line with R reads left on that bank. Its last RD can then
-go up to 54 - R cycles after its deadline less GUARD, which MISSED and UNDERRUN
-count. A controller that may change that bank more often for another requester
+the line's RDs are already in the port, and an all-bank refresh among those
+RDs then makes several of them wait tRCD again. The reset margin then leaves
+R - 82 cycles for a line with R reads left on that bank, so the last RD of a
+tail of 32 can go up to 50 cycles after its deadline less GUARD, which MISSED
+and UNDERRUN count. In the 1 GHz grade the reset margin leaves R - 108
+cycles, and such a tail can end 12 cycles after the display's deadline with
+the reset GUARD. A margin of at least 435 cycles keeps it before the display
+in the grade, and 451 when a RD of another line can slip in as well. At 900
+MHz the reset margin keeps it there unless such a RD slips in, which needs
+386 (the Dalby-DFS specification, sections Throughput and The 1 GHz grade). A controller that may change that bank more often for another requester
 needs about 145 cycles more margin for each further change, and planes placed
 so that several lines end on one bank need about 75 cycles more for each
 further row (the Dalby-DFS specification, section Throughput). With the 1 GHz
@@ -566,7 +572,10 @@ the scanout line takes the scanout line's start, less GUARD.
 A line whose deadline is 131,072 (2^17) or more core cycles past, which only
 a long stall of ``mc_cmd_ready`` brings, stays urgent, is read, and is
 counted by MISSED when its last RD is transferred, however long the stall.
-Its commands still carry its deadline modulo 2^19. Releases 1.0 to 1.3 keep
+Its commands still carry its deadline modulo 2^19. A plane that such a stall
+leaves more than half a frame behind the display goes on at the line after
+the display's line, keeping its lines already begun. The lines between are
+neither read nor counted by MISSED, as at a restart. Releases 1.0 to 1.3 keep
 each plane's next deadline as a running sum, so a change of the line period
 while planes run leaves the lines already counted ahead with the old period,
 and in them a deadline 2^18 or more cycles away, ahead or behind, compares
@@ -582,11 +591,18 @@ all of them to the core side by a four-phase handshake, one snapshot at a
 time. The core side extrapolates the scanout line between snapshots.
 
 A snapshot is a restart for every enabled plane when it is the first after a
-pixel reset, a core reset or the plane's enabling, or when its line differs by
-more than one from the line that the block extrapolates. At a restart the
-plane's epoch bit toggles, its descriptors of the old epoch are dropped
-without a command, and its generator starts again at the snapshot's line plus
-one. Bursts of lines up to the snapshot's line are then not fetched.
+pixel reset, a core reset or the plane's enabling, when its line differs by
+more than one from the line that the block extrapolates, or when it brings a
+new total line count from FRAME. At a restart the plane's epoch bit
+toggles, its descriptors of the old epoch are dropped without a command, and
+its generator starts again at the snapshot's line plus one. Bursts of lines up
+to the snapshot's line are then not fetched.
+
+PIXEL and FRAME come into use with the position of the snapshot that brings
+them. A display that moves to a mode with more lines before FRAME follows is
+therefore fetched from the first snapshot after the FRAME write, at the
+snapshot's line plus one. Releases 1.0 to 1.3 take PIXEL and FRAME a few
+cycles before the snapshot's position and do not restart on a new total.
 
 Releases 1.0 and 1.1 break this rule when a plane restarts in the cycle in
 which the block starts forming its line offset (the Dalby-DFS design review,
@@ -603,7 +619,10 @@ only while L is no more than its credit ahead of the current scanout line,
 and while L's distance ahead times the line period is below 126,976 core
 cycles (141 us at 900 MHz, 127 us at 1 GHz). With a line period of 20,000
 cycles (720p60 at 900 MHz) that allows six lines ahead, whatever the
-credit, and from a line period of 63,488 cycles one line.
+credit, and from a line period of 63,488 cycles one line. The distance and
+the period are the block's own, so when the display lengthens its lines
+before PIXEL follows, a line begun in between can go out further ahead of
+the display than that.
 When the set of enabled planes changes, the total is split again equally among
 them, the remainder going to the lowest-numbered planes; a disabled plane
 holds none.

@@ -338,14 +338,25 @@ already in the port. Suppose the controller takes the line's PRE and ACT but
 holds its RDs until the line crosses the urgency limit, and in that cycle
 another requester opens another row of the bank. The RDs already picked
 arrive out of date and are fixed up, and our PRE, picked once we have seen
-the change, closes the fixed-up row again, which is the race above. With 139
-in place of 75 and the refresh race's 7 cycles, the total of the first table
-becomes
-21 + 139 + 4(R - 1) + 275 + 7 = 438 + 4R, and the reset margin leaves
-5R + 384 - (438 + 4R) = R - 54 cycles. The last RD then goes up to 54 - R
-cycles after the line's deadline less GUARD, 22 for a tail of 32 and 38 with
-a RD of another line slipped in as well. MISSED and UNDERRUN count such a
-line, and GUARD covers the tail of 32.
+the change, closes the fixed-up row again, which is the race above.
+
+An all-bank refresh among such a line's RDs then costs more than the refresh
+race's 7 cycles. The fix-up after the refresh is reported as an event, so
+every RD of the line that was picked before that report reached the picks may
+be out of date, and the controller reports the state that each one leaves.
+Each such report is an open event, which restarts tRCD, so several RDs in
+turn wait tRCD again. In the case of the Dalby-DFS design review, R95 (one
+plane with CREDIT 1, a line of 32 bursts in one bank, the refresh after its
+2nd to 20th RD, events 1 to 4 cycles late), the RDs after the refresh came
+up to 35 cycles later than one every four cycles would place them. With 139
+in place of 75 and 35 for the refresh, the total of the first table becomes
+21 + 139 + 4(R - 1) + 275 + 35 = 466 + 4R, and the reset margin leaves
+5R + 384 - (466 + 4R) = R - 82 cycles. For a tail of 32 the last RD goes up
+to 50 cycles after the line's deadline less GUARD (47 in the review's 100
+runs), which GUARD's 64 covers. With a RD of another line slipped in as well
+it goes up to 66, 2 cycles after the display's deadline, and a margin of at
+least 386 keeps the line before the display. MISSED and UNDERRUN count such
+a line.
 
 Each further row of the same bank among the last reads can cost a row change
 again (75 cycles), for example when two planes' lines end on one bank (57
@@ -377,6 +388,21 @@ both ends are bounded:
 * Each slot of the command port marks its command aged once its deadline is
   2^17 cycles past, and a command of a held line is aged when pushed. The last
   RD of an aged command counts as late, however long the port stalls.
+* A plane's next line and its count of lines ahead of ``scan_line`` change
+  together, and both wrap at the same total line count, so the line is always
+  ``scan_line`` plus the count, modulo the total. The count is 13 bits wide
+  and stops at -4,096. A plane more than half a frame behind ``scan_line``
+  (more than ``total_lines`` / 2 lines), which only a long stall brings, goes
+  on at the line after ``scan_line`` once it has written its current line, as
+  at a restart but with the same epoch. Its lines already begun stay, are
+  read and are counted, and the lines it skips are never begun, so a count
+  stopped at its floor is never used. A snapshot that brings a new total line
+  count restarts every enabled plane, because a line counted modulo the old
+  total is not the display's line under the new one.
+* PIXEL and FRAME come into use with the position of the snapshot that brings
+  them, so ``scan_start`` is never after ``now`` and a line's distance times
+  the current period is its deadline's distance from the scanout line's
+  start.
 
 At 4K60 with the reset values the horizon is 19 lines, so the credit of 8
 binds. At 720p60 (a line period of 20,000 cycles) it allows six lines ahead.
@@ -785,6 +811,17 @@ requester, or a first one that finds the line's RDs in the port, costs about
 157 cycles at 1 GHz (139 at 900 MHz) and a further row of the same bank about
 84 (75).
 
+When the first change finds the line's RDs in the port and an all-bank
+refresh follows among them, the RDs after the refresh came up to 52 cycles
+later than one every four cycles in the review's case (R95), where 900 MHz
+has 35. The total is then 21 + 157 + 4(R - 1) + 305 + 52 = 531 + 4R against
+5R + 423, so the reset margin leaves R - 108 cycles. A tail of 32 ends up to
+76 cycles after its deadline less GUARD (64 in the review's 100 runs), which
+is 12 cycles after the display's deadline with the reset GUARD of 64. The
+grade's reset margin with GUARD therefore does not keep such a line before
+the display. A margin of at least 435 does, and 451 with a RD of another line
+slipped in as well.
+
 Two changes of the grade are not about the clock. A plane that restarts in the
 cycle in which the idle offset multiplier picks it loaded its old next line,
 because only a plane already in the multiplier dropped its result on a
@@ -855,21 +892,23 @@ which stays listed as open for them.
 Release 1.4, the tape-out base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 is release 1.3's function in release 1.3's slot, laid out afresh
-so that its base layers can go to masks. Release 1.3's RTL is synthesized at
-1.111 ns as for the ECO, and the netlist is placed and routed with release
-1.0's flow, keeping release 1.3's outline, signal pins, pin order and SRAM
-places and orientations. Three things change in the base layers: the supply
+Release 1.4 is release 1.3's function with four mends (below), in release
+1.3's slot, laid out afresh so that its base layers can go to masks. Its RTL
+is synthesized at 1.111 ns and placed and routed with release 1.0's flow,
+keeping release 1.3's outline, signal pins, pin order and SRAM places and
+orientations. Three things change in the base layers: the supply
 grid is built and signed off for the points where the chip can feed it
 (section Power grid and IR drop), the rows carry decoupling cells, and spare
 cells are spread over the core for metal-only fixes (sections Decoupling
 cells and Spare cells). The scan chains and clock tree are built afresh, so
 their lengths and latencies are release 1.4's own.
 
-Release 1.4's function is release 1.3's with three mends: deadlines are
+Release 1.4's function is release 1.3's with four mends: deadlines are
 formed when a line begins, from the current start and line period (section
 Deadline estimate); the deadline range is bounded at both ends (section
-Deadline range); and an open bank takes no PRE before tRCD (section Units and
+Deadline range); a plane's line and its count ahead stay together, and PIXEL
+and FRAME come into use with the snapshot's position (section Deadline
+range); and an open bank takes no PRE before tRCD (section Units and
 pipeline). Its constraints raise the SRAMs' setup and hold values by 10%
 (section Timing budgets). ID reads 0x0DF5_0005. The source is release 1.3's
 with the patches of ``eco/mend``, synthesized afresh. The mends add about

@@ -90,7 +90,9 @@ with the ratio in unsigned 8.8 and the product truncated to whole cycles,
 modulo 2^19. We multiply two bits of ``hpos`` a cycle, so a snapshot takes
 ten cycles from acceptance to use. A snapshot that arrives during those ten
 cycles is ignored, but its first flag is kept for the next one. The PIXEL and
-FRAME registers are sampled when a snapshot is accepted.
+FRAME registers are sampled when a snapshot is accepted and come into use with
+its line and start at the end of those ten cycles, so a tick in between still
+adds the period that the next line's start was formed with.
 
 Between snapshots ``scan_line`` advances when ``now`` reaches the line's start
 plus the line period, and wraps from total lines minus one to 0. When a
@@ -141,8 +143,8 @@ plane begins its next line when all of these hold:
 
 * the plane is enabled and not waiting for a restart,
 * the line is no more than the plane's credit ahead of ``scan_line`` (a plane
-  that has fallen behind ``scan_line`` may always begin), and its distance
-  times the line period is below 126,976 cycles,
+  that has fallen behind ``scan_line`` may always begin, up to half a frame
+  behind), and its distance times the line period is below 126,976 cycles,
 * ``line_start_ready`` is high, and
 * no correction arrives in that cycle.
 
@@ -262,8 +264,8 @@ Restarts
 ~~~~~~~~
 
 A plane needs a restart after a core reset, when it is enabled, and when a
-snapshot is the first after a pixel reset or is more than one line from
-``scan_line``. The plane then begins no new line. It restarts at that
+snapshot is the first after a pixel reset, is more than one line from
+``scan_line`` or brings a new total line count. The plane then begins no new line. It restarts at that
 snapshot, or after a reset or an enable at the next one. A line still being
 written is cut off at the restart, and what was written of it belongs to the
 old epoch.
