@@ -1484,7 +1484,7 @@ release 1.5's is the grade's with ``eco/mend/bench_1ghz.patch``. Both make
 the display timing a run's own (4K60 unless the run sets another), let the
 scoreboard tell a deadline field more than 2^18 cycles away from its wrap,
 and let lines pass their deadline unread and be judged when they are read.
-Four runs join existing entries, so each bench keeps twelve:
+Eight runs join existing entries, so each bench keeps twelve:
 
 ======================= ================================= ======================================
 run (entry)             case                              judged
@@ -1502,11 +1502,39 @@ run (entry)             case                              judged
 ``long_stall``          four 4K planes, window quota 1    commands at most 1,000 cycles apart
 (``backpressure``)      to 5, one stall of 300,000        after the stall; every late line read;
                         cycles                            MISSED and UNDERRUN as the bench counts
+``held_first``          quota 48; plane 0 of WIDTH 256 in every line 2^17 cycles late at the
+(``backpressure``)      rings 0 to 3, plane 3 of WIDTH 8  release has its last RD within the held
+                        in ring 7 disabled in the stall;  reads' count plus 300 cycles of it;
+                        a stall of 380,000 cycles, plane  every late line read; MISSED and
+                        3's newest held line 111          UNDERRUN as the bench counts
+``far_behind``          lines of 100 pixels (151 cycles,  40 to 100 lines after the release every
+(``jump``)              168 in the grade), one plane of   RD at most CREDIT lines ahead of the
+                        WIDTH 4; a stall of 4,600 line    display, every active line read before
+                        periods from line 20              it is shown; the 16 lines begun before
+                                                          the stall read; MISSED and UNDERRUN as
+                                                          the bench counts
+``mode_jump``           900 x 402 lines, one plane of     3 to 20 lines after the FRAME write
+(``disable``)           CREDIT 8; the display jumps to    every RD within CREDIT lines ahead of
+                        line 661 of a 1,200-line mode,    the display in the new frame, its line
+                        PIXEL and FRAME follow within     field and address agree, every active
+                        380 ns; then 4K, 300 and 1,200    line read in full, MISSED at least the
+                        lines the same way                lines read late
+``period_tick``         pixel clock of one eighth of the  every line's first command carries a
+(``registers``)         core clock, 2,500 x 60 pixels,    deadline at most 126,976 cycles after
+                        CREDIT 2; the display's line N    its transfer; line N + 3 still read in
+                        lasts 60,000 cycles and PIXEL's   time; six tries, one for each phase of
+                        new period lands 17 to 27 cycles  the snapshots against the tick
+                        before the block's tick
 ======================= ================================= ======================================
 
-Each of the four fails on its release's RTL without ``eco/mend/rtl.patch``
-(``make base-mend-bench``, ``make grade-mend-bench``, and the sign-off's
-faults), and ``short_tras`` also fails with the PRE rule alone taken out.
+Each of ``line_period_change``, ``short_tras``, ``far_ahead``,
+``long_stall`` and ``held_first`` fails on its release's RTL without
+``eco/mend/rtl.patch`` and ``line_sync.patch``, and each of ``far_behind``,
+``mode_jump`` and ``period_tick`` without ``line_sync.patch`` alone (``make
+base-mend-bench``, ``make grade-mend-bench``, and the sign-off's faults).
+``short_tras`` also fails with the PRE rule alone taken out, and
+``held_first`` with bit 1 of the newest held line cleared in the rings'
+held-first pick.
 The SRAM check derate is judged by ``scripts/sram_checks.py`` on the routed
 netlists, not by the bench.
 
@@ -1515,9 +1543,15 @@ What is not checked
 
 * Releases 1.4 and 1.5: the deadline field of a line begun at or behind the
   scanout line, which carries that line's start rather than its own
-  deadline; a stall or overload that takes a plane more than 4,096 lines
-  behind (design review, R93); and a PIXEL intake within nine cycles of a
-  line tick (R94).
+  deadline. ``far_behind``, ``mode_jump`` and ``period_tick`` hold the
+  bench's general scoreboard (urgency, deadline fields, the check at each
+  line's deadline) for their planes and judge with their own checks, so the
+  urgent bit of late lines after a long stall is not judged there.
+  ``held_first`` covers a newest held line with bit 1 set in one plane
+  only, and ``period_tick`` judges the fetch horizon by the deadline that
+  the block carries, since a display that lengthens its lines before PIXEL
+  follows is fetched further ahead of it. The overload of R91 and R93 and
+  the margin case of R95 have no run.
 
 * A pixel reset long enough for stale deadlines to wrap (39 line times) is
   longer than a run may take, so only the short and the 300-cycle resets are
