@@ -10,7 +10,7 @@
 BASE := base
 BASE_DIR := build/$(BASE)
 BASE_SRC := $(BASE_DIR)/src
-BASE_PATCHES := $(ECO2_PATCHES) eco/mend/rtl.patch eco/mend/id_base.patch eco/mend/bench.patch
+BASE_PATCHES := $(ECO2_PATCHES) eco/mend/rtl.patch eco/mend/line_sync.patch eco/mend/id_base.patch eco/mend/bench.patch
 BASE_FUNC_SDC := constraints/dalby_dfs_$(BASE)_func.sdc
 BASE_LAYOUT_SDC := constraints/dalby_dfs_$(BASE)_layout.sdc
 BASE_SHIFT_SDC := constraints/dalby_dfs_$(BASE)_shift.sdc
@@ -298,10 +298,12 @@ base-feed-currents-cases:
 	@echo "The feed-current script stops on a source off the grid as expected."
 
 # The mends' own runs, one at a time in Verilator: on the release's patched
-# source they pass, and on the same source without eco/mend/rtl.patch each
-# of them must fail. $(1) folder, $(2) patches, $(3) period in ns, $(4) pass
-# or fail
-MEND_RUNS := line_period_change short_tras far_ahead long_stall
+# source they pass. Each run of MEND_RUNS must fail on the same source without
+# eco/mend/rtl.patch and line_sync.patch, and each of SYNC_RUNS without
+# line_sync.patch alone. $(1) folder, $(2) patches, $(3) period in ns, $(4)
+# pass or fail, $(5) runs
+MEND_RUNS := line_period_change short_tras far_ahead long_stall held_first
+SYNC_RUNS := far_behind mode_jump period_tick
 define mend_bench
 rm -rf $(1)/src && mkdir -p $(1)/src $(1)/verilator && cp -r rtl tb design.json $(1)/src/ && \
 for patch in $(2); do patch -d $(1)/src -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done && \
@@ -311,7 +313,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs $(SIM_J
     $$(for f in $$files; do echo $(1)/src/$$f; done) $(SIM_MODELS) $(1)/src/tb/dalby_dfs_tb.sv \
     > $(1)/verilator/build.log 2>&1 || { grep -E '^%Error' $(1)/verilator/build.log | head -20; exit 1; }; \
 $(sim_clock); failed=0; wrong=0; \
-for name in $(MEND_RUNS); do \
+for name in $(5); do \
     log=$(1)/verilator/$$name.log; start=$$(date +%s%N); \
     timeout $(SIM_TIMEOUT) $(1)/verilator/$(SIM_TOP) +test=$$name +period_ns=$(3) > $$log 2>&1; status=$$?; \
     seconds=$$(sim_seconds $$start); before=$$failed; \
@@ -322,10 +324,11 @@ done; \
 [ $$wrong -eq 0 ] || { echo "$$wrong of the mends' runs did not $(4) in $(1)"; exit 1; }
 endef
 
-BASE_BEFORE_PATCHES := $(filter-out eco/mend/rtl.patch,$(BASE_PATCHES))
+BASE_BEFORE_PATCHES := $(filter-out eco/mend/rtl.patch eco/mend/line_sync.patch,$(BASE_PATCHES))
 
 .PHONY: base-mend-bench
 base-mend-bench: $(BASE_PATCHES) $(SIM_MODELS)
-	@$(call mend_bench,$(BASE_DIR)/mend_after,$(BASE_PATCHES),$(SIM_PERIOD),pass)
-	@$(call mend_bench,$(BASE_DIR)/mend_before,$(BASE_BEFORE_PATCHES),$(SIM_PERIOD),fail)
+	@$(call mend_bench,$(BASE_DIR)/mend_after,$(BASE_PATCHES),$(SIM_PERIOD),pass,$(MEND_RUNS) $(SYNC_RUNS))
+	@$(call mend_bench,$(BASE_DIR)/mend_before,$(BASE_BEFORE_PATCHES),$(SIM_PERIOD),fail,$(MEND_RUNS))
+	@$(call mend_bench,$(BASE_DIR)/sync_before,$(filter-out eco/mend/line_sync.patch,$(BASE_PATCHES)),$(SIM_PERIOD),fail,$(SYNC_RUNS))
 	@echo "The mends' runs pass on release 1.4's RTL and fail without the mends."

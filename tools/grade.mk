@@ -12,7 +12,7 @@ GRADE_DIR := build/$(GRADE)
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_PERIOD_NS := 1.0
 GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/$(GRADE)/*.patch)) \
-	eco/mend/rtl.patch eco/mend/id_grade.patch eco/mend/bench_1ghz.patch
+	eco/mend/rtl.patch eco/mend/line_sync.patch eco/mend/id_grade.patch eco/mend/bench_1ghz.patch
 GRADE_FUNC_SDC := constraints/dalby_dfs_$(GRADE)_func.sdc
 GRADE_LAYOUT_SDC := constraints/dalby_dfs_$(GRADE)_layout.sdc
 GRADE_CONFIG := signoff/dalby_dfs_$(GRADE).toml
@@ -173,6 +173,7 @@ include tools/grade_sweep.mk
 # The mends' own runs at the grade's period, as for release 1.4
 .PHONY: grade-mend-bench
 grade-mend-bench: $(GRADE_PATCHES) $(SIM_MODELS)
-	@$(call mend_bench,$(GRADE_DIR)/mend_after,$(GRADE_PATCHES),$(GRADE_PERIOD_NS),pass)
-	@$(call mend_bench,$(GRADE_DIR)/mend_before,$(filter-out eco/mend/rtl.patch,$(GRADE_PATCHES)),$(GRADE_PERIOD_NS),fail)
+	@$(call mend_bench,$(GRADE_DIR)/mend_after,$(GRADE_PATCHES),$(GRADE_PERIOD_NS),pass,$(MEND_RUNS) $(SYNC_RUNS))
+	@$(call mend_bench,$(GRADE_DIR)/mend_before,$(filter-out eco/mend/rtl.patch eco/mend/line_sync.patch,$(GRADE_PATCHES)),$(GRADE_PERIOD_NS),fail,$(MEND_RUNS))
+	@$(call mend_bench,$(GRADE_DIR)/sync_before,$(filter-out eco/mend/line_sync.patch,$(GRADE_PATCHES)),$(GRADE_PERIOD_NS),fail,$(SYNC_RUNS))
 	@echo "The mends' runs pass on the grade's RTL and fail without the mends."
