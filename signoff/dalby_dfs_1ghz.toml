@@ -138,13 +138,13 @@ fails = "bench:run/test=workload,period_ns=1.0"
 name = "grade_timing0"
 patch = "tests/cases/grade_timing0_bad.patch"
 build = "make grade-src"
-fails = "bench:run/test=registers_underrun_far_ahead,period_ns=1.0"
+fails = "bench:run/test=registers_underrun_far_ahead_period_tick,period_ns=1.0"
 
 [[fault]]
 name = "grade_trfcab_eight_bits"
 patch = "tests/cases/grade_trfcab_bad.patch"
 build = "make grade-src"
-fails = "bench:run/test=registers_underrun_far_ahead,period_ns=1.0"
+fails = "bench:run/test=registers_underrun_far_ahead_period_tick,period_ns=1.0"
 
 [[fault]]
 name = "grade_quiet_time"
@@ -163,7 +163,7 @@ says = "second_row_change: plane 0 line 704: deadline passed"
 name = "grade_timing_written"
 patch = "tests/cases/grade_timing_written_bad.patch"
 build = "make grade-src"
-fails = "bench:run/test=backpressure_long_stall,seed=2,period_ns=1.0"
+fails = "bench:run/test=backpressure_long_stall_held_first,seed=2,period_ns=1.0"
 
 [[fault]]
 name = "grade_credit_gain_lost"
@@ -185,31 +185,50 @@ patch = "tests/cases/grade_pop_order_bad.patch"
 build = "make grade-src"
 fails = "bench:run/test=startup_tail_bank_credit_cut_second_row_change,period_ns=1.0"
 
-# Faults of the mends: without them each of the mends' runs fails, and the PRE
-# rule without its tRCD term fails short_tras
+# Faults of the mends: without them each of the mends' runs fails, without
+# the line and count sync each of its runs fails, and the PRE rule without its
+# tRCD term fails short_tras
 [[fault]]
 name = "mends_reversed_line_period"
 patch = "tests/cases/mend_reversed_grade_bad.patch"
 build = "make grade-src"
-fails = "bench:run/test=jump_frame_wrap_line_period_change,period_ns=1.0"
+fails = "bench:run/test=jump_frame_wrap_line_period_change_far_behind,period_ns=1.0"
 
 [[fault]]
 name = "mends_reversed_far_ahead"
 patch = "tests/cases/mend_reversed_grade_bad.patch"
 build = "make grade-src"
-fails = "bench:run/test=registers_underrun_far_ahead,period_ns=1.0"
+fails = "bench:run/test=registers_underrun_far_ahead_period_tick,period_ns=1.0"
 
 [[fault]]
 name = "mends_reversed_long_stall"
 patch = "tests/cases/mend_reversed_grade_bad.patch"
 build = "make grade-src"
-fails = "bench:run/test=backpressure_long_stall,seed=2,period_ns=1.0"
+fails = "bench:run/test=backpressure_long_stall_held_first,seed=2,period_ns=1.0"
 
 [[fault]]
 name = "mends_reversed_short_tras"
 patch = "tests/cases/mend_reversed_grade_bad.patch"
 build = "make grade-src"
 fails = "bench:run/test=conflict_late_events_refresh_reopen_short_tras,seed=3,period_ns=1.0"
+
+[[fault]]
+name = "line_sync_reversed_far_behind"
+patch = "tests/cases/line_sync_reversed_grade_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=jump_frame_wrap_line_period_change_far_behind,period_ns=1.0"
+
+[[fault]]
+name = "line_sync_reversed_mode_jump"
+patch = "tests/cases/line_sync_reversed_grade_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=disable_reenable_rebalance_behind_mode_jump,period_ns=1.0"
+
+[[fault]]
+name = "line_sync_reversed_period_tick"
+patch = "tests/cases/line_sync_reversed_grade_bad.patch"
+build = "make grade-src"
+fails = "bench:run/test=registers_underrun_far_ahead_period_tick,period_ns=1.0"
 
 [[fault]]
 name = "mend_pre_rule_without_trcd"

@@ -125,9 +125,9 @@ figure = "hold_slack_ns"
 min = 0.0001
 
 # Faults of the release's patches: the RTL without the race fix fails the
-# restart_sweep run, without the mends each of the mends' runs fails, the PRE
-# rule without its tRCD term fails short_tras, and release 1.3's ID fails the
-# runs that read ID
+# restart_sweep run, without the mends each of the mends' runs fails, without
+# the line and count sync each of its runs fails, the PRE rule without its
+# tRCD term fails short_tras, and release 1.3's ID fails the runs that read ID
 [[fault]]
 name = "restart_fix_reversed"
 patch = "tests/cases/restart_fix_reversed_bad.patch"
@@ -138,25 +138,43 @@ fails = "bench:run/test=pixel_reset_double_restart_restart_sweep"
 name = "mends_reversed_line_period"
 patch = "tests/cases/mend_reversed_base_bad.patch"
 build = "make base-src"
-fails = "bench:run/test=jump_frame_wrap_line_period_change"
+fails = "bench:run/test=jump_frame_wrap_line_period_change_far_behind"
 
 [[fault]]
 name = "mends_reversed_far_ahead"
 patch = "tests/cases/mend_reversed_base_bad.patch"
 build = "make base-src"
-fails = "bench:run/test=registers_underrun_far_ahead"
+fails = "bench:run/test=registers_underrun_far_ahead_period_tick"
 
 [[fault]]
 name = "mends_reversed_long_stall"
 patch = "tests/cases/mend_reversed_base_bad.patch"
 build = "make base-src"
-fails = "bench:run/test=backpressure_long_stall,seed=2"
+fails = "bench:run/test=backpressure_long_stall_held_first,seed=2"
 
 [[fault]]
 name = "mends_reversed_short_tras"
 patch = "tests/cases/mend_reversed_base_bad.patch"
 build = "make base-src"
 fails = "bench:run/test=conflict_late_events_refresh_reopen_short_tras,seed=3"
+
+[[fault]]
+name = "line_sync_reversed_far_behind"
+patch = "tests/cases/line_sync_reversed_base_bad.patch"
+build = "make base-src"
+fails = "bench:run/test=jump_frame_wrap_line_period_change_far_behind"
+
+[[fault]]
+name = "line_sync_reversed_mode_jump"
+patch = "tests/cases/line_sync_reversed_base_bad.patch"
+build = "make base-src"
+fails = "bench:run/test=disable_reenable_rebalance_behind_mode_jump"
+
+[[fault]]
+name = "line_sync_reversed_period_tick"
+patch = "tests/cases/line_sync_reversed_base_bad.patch"
+build = "make base-src"
+fails = "bench:run/test=registers_underrun_far_ahead_period_tick"
 
 [[fault]]
 name = "mend_pre_rule_without_trcd"
@@ -168,4 +186,4 @@ fails = "bench:run/test=conflict_late_events_refresh_reopen_short_tras,seed=3"
 name = "mend_release_1_3_id"
 patch = "tests/cases/mend_id_base_bad.patch"
 build = "make base-src"
-fails = "bench:run/test=registers_underrun_far_ahead"
+fails = "bench:run/test=registers_underrun_far_ahead_period_tick"
