@@ -1504,9 +1504,10 @@ run (entry)             case                              judged
                         cycles                            MISSED and UNDERRUN as the bench counts
 ``held_first``          quota 48; plane 0 of WIDTH 256 in every line 2^17 cycles late at the
 (``backpressure``)      rings 0 to 3, plane 3 of WIDTH 8  release has its last RD within the held
-                        in ring 7 disabled in the stall;  reads' count plus 300 cycles of it;
-                        a stall of 380,000 cycles, plane  every late line read; MISSED and
-                        3's newest held line 111          UNDERRUN as the bench counts
+                        in ring 7, then again in ring 4,  reads' count plus 300 cycles of it;
+                        disabled in the stall; a stall of every late line read; MISSED and
+                        380,000 cycles, plane 3's newest  UNDERRUN as the bench counts
+                        held line 111
 ``far_behind``          lines of 100 pixels (151 cycles,  40 to 100 lines after the release every
 (``jump``)              168 in the grade), one plane of   RD at most CREDIT lines ahead of the
                         WIDTH 4; a stall of 4,600 line    display, every active line read before
@@ -1533,8 +1534,13 @@ Each of ``line_period_change``, ``short_tras``, ``far_ahead``,
 ``mode_jump`` and ``period_tick`` without ``line_sync.patch`` alone (``make
 base-mend-bench``, ``make grade-mend-bench``, and the sign-off's faults).
 ``short_tras`` also fails with the PRE rule alone taken out, and
-``held_first`` with bit 1 of the newest held line cleared in the rings'
-held-first pick.
+``held_first`` with bit 1 of the newest held line cleared in ring 4's or
+ring 7's held-first comparison.
+
+Listed miss: in the grade, ``held_first``'s second case fails inside its
+entry ``backpressure:long_stall:held_first +seed=2``, because the block stops
+sending for over 100,000 cycles with two lines of plane 0 unread (design
+review, R97). The run passes alone and at 900 MHz.
 The SRAM check derate is judged by ``scripts/sram_checks.py`` on the routed
 netlists, not by the bench.
 
@@ -1548,7 +1554,7 @@ What is not checked
   line's deadline) for their planes and judge with their own checks, so the
   urgent bit of late lines after a long stall is not judged there.
   ``held_first`` covers a newest held line with bit 1 set in one plane
-  only, and ``period_tick`` judges the fetch horizon by the deadline that
+  and in rings 4 and 7 only, and ``period_tick`` judges the fetch horizon by the deadline that
   the block carries, since a display that lengthens its lines before PIXEL
   follows is fetched further ahead of it. The overload of R91 and R93 and
   the margin case of R95 have no run.
