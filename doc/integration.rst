@@ -478,15 +478,17 @@ and along the straps, where release 1.1 left 13.4 and 12.8 mV.
 Release 1.5 is the grade with release 1.4's deadline mends and its SRAM
 check derate, laid out afresh in the same slot (Dalby-DFS specification,
 section The 1 GHz grade). ID reads 0x0DF5_0006, and a driver sees the same
-three changes in behaviour as in release 1.4 (section Release 1.4 below),
+five changes in behaviour as in release 1.4 (section Release 1.4 below),
 with a fetch horizon of 127 us. Pins, port budgets, reset values and the
 grid are release 1.2's. Its views, collected by ``make grade-handoff`` in
 ``build/handoff/dalby_dfs-1.5``, give their own latency table (``make
 grade-tables`` once ``make grade-checks`` has built them); the table above
-is release 1.2's. Its sign-off gave setup
-+70.1 ps, hold +14.2 ps, 59.4 mW at TT and 1.15% and 1.27% of drop fed over
-every strap pin. It passes every check but the mutants (see the README), so
-release 1.2 stays the grade's hand-off until release 1.5 is signed off.
+is release 1.2's. Its sign-off at commit c3b79c1 gave setup +60.0 ps, hold
++14.3 ps, 59.6 mW at TT and 1.06% and 1.27% of drop fed over every strap
+pin, and failed only the mutants check. Its timing model's setup arc of
+``mc_cmd_ready`` at SS is 3.0 ps pessimistic against flat timing, and its
+bench has an open hang after a long stall (design review, R97), so release
+1.2 stays the grade's hand-off until release 1.5 is signed off.
 
 Release 1.3
 -----------
@@ -537,14 +539,25 @@ Power grid and IR drop, Decoupling cells and Spare cells). The outline,
 every signal pin with its layer, place and order, and the SRAM places and
 orientations are release 1.3's (the sign-off's frozen check and the
 project's layout check hold them). The register map, port budgets and clocks
-are release 1.3's. A driver sees three changes in behaviour: a PIXEL value
-written while the planes run applies to every line begun after the next
-snapshot, a plane fetches no line more than 126,976 cycles (141 us) before
-its deadline, and a line left far behind by a stall of ``mc_cmd_ready`` is
-still read and counted (Dalby-DFS interface, sections Deadlines and
-Fetch-ahead credit). Its sign-off passes every check but the mutants, which
-stand in the pending list (see the README), so release 1.3 stays the
-900 MHz hand-off until release 1.4 is signed off.
+are release 1.3's. A driver sees five changes in behaviour (Dalby-DFS
+interface, sections Deadlines, Fetch-ahead credit and Snapshots and
+restarts):
+
+* a PIXEL value written while the planes run applies to every line begun
+  after the next snapshot,
+* a plane fetches no line more than 126,976 cycles (141 us) before its
+  deadline as the block estimates it,
+* a line left far behind by a stall of ``mc_cmd_ready`` is still read and
+  counted,
+* a plane that such a stall leaves more than half a frame behind goes on at
+  the line after the display's, and the lines between are neither read nor
+  counted, and
+* a snapshot that brings a new total line count from FRAME restarts every
+  enabled plane, as a jump does.
+
+Its sign-off at commit c3b79c1 failed only the mutants check, which stands in
+the pending list (see the README), so release 1.3 stays the 900 MHz hand-off
+until release 1.4 is signed off.
 
 Feed points. The block's grid is signed off with its supply entering at the
 feed points alone, so the top level must feed every one of them:
@@ -566,8 +579,8 @@ level must keep its own drop from the chip's supply to every point within 1%
 (7 mV) on each rail. The specification's budget for that is about
 0.05 ohm per rail for the paths that all points share (bumps and mesh) and
 2.5 ohm for each point's own path (section IR drop). Release 1.4's own drop
-is 1.50% (10.5 mV) on VDD and 1.40% (9.8 mV) on VSS, worst at the upper
-64 x 28 SRAM. Fed at the outline ends alone, it would be 4.28% and 4.16%,
+is 1.50% (10.5 mV) on VDD and 1.41% (9.9 mV) on VSS, worst at the upper
+64 x 28 SRAM. Fed at the outline ends alone, it would be 4.31% and 4.19%,
 over the whole limit, so the top level needs the mesh's rows.
 
 What the top level changes from release 1.3:
@@ -624,13 +637,13 @@ The sign-off figures of release 1.4 (run record "Deadline mends, releases
      - release 1.4
    * - setup, hold (ps)
      - +56.2, +11.1
-     - +54.0, +14.5
+     - +52.6, +12.3
    * - power at TT, workload (mW)
      - 55.8
      - 56.1
    * - IR drop from the feed points, VDD and VSS
      - 5.21%, 6.93%
-     - 1.50%, 1.40%
+     - 1.50%, 1.41%
    * - top level's share of the 3% (mV)
      - none left
      - 7.0 on each rail

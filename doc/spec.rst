@@ -912,7 +912,7 @@ range); and an open bank takes no PRE before tRCD (section Units and
 pipeline). Its constraints raise the SRAMs' setup and hold values by 10%
 (section Timing budgets). ID reads 0x0DF5_0005. The source is release 1.3's
 with the patches of ``eco/mend``, synthesized afresh. The mends add about
-3,950 cells, so the cells take 58.5% of the frozen core at the floorplan,
+4,000 cells, so the cells take 58.7% of the frozen core at the floorplan,
 within the release's limit of 60%.
 
 ``make base-gds`` builds the layout, ``make base-signoff`` signs it off with

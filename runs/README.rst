@@ -414,3 +414,22 @@ out.
      - 0 (sampled windows)
      - 9,003.5
      - mend.rst
+   * - release 1.4 with the line and count mends, clean clone at c3b79c1
+     - whole sign-off: SIGNOFF FAIL, mutants (83.3%) failed, 29 passed, goals met
+     - +52.6
+     - 0
+     - +12.3
+     - 138 tracks
+     - 0 (sampled windows)
+     - 8,930.7 with the spare cells
+     - mend.rst
+   * - release 1.5 with the line and count mends, same clone
+     - sign-off after make grade-signoff stopped at the timing model's check:
+       SIGNOFF FAIL, mutants (83.3%) failed, 29 passed
+     - +60.0
+     - 0
+     - +14.3
+     - 3 tracks
+     - 0 (sampled windows)
+     - 9,085.7
+     - mend.rst

@@ -7,9 +7,13 @@ four are mended in one change, ``eco/mend``, which goes into the 900 MHz
 tape-out base (release 1.4, ID 0x0DF5_0005) and into the 1 GHz grade
 (release 1.5, ID 0x0DF5_0006). Both are synthesized and laid out afresh,
 release 1.4 with its corrected supply grid (run record "Tape-out base,
-release 1.4"). Releases 1.0 to 1.3, the earlier grade among them, keep their RTL, constraints and
-layouts. The figures come from commit 3cb4101 unless a row names another
-run.
+release 1.4"). Releases 1.0 to 1.3, the earlier grade among them, keep their
+RTL, constraints and layouts. A second change, ``eco/mend/line_sync.patch``,
+mends three faults of the first (design review, R93, R94 and R96), and a new
+run catches the mutant that the first left alive in the rings' held-first
+pick. Both releases were then laid out again and signed off (below). The
+figures of the first change come from commit 3cb4101 and those of the second
+from commit c3b79c1, unless a row names another run.
 
 Faults and mends
 ----------------
@@ -64,22 +68,91 @@ every timed pin (``make sram-checks-cases``), and on both new layouts it
 passes. In shift mode ``ce_in`` of both kinds and ``wd_in`` of the 256 x 64
 macro are constant and untimed.
 
+Line and count
+--------------
+
+The first change formed every deadline from a plane's count of lines ahead
+of the scanout line, while the addresses still came from the plane's own
+line number. Three inputs part the two, and nothing brought them together
+again, so the plane read the wrong lines with deadline fields that agreed
+with its wrong count, and MISSED stayed silent.
+
+A stall longer than 4,096 line periods. The count stops at -4,096 while
+scanout goes on. After a stall of 4,600 lines of 151 cycles the plane, once
+its backlog was read, went on 12 lines beyond its credit of 8 (80 in the
+grade) at line 460 (``far_behind``). A plane more than half a frame behind
+now goes on at the line after the scanout line, keeping its lines already
+begun. In the same run the mended plane does that during the stall, ends it
+47 lines behind, reads those late and is back within its credit about 375
+cycles after the release. MISSED reads 66 and UNDERRUN 0x1, as the bench
+counts.
+
+A display mode with more lines before FRAME. The jump's restart line wraps
+at the old total, so the plane restarted at line 0, not 662, and read line 3
+while the display showed line 664 (``mode_jump``). A snapshot that brings a
+new total now restarts the planes.
+
+A longer PIXEL period taken in within nine cycles before a tick. The tick
+added the new period to ``scan_start``, so line 13 began with a deadline
+159,925 cycles ahead (``period_tick``). PIXEL and FRAME now come into use at
+the apply. The mended RTL begins no line more than 119,925 cycles before its
+deadline field in that run. Against the display the figure stays at
+159,911, because the display lengthened its line before PIXEL followed, so
+the run judges the block's own deadline, as the fetch horizon is stated.
+
+The held-first pick. The sign-off's survivor cleared bit 1 of a plane's
+newest held line in the rings' held-first comparison, and no run made a held
+head meet a fresh one. ``held_first`` holds plane 3's lines 104 to 111 in
+ring 7 past 2^17 cycles while plane 0's new lines fill rings 0 to 3 with
+deadlines about 300,000 cycles later, which compare with the wrong sign. The
+design reads the 2,112 held reads by 2,137 cycles after the release, and the
+mutant reads lines 110 and 111 about 15,000 cycles after it. The sign-off
+below drew that mutant in ring 4's comparison, which the run did not reach,
+so the run now repeats its case from a fresh start with plane 3 in ring 4.
+Both cases fail the mutant in its own ring (2,397 cycles against a limit of
+2,396) at 900 MHz and in the grade.
+
+The second case found a hang of the grade (design review, R97). Inside its
+entry (``backpressure:long_stall:held_first +seed=2``) the second release
+comes at cycle 1,171,388, and from 16,097 cycles after it ``mc_cmd_valid``
+stays low with the controller ready for over 100,000 cycles, while plane 0's
+lines 120 and 152 are begun and unread::
+
+    held_first: no command for 1000 cycles, 16097 cycles after the stall, with 2 late lines unread
+
+The run passes alone in the grade (release at cycle 795,928) and at 900 MHz,
+and the grade's RTL without ``line_sync.patch`` hangs the same way. The run
+stays in the grade's bench as a listed miss, and the cause is open.
+
 The runs
 --------
 
-The four runs are in ``eco/mend/bench.patch`` and ``bench_1ghz.patch``,
+The eight runs are in ``eco/mend/bench.patch`` and ``bench_1ghz.patch``,
 joined to existing entries, so each bench keeps twelve. ``make
 base-mend-bench`` and ``make grade-mend-bench`` run them alone on the
-release's source and on the same source without ``eco/mend/rtl.patch``:
+release's source, the first five on the same source without
+``eco/mend/rtl.patch`` and ``line_sync.patch``, and the last three without
+``line_sync.patch`` alone (the first change). Times at commit c3b79c1:
 
 ==================== ========================== ==========================
 run                  release 1.4 (without)      release 1.5 (without)
 ==================== ========================== ==========================
-line_period_change   pass 5.7 s (FAIL 1.1 s)    pass 4.7 s (FAIL 1.6 s)
-short_tras           pass 0.6 s (FAIL 0.0 s)    pass 0.6 s (FAIL 0.0 s)
-far_ahead            pass 1.1 s (FAIL 0.0 s)    pass 1.4 s (FAIL 0.0 s)
-long_stall           pass 10.0 s (FAIL 6.5 s)   pass 11.5 s (FAIL 6.6 s)
+line_period_change   pass 4.8 s (FAIL 0.7 s)    pass 4.7 s (FAIL 0.8 s)
+short_tras           pass 0.9 s (FAIL 0.0 s)    pass 0.6 s (FAIL 0.0 s)
+far_ahead            pass 0.7 s (FAIL 0.0 s)    pass 0.7 s (FAIL 0.0 s)
+long_stall           pass 7.3 s (FAIL 6.0 s)    pass 7.0 s (FAIL 6.3 s)
+held_first           pass 15.6 s (FAIL 7.4 s)   pass 15.2 s (FAIL 7.6 s)
+far_behind           pass 14.4 s (FAIL 13.4 s)  pass 14.8 s (FAIL 14.1 s)
+mode_jump            pass 3.1 s (FAIL 0.4 s)    pass 3.5 s (FAIL 0.4 s)
+period_tick          pass 7.6 s (FAIL 2.3 s)    pass 7.8 s (FAIL 4.2 s)
 ==================== ========================== ==========================
+
+With six entries at once, the entries that hold the new runs took 16.4 s
+(``backpressure``, before ``held_first`` had its second case), 20.7 s
+(``jump``), 5.9 s (``disable``) and 8.6 s (``registers``) at 900 MHz. In the
+sign-off below the twelve entries took 77 s (82 s in the grade), against the
+40 s that its guideline gives. With the second case ``backpressure`` takes
+about 23 s.
 
 With the mends, ``long_stall`` reads every late line by line 152, with at
 most 7 cycles between commands, and MISSED and UNDERRUN agree with the
@@ -88,9 +161,8 @@ more ahead, none urgent, the earliest 119,978 cycles before its deadline,
 and MISSED 0. The sign-off's faults plant the same reversal and the PRE rule
 without its tRCD term and find each run failing.
 
-Not covered: the held-first order of the rings' pick. Removing it still
-passes all four runs, because no run makes a held head compete with a head
-that is not held.
+The first four runs passed without the held-first order of the rings'
+pick, which ``held_first`` now covers.
 
 Layouts
 -------
@@ -155,3 +227,49 @@ IR 1.50% (at most 2%), hold +14.5 ps. From its feed points it drops 1.25%
 and 1.14% at the Liberty load, and 4.28% and 4.16% (sign-off load) fed at
 the outline ends alone (``make feed-ir``). Release 1.5, whose grid is
 release 1.1's, drops 5.67% and 7.52% from the same feed points.
+
+The third, at commit c3b79c1 after the second change, ran from a clean clone
+with an empty build folder. ``make eco2-gds THREADS=8`` rebuilt releases 1.0,
+1.1 and 1.3 in 321 s, and ``make base-signoff`` (``SIGNOFF_ARGS="--record -j
+7"``) ended in SIGNOFF FAIL on the mutants check alone: 29 checks passed,
+every fault failed its run (10 of 10), every goal was met, and survivor 8 of
+the new draw was the held-first comparison of ring 4, which ``held_first``
+did not reach then. ``make grade-signoff`` stopped before the sign-off at the
+project's own check of the timing model, whose setup arc of ``mc_cmd_ready``
+at SS reads 144.3 ps against flat timing's 141.3 (2.0 ps allowed). The rising
+arc is the pessimistic one (144.3 against 133.0 in flat timing), and the
+falling arc agrees within 0.6 ps. The grade's remaining checks (``make
+grade-equiv grade-ring-latency``) were then run, and ``signoff run
+signoff/dalby_dfs_1ghz.toml -j 7 --record`` on the same layout also ended in
+SIGNOFF FAIL on the mutants alone (29 checks passed, faults 19 of 19). The
+final DEF files were the same as the working tree's (release 1.4 b0a654f9,
+release 1.5 32898100 by md5). The whole clone took 91 minutes for release
+1.4 and 68 for the grade's sign-off.
+
+================================== ================== ==================
+figure                             release 1.4        release 1.5
+================================== ================== ==================
+setup slack at SS                  +52.6 ps           +60.0 ps
+hold slack, SS and FF              +12.3 ps           +14.3 ps
+clock skew, port registers         16.5 ps, 8.3 ps    18.0 ps, 7.0 ps
+standard cells, synthesis          55,272             55,693
+cells placed                       63,177             64,703
+power, workload at TT              56.1 mW            59.6 mW
+static IR drop, VDD and VSS        1.50%, 1.41%       1.06%, 1.27%
+                                   (feed points)      (every strap pin)
+coverage, lines and branches       99.6%, 97.6%       99.6%, 97.6%
+mutants, all and control           83.3%, 90.0%       83.3%, 95.0%
+DRC (52 of 260 windows)            0 markers          0 markers
+================================== ================== ==================
+
+Release 1.4's goals were met: setup +52.6 ps (at least +46.2), IR 1.50% (at
+most 2%). From the same layouts ``make feed-ir`` gave release 1.4 1.22% and
+1.15% at the Liberty load and 4.31% and 4.19% fed at the outline ends alone,
+and release 1.5 5.65% and 7.51% from the feed points. The trial metal-only
+change on release 1.4 passed the frozen check (0 cells changed, 3 nets
+rerouted). Besides survivors 3, 5, 8, 11 and 12 of the draw, the control
+draw left 95 (``!plane_hold[p]`` held at 1 in a plane's resync, which a
+restart that follows overrides) and, in release 1.4, 110 (the pixel side's
+snapshot request held), above the 70% bar.
+
+No sign-off has run with ``held_first``'s second case.

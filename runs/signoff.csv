@@ -22,37 +22,37 @@ dalby_dfs_1ghz,bench_cycles_per_read,4.021
 dalby_dfs_1ghz,bench_deadline_margin,1940
 dalby_dfs_1ghz,bench_missed_deadlines,0
 dalby_dfs_1ghz,bench_tail_read_spacing,4
-dalby_dfs_1ghz,cell_area_um2,9003.53
+dalby_dfs_1ghz,cell_area_um2,9085.7
 dalby_dfs_1ghz,core_area_um2,23816.4
 dalby_dfs_1ghz,die_area_um2,24506.9
-dalby_dfs_1ghz,excepted_endpoints,19306
+dalby_dfs_1ghz,excepted_endpoints,19386
 dalby_dfs_1ghz,exceptions,32
-dalby_dfs_1ghz,hold_slack_ns,0.014219
+dalby_dfs_1ghz,hold_slack_ns,0.014342
 dalby_dfs_1ghz,max_delays_ns,12.683
 dalby_dfs_1ghz,period_ns,1
-dalby_dfs_1ghz,power_mw,59.3845
-dalby_dfs_1ghz,setup_slack_ns,0.070138
-dalby_dfs_1ghz,synth_cells,55029
-dalby_dfs_1ghz,timed_endpoints,39216
-dalby_dfs_1ghz,wire_length_um,414105
+dalby_dfs_1ghz,power_mw,59.6018
+dalby_dfs_1ghz,setup_slack_ns,0.060004
+dalby_dfs_1ghz,synth_cells,55693
+dalby_dfs_1ghz,timed_endpoints,39376
+dalby_dfs_1ghz,wire_length_um,419358
 dalby_dfs_base,bench_commands_per_cycle,1
 dalby_dfs_base,bench_cycles_per_read,4.021
 dalby_dfs_base,bench_deadline_margin,1449
 dalby_dfs_base,bench_missed_deadlines,0
 dalby_dfs_base,bench_tail_read_spacing,4
-dalby_dfs_base,cell_area_um2,8953.07
+dalby_dfs_base,cell_area_um2,8930.72
 dalby_dfs_base,core_area_um2,23816.4
 dalby_dfs_base,die_area_um2,24506.9
-dalby_dfs_base,excepted_endpoints,19240
+dalby_dfs_base,excepted_endpoints,19320
 dalby_dfs_base,exceptions,32
-dalby_dfs_base,hold_slack_ns,0.014503
+dalby_dfs_base,hold_slack_ns,0.01232
 dalby_dfs_base,max_delays_ns,12.794
 dalby_dfs_base,period_ns,1.111
-dalby_dfs_base,power_mw,56.0794
-dalby_dfs_base,setup_slack_ns,0.054017
-dalby_dfs_base,synth_cells,55191
-dalby_dfs_base,timed_endpoints,39084
-dalby_dfs_base,wire_length_um,428405
+dalby_dfs_base,power_mw,56.1235
+dalby_dfs_base,setup_slack_ns,0.052635
+dalby_dfs_base,synth_cells,55272
+dalby_dfs_base,timed_endpoints,39244
+dalby_dfs_base,wire_length_um,412432
 dalby_dfs_eco1,bench_commands_per_cycle,1
 dalby_dfs_eco1,bench_cycles_per_read,4.021
 dalby_dfs_eco1,bench_deadline_margin,1449
