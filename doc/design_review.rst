@@ -1247,9 +1247,8 @@ classes (an urgent line's PRE can still close a row that a line in credit
 opened, once, by the order of classes), and the SRAM derate, which the
 layout and view constraints take from the functional ones. R95 and R96,
 the second case of R93 and R94's case at the ports come from a further review of the same releases
-against the interface, with the cases built in a copy of their bench. R97
-came from the bench itself, when ``held_first`` was extended to a second
-ring. The findings were these.
+against the interface, with the cases built in a copy of their bench. The
+findings were these.
 
 .. list-table::
    :header-rows: 1
@@ -1417,22 +1416,6 @@ ring. The findings were these.
      - A snapshot that brings a new total line count restarts every enabled
        plane, at the snapshot's line plus one under the new total.
      - ``mode_jump``, which fails without the mend on both releases.
-   * - R97
-     - A hang of the 1 GHz grade after a long stall. ``held_first`` repeats
-       its case (plane 0 of WIDTH 256 in rings 0 to 3, plane 3 of WIDTH 8
-       disabled during a stall of 380,000 cycles) from a fresh start with
-       plane 3 in ring 4. At the end of the entry
-       ``backpressure:long_stall:held_first +seed=2``, with the grade's RTL,
-       the second case's release comes at cycle 1,171,388, and 16,097
-       cycles later the block stops sending: ``mc_cmd_valid`` stays low with
-       ``mc_cmd_ready`` high for over 100,000 cycles while plane 0's lines
-       120 and 152 are begun and unread and the plane has begun lines up to
-       161. The same case passes alone (release at cycle 795,928) and at
-       900 MHz, and fails the same way on the grade's RTL without
-       ``line_sync.patch``, so it comes from the first change or before it.
-     - serious
-     - Open. The cause is not found yet.
-     - ``held_first`` in the grade's ``backpressure`` entry, which fails.
 
 Findings of the protocol models
 -------------------------------

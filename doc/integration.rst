@@ -486,8 +486,7 @@ grade-tables`` once ``make grade-checks`` has built them); the table above
 is release 1.2's. Its sign-off at commit c3b79c1 gave setup +60.0 ps, hold
 +14.3 ps, 59.6 mW at TT and 1.06% and 1.27% of drop fed over every strap
 pin, and failed only the mutants check. Its timing model's setup arc of
-``mc_cmd_ready`` at SS is 3.0 ps pessimistic against flat timing, and its
-bench has an open hang after a long stall (design review, R97), so release
+``mc_cmd_ready`` at SS is 3.0 ps pessimistic against flat timing, so release
 1.2 stays the grade's hand-off until release 1.5 is signed off.
 
 Release 1.3

@@ -1538,9 +1538,13 @@ base-mend-bench``, ``make grade-mend-bench``, and the sign-off's faults).
 ring 7's held-first comparison.
 
 Listed miss: in the grade, ``held_first``'s second case fails inside its
-entry ``backpressure:long_stall:held_first +seed=2``, because the block stops
-sending for over 100,000 cycles with two lines of plane 0 unread (design
-review, R97). The run passes alone and at 900 MHz.
+entry ``backpressure:long_stall:held_first +seed=2`` with "no command for
+1000 cycles ... with 2 late lines unread". The block reads every burst of
+plane 0's lines 120 and 152 (as many RDs as their neighbours) and then waits
+within its credit. The bench's line record has 32 slots, by line modulo 32,
+and after a stall of more than 32 line periods lines 120 and 152 share one,
+so the bench keeps both unread and its gap check fails. The run passes alone
+and at 900 MHz.
 The SRAM check derate is judged by ``scripts/sram_checks.py`` on the routed
 netlists, not by the bench.
 

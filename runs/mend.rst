@@ -112,17 +112,19 @@ so the run now repeats its case from a fresh start with plane 3 in ring 4.
 Both cases fail the mutant in its own ring (2,397 cycles against a limit of
 2,396) at 900 MHz and in the grade.
 
-The second case found a hang of the grade (design review, R97). Inside its
-entry (``backpressure:long_stall:held_first +seed=2``) the second release
-comes at cycle 1,171,388, and from 16,097 cycles after it ``mc_cmd_valid``
-stays low with the controller ready for over 100,000 cycles, while plane 0's
-lines 120 and 152 are begun and unread::
+In the grade the second case fails inside its entry
+(``backpressure:long_stall:held_first +seed=2``)::
 
     held_first: no command for 1000 cycles, 16097 cycles after the stall, with 2 late lines unread
 
-The run passes alone in the grade (release at cycle 795,928) and at 900 MHz,
-and the grade's RTL without ``line_sync.patch`` hangs the same way. The run
-stays in the grade's bench as a listed miss, and the cause is open.
+A trace of the RDs shows the block reading every burst of plane 0's lines
+120 and 152, as many RDs as lines 119 and 121, with its line table and
+window empty afterwards and plane 0 at the end of its credit. The bench
+keeps its record of a line in one of 32 slots, by line modulo 32, and after
+a stall of 51 line periods lines 120 and 152 share a slot, so the bench
+never sees them read out and its gap check fails. The run passes alone and
+at 900 MHz, where the lines fall otherwise. It stays in the grade's bench as
+a listed miss of the bench.
 
 The runs
 --------
