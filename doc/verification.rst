@@ -1537,14 +1537,12 @@ base-mend-bench``, ``make grade-mend-bench``, and the sign-off's faults).
 ``held_first`` with bit 1 of the newest held line cleared in ring 4's or
 ring 7's held-first comparison.
 
-Listed miss: in the grade, ``held_first``'s second case fails inside its
-entry ``backpressure:long_stall:held_first +seed=2`` with "no command for
-1000 cycles ... with 2 late lines unread". The block reads every burst of
-plane 0's lines 120 and 152 (as many RDs as their neighbours) and then waits
-within its credit. The bench's line record has 32 slots, by line modulo 32,
-and after a stall of more than 32 line periods lines 120 and 152 share one,
-so the bench keeps both unread and its gap check fails. The run passes alone
-and at 900 MHz.
+The bench keeps a record of each segment's lines by line modulo 128, so
+its scoreboard tells a plane's lines apart while those still to read span
+fewer than 128 lines: the lines that pass in a stall and the plane's
+credit. ``long_stall`` and ``held_first`` stall for at most 64 line periods;
+``far_behind``'s longer stall holds the general scoreboard for its plane
+(below).
 The SRAM check derate is judged by ``scripts/sram_checks.py`` on the routed
 netlists, not by the bench.
 
