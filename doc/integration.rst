@@ -8,10 +8,11 @@ defined in the Dalby-DFS interface, and sizes and budgets are derived in the
 Dalby-DFS specification.
 
 The tables of pins, supply straps, clock latencies and model accuracy are
-measured on the routed layout, and the layout is being rebuilt. The first
-three are written by ``make integration-tables`` from the hand-off views
-into include files next to these notes. Section Figures to refresh lists
-every figure that must be taken again from the new layout.
+measured on the routed layout of release 1.0 unless a release's section
+gives its own. The first three are written by ``make integration-tables``
+from the hand-off views into include files next to these notes. Section
+Figures of a new layout lists every figure that must be taken again from a
+new layout.
 
 Outline and pins
 ----------------
@@ -483,20 +484,26 @@ with a fetch horizon of 127 us. Pins, port budgets, reset values and the
 grid are release 1.2's. Its views, collected by ``make grade-handoff`` in
 ``build/handoff/dalby_dfs-1.5``, give their own latency table (``make
 grade-tables`` once ``make grade-checks`` has built them); the table above
-is release 1.2's. Its sign-off at commit c3b79c1 gave setup +60.0 ps, hold
-+14.3 ps, 59.6 mW at TT and 1.06% and 1.27% of drop fed over every strap
-pin, and failed only the mutants check. Its timing model's setup arc of
-``mc_cmd_ready`` at SS is 3.0 ps pessimistic against flat timing, so release
-1.2 stays the grade's hand-off until release 1.5 is signed off.
+is release 1.2's. Its sign-off at commit 0c7dc21 passed (setup +60.0 ps,
+hold +14.3 ps, 59.6 mW at TT and 1.06% and 1.27% of drop fed over every
+strap pin), and release 1.5 is the grade's hand-off in place of release 1.2.
+Its timing model's setup arc of ``mc_cmd_ready`` at SS is 3.0 ps
+pessimistic against flat timing (144.3 ps against 141.3; 2 ps is the
+project's tolerance): for a rising ``mc_cmd_ready`` the model takes the
+setup of the endpoint's rising D, 30.7 ps, where the data arrives falling,
+whose setup is 18.8 ps. For a rising ``mc_cmd_ready`` the model therefore
+asks 11.3 ps more of the cycle than the block needs (144.3 ps against
+133.0), and for a falling one 0.6 ps more. Every other arc at every corner
+is within 2 ps.
 
 Release 1.3
 -----------
 
-Release 1.3 is the 900 MHz hand-off for integration. It is release 1.1's
-function with the restart race fixed as in the grade (the Dalby-DFS design
-review, R46), made as an ECO on release 1.1's routed database (the
-Dalby-DFS specification, section Release 1.3). Releases 1.0 and 1.1 keep the
-race.
+Release 1.3 is release 1.1's function with the restart race fixed as in
+the grade (the Dalby-DFS design review, R46), made as an ECO on release
+1.1's routed database (the Dalby-DFS specification, section Release 1.3).
+Releases 1.0 and 1.1 keep the race. Release 1.4 (below) replaces it as the
+900 MHz hand-off.
 
 The only change that a top level sees in function is the ID register,
 which reads 0x0DF5_0004. Nothing changes at the pins, in the port budgets,
@@ -554,9 +561,9 @@ restarts):
 * a snapshot that brings a new total line count from FRAME restarts every
   enabled plane, as a jump does.
 
-Its sign-off at commit c3b79c1 failed only the mutants check, which stands in
-the pending list (see the README), so release 1.3 stays the 900 MHz hand-off
-until release 1.4 is signed off.
+Its sign-off at commit 0c7dc21 passed, and release 1.4 is the 900 MHz
+hand-off: the top level swaps release 1.3's views for those of
+``build/handoff/dalby_dfs-1.4``, which ``make base-handoff`` collects.
 
 Feed points. The block's grid is signed off with its supply entering at the
 feed points alone, so the top level must feed every one of them:

@@ -885,9 +885,9 @@ release 1.1's cells, the clock tree, the SRAM places and the power grid are
 therefore release 1.1's, and so are the scan chains.
 
 ``make eco2-gds`` builds the layout, ``make eco2-signoff`` signs it off and
-``make eco2-handoff`` collects ``build/handoff/dalby_dfs-1.3``. Release 1.3
-is the 900 MHz hand-off for integration. Releases 1.0 and 1.1 keep the race,
-which stays listed as open for them.
+``make eco2-handoff`` collects ``build/handoff/dalby_dfs-1.3``. Release 1.4
+replaces release 1.3 as the 900 MHz hand-off. Releases 1.0 and 1.1 keep the
+race, which stays listed as open for them.
 
 Release 1.4, the tape-out base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,9 +917,8 @@ within the release's limit of 60%.
 
 ``make base-gds`` builds the layout, ``make base-signoff`` signs it off with
 ``signoff/dalby_dfs_base.toml`` and ``make base-handoff`` collects
-``build/handoff/dalby_dfs-1.4``. Release 1.4 takes over from release 1.3 as
-the 900 MHz hand-off once its sign-off passes, which it has not yet done
-(the README lists what is open).
+``build/handoff/dalby_dfs-1.4``. Release 1.4 is the 900 MHz hand-off in
+place of release 1.3.
 
 .. include:: spec_constraints.rst
 

@@ -1543,6 +1543,14 @@ fewer than 128 lines: the lines that pass in a stall and the plane's
 credit. ``long_stall`` and ``held_first`` stall for at most 64 line periods;
 ``far_behind``'s longer stall holds the general scoreboard for its plane
 (below).
+
+Releases 1.4 and 1.5's sign-offs at commit 0c7dc21 caught 26 of 30 mutants
+(86.7%) and 18 and 19 of 20 control mutants. The survivors are 3, 5, 11 and
+12 of their draw, release 1.0's known ones (section Mutants); the control
+survivors are 95 (a plane's resync with ``!plane_hold[p]`` held at 1, which
+the restart that follows overrides) and, in release 1.4, 110 (the pixel
+side's snapshot request held).
+
 The SRAM check derate is judged by ``scripts/sram_checks.py`` on the routed
 netlists, not by the bench.
 

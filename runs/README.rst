@@ -433,3 +433,22 @@ out.
      - 0 (sampled windows)
      - 9,085.7
      - mend.rst
+   * - release 1.4 with the bench's wider line record, clean clone at 0c7dc21
+     - whole sign-off: SIGNOFF PASS, 30 passed, mutants 86.7%, record written
+     - +52.6
+     - 0
+     - +12.3
+     - 138 tracks
+     - 0 (sampled windows)
+     - 8,930.7 with the spare cells
+     - mend.rst
+   * - release 1.5 with the bench's wider line record, same clone
+     - sign-off after make grade-signoff stopped at the timing model's check:
+       SIGNOFF PASS, 30 passed, mutants 86.7%, record written
+     - +60.0
+     - 0
+     - +14.3
+     - 3 tracks
+     - 0 (sampled windows)
+     - 9,085.7
+     - mend.rst

@@ -112,19 +112,19 @@ so the run now repeats its case from a fresh start with plane 3 in ring 4.
 Both cases fail the mutant in its own ring (2,397 cycles against a limit of
 2,396) at 900 MHz and in the grade.
 
-In the grade the second case fails inside its entry
+In the grade the second case first failed inside its entry
 (``backpressure:long_stall:held_first +seed=2``)::
 
     held_first: no command for 1000 cycles, 16097 cycles after the stall, with 2 late lines unread
 
-A trace of the RDs shows the block reading every burst of plane 0's lines
+A trace of the RDs showed the block reading every burst of plane 0's lines
 120 and 152, as many RDs as lines 119 and 121, with its line table and
 window empty afterwards and plane 0 at the end of its credit. The bench
-keeps its record of a line in one of 32 slots, by line modulo 32, and after
-a stall of 51 line periods lines 120 and 152 share a slot, so the bench
-never sees them read out and its gap check fails. The run passes alone and
-at 900 MHz, where the lines fall otherwise. It stays in the grade's bench as
-a listed miss of the bench.
+kept its record of a line in one of 32 slots, by line modulo 32, and after
+a stall of 51 line periods lines 120 and 152 shared a slot, so the bench
+never saw them read out and its gap check failed. The run passed alone and
+at 900 MHz, where the lines fall otherwise. Both bench patches now give the
+record 128 slots (commit 41684e9), and the entry passes in both releases.
 
 The runs
 --------
@@ -134,27 +134,29 @@ joined to existing entries, so each bench keeps twelve. ``make
 base-mend-bench`` and ``make grade-mend-bench`` run them alone on the
 release's source, the first five on the same source without
 ``eco/mend/rtl.patch`` and ``line_sync.patch``, and the last three without
-``line_sync.patch`` alone (the first change). Times at commit c3b79c1:
+``line_sync.patch`` alone (the first change). Times at commit 41684e9,
+with both makes running side by side:
 
 ==================== ========================== ==========================
 run                  release 1.4 (without)      release 1.5 (without)
 ==================== ========================== ==========================
-line_period_change   pass 4.8 s (FAIL 0.7 s)    pass 4.7 s (FAIL 0.8 s)
-short_tras           pass 0.9 s (FAIL 0.0 s)    pass 0.6 s (FAIL 0.0 s)
+line_period_change   pass 3.8 s (FAIL 0.7 s)    pass 4.6 s (FAIL 1.0 s)
+short_tras           pass 0.5 s (FAIL 0.0 s)    pass 0.6 s (FAIL 0.0 s)
 far_ahead            pass 0.7 s (FAIL 0.0 s)    pass 0.7 s (FAIL 0.0 s)
-long_stall           pass 7.3 s (FAIL 6.0 s)    pass 7.0 s (FAIL 6.3 s)
-held_first           pass 15.6 s (FAIL 7.4 s)   pass 15.2 s (FAIL 7.6 s)
-far_behind           pass 14.4 s (FAIL 13.4 s)  pass 14.8 s (FAIL 14.1 s)
-mode_jump            pass 3.1 s (FAIL 0.4 s)    pass 3.5 s (FAIL 0.4 s)
-period_tick          pass 7.6 s (FAIL 2.3 s)    pass 7.8 s (FAIL 4.2 s)
+long_stall           pass 8.8 s (FAIL 6.6 s)    pass 6.8 s (FAIL 5.8 s)
+held_first           pass 17.5 s (FAIL 7.9 s)   pass 19.0 s (FAIL 7.2 s)
+far_behind           pass 18.5 s (FAIL 14.4 s)  pass 17.0 s (FAIL 14.2 s)
+mode_jump            pass 3.5 s (FAIL 0.3 s)    pass 4.4 s (FAIL 0.4 s)
+period_tick          pass 6.1 s (FAIL 2.2 s)    pass 7.7 s (FAIL 4.2 s)
 ==================== ========================== ==========================
 
 With six entries at once, the entries that hold the new runs took 16.4 s
 (``backpressure``, before ``held_first`` had its second case), 20.7 s
 (``jump``), 5.9 s (``disable``) and 8.6 s (``registers``) at 900 MHz. In the
-sign-off below the twelve entries took 77 s (82 s in the grade), against the
+third sign-off below the twelve entries took 77 s (82 s in the grade), and
+in the fourth, with ``held_first``'s second case, 98 s and 107 s, against the
 40 s that its guideline gives. With the second case ``backpressure`` takes
-about 23 s.
+about 24 s with six entries at once.
 
 With the mends, ``long_stall`` reads every late line by line 152, with at
 most 7 cycles between commands, and MISSED and UNDERRUN agree with the
@@ -274,4 +276,45 @@ draw left 95 (``!plane_hold[p]`` held at 1 in a plane's resync, which a
 restart that follows overrides) and, in release 1.4, 110 (the pixel side's
 snapshot request held), above the 70% bar.
 
-No sign-off has run with ``held_first``'s second case.
+The fourth sign-off, at commit 0c7dc21, came after the bench's wider line
+record and with ``signoff/pending`` empty. It ran from a clean clone with an
+empty build folder, as the third did. ``make eco2-gds THREADS=8`` rebuilt
+releases 1.0, 1.1 and 1.3 in 314 s, and the layouts of releases 1.4 and 1.5
+came out with the same final DEF files as before (b0a654f9 and 32898100 by
+md5), so every layout figure above stands. ``make base-signoff THREADS=4
+SIGNOFF_ARGS="--record -j 7"`` ended in SIGNOFF PASS (30 checks passed; not
+applicable: antenna, rebuilt, levels, record) in 5,649 s from the start of
+the clone's build. ``make grade-signoff`` again stopped at the project's
+check of the timing model (``mc_cmd_ready``'s setup arc at SS, 144.3 ps
+against 141.3). A rising ``mc_cmd_ready`` reaches ``held_aged[2]``'s D
+falling, at 285.8 ps, whose setup there is 18.8 ps (133.0 ps in all), and
+the model pairs that arrival with the rising D's setup of 30.7 ps; the
+falling arc agrees within 0.6 ps. The grade's remaining checks (``make
+grade-equiv grade-ring-latency``) then passed, and ``signoff run
+signoff/dalby_dfs_1ghz.toml -j 7 --record`` on the same layout ended in
+SIGNOFF PASS (30 checks passed). Both records wrote the same 18 figures
+as the third sign-off.
+
+==================================== ================== ==================
+figure, fourth sign-off              release 1.4        release 1.5
+==================================== ================== ==================
+mutants, all                         86.7% (26 of 30)   86.7% (26 of 30)
+mutants, control                     90.0% (18 of 20)   95.0% (19 of 20)
+faults                               10 of 10           19 of 19
+bench, twelve entries                98 s               107 s
+==================================== ================== ==================
+
+``signoff run signoff/dalby_dfs_base.toml -j 7 --release`` and the same for
+``signoff/dalby_dfs_1ghz.toml``, run side by side on the same layouts, ended
+in SIGNOFF PASS (31 checks passed each; record 20 of 20 within tolerance;
+3,861 s and 4,002 s). The last lines::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dalby_dfs_base: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dalby_dfs_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
+
+Survivor 8 was caught. Survivors 3, 5, 11 and 12 are release 1.0's known
+ones; the control draw left 95 and, in release 1.4, 110, as before. The
+bench's entries took 98 s and 107 s against the 40 s of the guideline,
+most of it in the three entries with stalls past 2^18 cycles.
